@@ -1,0 +1,419 @@
+Draytonite-ASR specification
+============================
+
+Draytonite-ASR is the word recognition engine of a low-power voice-control
+chip. It buffers an utterance of up to 128 cepstral vectors, scores every word
+of a vocabulary of left-right continuous-HMM models against the whole
+utterance, and reports the best four words. It is one flat block in IHP
+SG13G2, clocked at 122.88 MHz (8.138 ns, 2,560 times the chip's 48 kHz audio
+rate), with ten SRAM macros and about 31,000 standard cells. The scoring
+method follows "A Low-Power LSI Design of Japanese Word Recognition System",
+sections 3 and 4, equations (1) to (4), written as costs (negated log
+probabilities), so a lower score is better.
+
+The ports, the ring registers and every outcome seen at them are in
+``doc/interface.rst``. This document gives the arithmetic, the units and their
+pipeline, the memories, clocking, resets, floorplan and timing.
+
+Scoring
+-------
+
+For each word, frame t (1 to T) and state j (0 to N-1):
+
+- b_j(t) = w_j + sum over the 32 dimensions p of s_jp (o_tp + u_jp)^2
+  (equation (1) of the reference document).
+- delta_1(0) = b_0(1), and delta_1(j) = MAX for j > 0. Frame 1 is a load with
+  no transition cost: the word starts in state 0 (equation (2), with the
+  initial cost zero for state 0 and MAX for the others).
+- delta_t(j) = min(delta_t-1(j) + stay_j, delta_t-1(j-1) + advance_j-1) + b_j(t)
+  for t > 1, where state 0 has only the first term (equation (3)).
+- The word's score is the minimum of delta_T(j) over its N states
+  (equation (4)).
+
+MAX is 32'hFFFFFFFF.
+
+Fixed-point formats
+...................
+
+=========  =====  =========  ============================================
+Value      Bits   Format     Meaning
+=========  =====  =========  ============================================
+o          16     Q8.8 s     Cepstral coefficient
+u          16     Q8.8 s     Negated mean
+s          16     Q8.8 u     Inverse variance
+w          24     Q16.8 u    State weight
+stay       16     Q8.8 u     Cost of staying in a state
+advance    16     Q8.8 u     Cost of moving to the next state
+b          24     Q16.8 u    Output cost of one state and frame
+delta      32     Q24.8 u    Path cost
+score      32     Q24.8 u    Word score
+=========  =====  =========  ============================================
+
+Each step is exact except where the table below truncates or saturates.
+Truncation drops low bits (rounds toward zero) and saturation clamps to the
+largest value of the result's width.
+
+=================  ==========================================================  ===============
+Step               Operation                                                   Result
+=================  ==========================================================  ===============
+Difference         d = o + u (17-bit signed, exact)                            Q9.8 s
+Square             q = min((d * d) >> 8, 2^24 - 1)                             24-bit Q16.8 u
+Scale              e = min((s * q) >> 8, 2^24 - 1)                             24-bit Q16.8 u
+Accumulate         a = min(a + e, 2^24 - 1), starting from a = w_j             24-bit Q16.8 u
+Path step          x = min(delta + cost, 2^32 - 1) for either transition       32-bit Q24.8 u
+State cost         delta = min(min(x_stay, x_advance) + b, 2^32 - 1)           32-bit Q24.8 u
+=================  ==========================================================  ===============
+
+The square saturates only at d = -256.0. With 128 frames the largest
+reachable score is 128 x (2^24 - 1 + 2^16 - 1) = 2,155,864,832, so a
+reachable state never saturates and the word score is always below MAX.
+
+The reference model (``model/draytonite_model.sv``) computes the same
+integers, bit for bit.
+
+Operation
+---------
+
+An utterance of T frames arrives on the feature port and is written to the
+feature buffer. When its ``feat_last`` is taken the engine latches the ring
+settings (``CTRL.GATE`` and ``THRESHOLD``), closes the feature port and starts
+scoring. The model stream runs on its own: the model loader writes each word
+into the free one of two word slots in the lanes' model memories, so one word
+is scored while the next arrives. The engine takes the staged words in stream
+order. For each word it preloads the per-state words, then runs T frames of
+passes, and the Viterbi unit gives the word's score to the sorter. After the
+word whose header carries the last-word flag, the result port sends the four
+ranks, and the engine returns to idle.
+
+Units
+-----
+
+========================  ====================================================================
+Module                    Content
+========================  ====================================================================
+``draytonite``            Top: port registers, reset synchronizers, clock mux, unit instances
+``feature_buffer``        Feature port framing and errors, write side of the two feature
+                          memories, read addressing, dimension select and the broadcast
+                          register
+``feature_memory``        One RM_IHPSG13_1P_512x64_c2_bm_bist with its read register
+``model_loader``          Model stream framing, header check, errors, slot descriptors, and
+                          the write pipeline into port B of each model memory
+``model_memory``          One RM_IHPSG13_2P_256x32_c2_bm_bist with its port A read register
+``gaussian_lane``         One lane: difference, square, scale, saturating accumulate, the
+                          lane's state weights and its clock gate enable
+``viterbi``               Transition costs, b buffer and path costs of 16 states,
+                          add-compare-select, word minimum
+``word_sorter``           Best four (score, word), threshold
+``engine_control``        Word sequencing, frame, pass and dimension counters, read issue,
+                          slot release, engine and lane clock gate enables
+``result_port``           Four result beats through an output register
+``register_ring``         Ring node, ring registers and the two handshake crossings
+``skid_buffer``           Two-entry input register of the feature and model ports
+``clock_gate``            Wrapper of the scan-enabled clock gate cell sg13g2_slgcp_1
+``clock_mux``             Wrapper of the ring clock mux (core_clk in test mode)
+``bit_synchronizer``      Two-flop synchronizer
+``reset_synchronizer``    Reset synchronizer with its scan bypass
+========================  ====================================================================
+
+Lanes and passes
+................
+
+The lane count L is the top parameter ``LANES`` (8 or 6). Lane l serves the
+states l + kL for pass k = 0 to P-1, with P = ceil(16 / L) passes per frame
+(2 for 8 lanes, 3 for 6). A pass takes 32 cycles, one dimension a cycle, so a
+frame takes 32P cycles. State l + kL is live in a word of N states if
+l + kL < N. A lane with no live state in a pass is idle for that pass.
+
+Every cycle of a pass the feature buffer broadcasts one dimension o_tp to all
+lanes, and each lane reads the matching {u, s} entry from its own model
+memory. Both arrive at the lane's input registers in the same cycle.
+
+Lane pipeline
+.............
+
+=======  ==================================================================
+Stage    Content
+=======  ==================================================================
+S0       Input registers: o from the broadcast register, {u, s} from the
+         model memory's read register
+S1       d = o + u
+S2, S3   Square in two stages (partial products, then their sum and clamp)
+S4, S5   Scale in two stages (partial products, then their sum and clamp)
+S6       Accumulate: a = sat(first ? w : a) + e, and b = a after the 32nd
+         dimension
+=======  ==================================================================
+
+A valid bit, the first-dimension and last-dimension flags and the pass number
+travel beside the data. The accumulate stage is a one-cycle loop (24-bit
+saturating add and the select that loads w at the first dimension of a pass),
+and the broadcast from the broadcast register to the input registers of all
+lanes is one cycle. Both are fixed by the architecture and are met without
+multicycle paths.
+
+Per-word preload
+................
+
+A pass has no spare cycle, so the per-state words are read before the first
+pass of a word. Each lane reads its states' {8'h00, w} and {stay, advance}
+entries (2P reads). It keeps w in its own weight registers and passes the
+transition costs to the Viterbi unit's registers, which are free because the
+previous word's last frame is done by then. The preload and the pipeline
+drain are the overhead of a word. A 16-state word over T frames takes at most
+32PT + 80 cycles once its model is staged (64T + 80 with 8 lanes).
+
+Viterbi unit
+............
+
+The Viterbi unit holds stay and advance for 16 states, a buffer of 16 b
+values and 16 path costs. A lane writes b of state l + kL when its pass k
+ends. When the last pass of frame t has written its b values, the unit
+updates the N path costs one state a cycle, from state N-1 down to state 0,
+so that delta_t-1(j-1) is still the old value when state j reads it. The
+add-compare-select has two stages. The update of frame t ends before frame
+t+1's first pass writes its b values, so one b buffer suffices. At frame 1 the
+unit loads delta(0) = b_0 and MAX for the other states. At frame T it keeps
+the running minimum over the N states, which is the word's score.
+
+Sorter and results
+..................
+
+The sorter holds four (score, word) entries, cleared to (32'hFFFFFFFF,
+14'h3FFF) at the start of an utterance. A score enters if it is at most
+{THRESHOLD, 16'hFFFF} and strictly below an entry's score, so that equal
+scores keep stream order. One word is inserted in one cycle. After the last
+word the result port sends the four entries, rank 0 first, through its output
+register, and ``BEST`` takes the word of rank 0.
+
+Memories
+--------
+
+==================================  =====  =============================================  ==============================
+Macro                               Count  Use                                            Ports
+==================================  =====  =============================================  ==============================
+RM_IHPSG13_1P_512x64_c2_bm_bist     2      Feature buffer, frames 0 to 63 in bank 0,      A: write from the feature port,
+                                           64 to 127 in bank 1, 8 words a frame           read for scoring
+RM_IHPSG13_2P_256x32_c2_bm_bist     L      One per lane, two word slots of 128 entries    A: lane read, B: loader write
+==================================  =====  =============================================  ==============================
+
+Every macro's read data is registered at the macro, in its wrapper. The BIST
+inputs are tied inactive, A_DLY and B_DLY are tied to 1 as the macro's
+datasheet requires, and the bit masks are tied to all ones. The feature
+memories are never written and read in the same cycle, because the feature
+port is closed while an utterance is scored. A model memory's port B writes
+only the free slot, and port A reads only the slot being scored.
+
+Feature memory map
+..................
+
+Beat k (0 to 7) of frame t (0 to 127) is written to bank t[6] at address
+{t[5:0], k[2:0]}. Dimension p of frame t is bits 16 p[1:0] + 15 to
+16 p[1:0] of the word at bank t[6], address {t[5:0], p[4:2]}.
+
+Model memory map
+................
+
+Slot s (0 or 1) of a lane starts at address 128s. For the lane's state in
+pass k (k = 0 to P-1):
+
+=====================  ==================================
+Address in the slot    Entry
+=====================  ==================================
+32k + d                {u[15:0], s[15:0]} of dimension d
+32P + 2k               {8'h00, w[23:0]}
+32P + 2k + 1           {stay[15:0], advance[15:0]}
+=====================  ==================================
+
+With 8 lanes a slot uses 68 entries, with 6 lanes 102. The loader sends beat
+1 + 34j + i of the stream (state j) to lane j mod L, pass k = j div L.
+
+Model loader and word slots
+...........................
+
+The loader takes the stream through its skid buffer. A header beat is taken
+only while a slot is free. The word's entries are written to the free slot as
+they arrive, through a pipeline register at the mouth of each lane pair's
+channel. At a ``model_tlast`` on beat 1 + 34N the slot becomes full, with its
+descriptor (word index, N, last flag). A word that breaks the rules in
+``doc/interface.rst`` leaves the slot free and counts an error. If its header
+had the last flag, the slot is marked full as an end marker with no word, so
+the vocabulary still ends in stream order. The engine frees a slot once it has
+issued the last read of that word, or at once for an end marker.
+
+After a core reset the loader discards beats up to a beat with
+``model_tuser`` high, which it takes as a header. The feature buffer likewise
+discards beats up to one with ``feat_first`` high. A source is not assumed to
+restart with the reset, so a vocabulary or utterance in flight is lost whole
+rather than scored in part.
+
+Errors
+......
+
+An utterance whose ``feat_last`` is not on beat 7, or which reaches a 129th
+frame, is dropped up to its ``feat_last``. A word whose N is 0 or above 16, or
+whose ``model_tlast`` is not on beat 1 + 34N, is dropped up to its
+``model_tlast``. Each drop adds one to an 8-bit saturating count
+(``ERRORS.FEAT``, ``ERRORS.MODEL``).
+
+Clocks, resets and modes
+------------------------
+
+==========  ===========  ===========================  ===================================
+Clock       Port         Period                       Domain
+==========  ===========  ===========================  ===================================
+core_clk    core_clk     8.138 ns (func), 40 ns       Everything but the ring node
+                         (shift)
+ring_clk    ring_clk     40 ns                        Ring node, ring registers and the
+                                                      ring side of both crossings
+==========  ===========  ===========================  ===================================
+
+Each domain has its own active-low reset (``core_rst_n``, ``ring_rst_n``),
+asserted asynchronously and released through a reset synchronizer clocked by
+its domain. Registers that hold control state have a reset: valid bits,
+counters, state, slot descriptors, error counts, ring registers, handshake
+flags, port registers' valid bits. Data registers (the memories' read
+registers, lane and Viterbi data, port data registers) have none.
+
+Settings cross from the ring to the core, and status from the core to the
+ring, through a four-phase request and acknowledge handshake with the data
+held stable while the request is high (a qualified crossing). Request and
+acknowledge each pass a ``bit_synchronizer``. Both directions run
+continuously: as soon as one transfer ends the next one starts with fresh
+data, so each copy converges within two transfers (under 16 ``ring_clk``
+cycles), whatever either reset did. A core reset cuts no transfer short:
+after it the core sees the request still high and takes the data. The core
+sets ``STATUS.SETTINGS`` at its first settings transfer after its reset, and
+``feat_ready`` stays low until then. A write of ``ERRORS`` sets a clear flag
+on the ring side that travels with the settings and is removed when that
+transfer is acknowledged.
+
+The modes are ``func`` (the main mode) and ``shift`` (scan shift at 25 MHz on
+the ``core_clk`` pin, with ``test_mode`` = 1 and ``scan_en`` = 1). When
+``test_mode`` is 1, the clock mux gives the ring domain ``core_clk`` and the
+reset synchronizers pass their reset pin straight through, so every chain
+shifts from one clock pin and every reset comes from a pin. There are eight
+chains, balanced within one flop and ordered by placement. A chain that passes
+from the ring branch to the core tree gets a lockup latch, and no chain ends
+on a synchronizer's first stage. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unused until the chains are stitched.
+
+Clock gating
+............
+
+Clock gates (``clock_gate``, the scan-enabled sg13g2_slgcp_1, test input
+``scan_en``) stop the scoring engine while it is idle and each lane while it
+has no live state. The loader, the port registers and the ring node run on
+free clocks.
+
+A lane's enable comes from a valid bit carried down its pipeline beside the
+data. The gate opens one cycle before the first read of a live pass (or of
+the preload) and stays open until that pass's b value is stored, so it never
+freezes dimensions still in flight at a pass or word boundary. The engine gate
+covers the feature read path, the Viterbi unit and the sorter, and is open
+from the cycle before the first read of a word's preload until the sorter has
+taken the word's score. ``CTRL.GATE`` = 0 holds every gate open.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle (wider than tall). The starting utilization is
+(standard-cell area after synthesis and scan-flop substitution, plus the ten
+macros) over (core area less the keep-out), 50%. The first synthesis computes
+the outline by script (``scripts/outline.py``). With about 690,000 um2 of
+cells and 1,070,340 um2 of macros that is about 2,350 by 1,565 um.
+
+Macros block Metal1 to Metal4 and keep all their pins on one edge, so signals
+cross them only east to west on Metal5, and north-to-south routes exist only
+in the columns that no macro row spans. The floorplan follows the data flow:
+
+- The process monitor and ESD clamp of the chip take a square at the
+  northeast corner, a quarter of the outline height on a side. It has a
+  placement blockage and routing blockages on Metal1 to Metal4, and no pin
+  lies on the north or east edge along it.
+- The two feature memories sit along the north edge, pins facing south, with
+  a gap of about 70 um between them for the feature pins (68 pins at two
+  tracks' pitch). The gap lies over a central spine about 170 um wide.
+- Below them a band of about 100 um holds the read registers, the dimension
+  select, the broadcast register and the engine control. The broadcast leaves
+  the band down the spine.
+- The model memories form facing pairs (one R0 with pins down above one MX
+  with pins up), two pairs stacked on each side of the spine for 8 lanes.
+  Each pair's channel is about 300 um between the facing macros (260 um clear
+  of 20 um halos) and holds the two lanes of its macros, at about 63% before
+  the clock tree and repair.
+- The loader stands in a west column beside the model stream pins. The
+  Viterbi unit, the sorter and the result port stand in the east column below
+  the keep-out, beside the result pins, and the ring node at the south end of
+  that column, beside the ring pins.
+- Clock and test pins sit on the south edge at the foot of the spine, so the
+  clock trunk runs up the spine.
+
+Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+Metal1 rails follow the rows, Metal5 straps run east to west and TopMetal1
+straps north to south. The block's supply pins are its TopMetal1 straps. Each
+SRAM gets Metal5 straps across it that reach its Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!). The static drop limit is 2.5% of the supply on each rail,
+with the SRAMs at their characterized power. This is the block's share. The
+chip feeds the grid where its TopMetal2 straps cross the block's TopMetal1
+straps, at the pitch given in ``doc/integration.rst``.
+
+Timing
+------
+
+The slow corner (slow_1p08V_125C, maximum RC) sets setup, and hold is checked
+at the fast corner (fast_1p32V_m40C, minimum RC) and at slow. Setup
+uncertainty is 0.25 ns and hold uncertainty 40 ps, with 5% OCV on cells and
+nets. Data nets have a 1.2 ns transition limit and clock nets 0.5 ns.
+
+=====================  ===================  ==================================
+Interface              Clock                Input and output delay (func)
+=====================  ===================  ==================================
+``feat_*``             core_clk             3.3 ns
+``model_*``            core_clk             4.1 ns
+``result_*``           core_clk             3.7 ns
+``ring_in_*``,         ring_clk             18 ns
+``ring_out_*``
+``scan_in``,           core_clk (shift)     10 ns, a quarter of the 40 ns
+``scan_out``                                shift period
+=====================  ===================  ==================================
+
+Every port has a minimum delay of 0, and is driven by an sg13g2_buf_4 and
+loaded with 10 fF. Every handshake port is registered at the pin (skid
+buffers on the inputs), so each budget leaves most of the period inside the
+block. Delays count from the mean clock arrival at the registers.
+
+The binding paths are the SRAM reads (the two-port macro's slow-corner access
+time is about 5.3 ns and the 512x64's about 6.5 ns), held by placing each read
+register at the data pins and clocking each macro from the registers' tree,
+and the one-cycle broadcast, held by the spine and a buffer tree for each
+broadcast bit.
+
+Crossings between ``ring_clk`` and ``core_clk`` carry a ``set_max_delay`` of
+one core period with the hold check removed. Nothing else is an exception
+without a written reason.
+
+Verification
+------------
+
+The self-checking testbench (``tb/``) checks the result beats, ``BEST``,
+``ERRORS`` and ``STATUS`` against the reference model, over these runs:
+
+=====================  ==================================================================
+Run                    Content
+=====================  ==================================================================
+``test=workload``      T = 128, 16-state words, both streams at full rate. Prints
+                       ``FIGURE word_cycles N``, the mean cycles per word from the last
+                       feature beat to the first result beat
+``test=random``        Random T, N and vocabularies, random back pressure on every port
+``test=core_reset``    Core reset alone in mid-word and mid-frame with the sources carrying
+                       on, and an access in the first cycle after the release
+``test=ring_reset``    Ring reset alone during a transfer and after a setting change
+``test=errors``        Early and late ``model_tlast``, illegal N, ``feat_last`` off a frame
+                       boundary, a 129th frame, a dropped last word
+``test=short``         T = 1 and T = 2
+``test=gating``        Words with N = 16, 12, 4, 1 and 16 again, gating on
+``test=ring``          Ring register accesses and packets for other nodes
+=====================  ==================================================================
