@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone, by working concrete cases through it. Each
+finding below was shown with a failing case. The plan was fixed as stated, and
+no requirement was eased. The last column names the test or run that covers
+the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - T = 1, two 2-state words with stay_0 = advance_0 = 0.7 and
+       b = (40.0, 12.0) and (20.0, 30.0). Applying the recurrence at frame 1
+       scores them 12.7 and 20.7, where equation (2) gives 40.0 and 20.0.
+     - Medium
+     - Frame 1 is a load: delta_1(0) = b_0(1), MAX elsewhere, no transition
+       cost.
+     - ``model/model_check.sv`` (hand-worked numbers), bench run
+       ``test=short``
+   * - DR-2
+     - About 3,600 cells a lane give about 37,000 logic cells with 8 lanes
+       and 29,800 with 6, so the rule "nearest 31,000" may pick 6, which
+       misses the throughput limit of 8,272 cycles a word.
+     - High
+     - The count that decides is sign-off's logic cells (buffers and ties
+       aside). The throughput limit follows the lane count, and 70 ms is
+       stated for 8 lanes only.
+     - First-synthesis run record in ``runs/``, goal ``bench_word_cycles``
+   * - DR-3
+     - A core reset after beat 300 of a 545-beat word, with the source
+       carrying on, takes beat 301 as a header and misframes every later
+       word. A feature reset mid-utterance shifts every later dimension.
+     - High
+     - Words are framed by ``model_tlast``, utterances by ``feat_last``.
+       Malformed ones are dropped and counted, and no source is assumed to
+       restart with the reset.
+     - Bench runs ``test=core_reset`` and ``test=errors``
+   * - DR-4
+     - A setting written over the ring, then a core reset alone: the core's
+       copy returns to its default while a ring read returns the written
+       value. A ring reset alone leaves the core with the old value.
+     - Medium
+     - The settings cross continuously, so the core's copy converges after
+       either reset. The engine latches them at each utterance.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``
+   * - DR-5
+     - N = 12: lane 5 has a state in pass 0 and none in pass 1. A gate that
+       closes when the pass counter moves freezes dimensions 24 to 31 still
+       in the pipeline.
+     - Medium
+     - Each lane's enable follows a valid bit carried down its pipeline, so
+       the gate closes only after the pass's b is stored.
+     - Bench run ``test=gating`` on RTL and on the netlists (gate
+       simulation in sign-off)
+   * - DR-6
+     - A 210 um channel holds two lanes and their macro ties at about 78%
+       before the clock tree and repair, and over 100% with 40 um halos.
+     - High
+     - About 300 um between facing macros with 20 um halos, about 63%
+       before the tree and repair.
+     - Channel density of the first placement run in ``runs/``
+   * - DR-7
+     - 2,200 x 1,470 um at 50% leaves 15.3 um2 a cell, where the kit gives
+       about 22 um2 with scan flops and no full adder.
+     - Medium
+     - About 2,350 x 1,565 um, computed by ``scripts/outline.py`` from the
+       first synthesis.
+     - First-synthesis run record, outline in ``runs/``
+   * - DR-8
+     - The estimate left out about 310 ties for 2,446 tied macro pins,
+       ties on the reset pins of registers without reset, and fanout-8 trees
+       for scan enable, reset and clock.
+     - Medium
+     - Logic cells are counted as sign-off counts them, ties and buffers
+       apart, and the specification says which registers have a reset.
+     - First-synthesis run record
+   * - SR-1
+     - After a core reset the tail of a vocabulary (words 402 to 1,000) or
+       of an utterance (frames 61 to 100) is accepted as a whole one, and
+       the wrong result shows no error.
+     - High
+     - Start markers ``feat_first`` and ``model_tuser``. After a core
+       reset each input discards beats up to its next start marker.
+     - Bench run ``test=core_reset``
+   * - SR-2
+     - The dropped last word of a vocabulary takes the last-word flag with
+       it, so the engine waits for another word and never sends results.
+     - High
+     - A dropped word whose header has the last flag leaves an end marker
+       in slot order, and the engine finishes there.
+     - Bench run ``test=errors``
+   * - SR-3
+     - After a core reset alone the first utterance can arrive before the
+       ring has sent the settings again, and is scored with defaults.
+     - Medium
+     - ``feat_ready`` stays low until the core holds the settings
+       (``STATUS.SETTINGS``).
+     - Bench run ``test=core_reset``
+   * - SR-4
+     - With fewer than four words scored the number of result beats was
+       not defined, so a receiver that counts four takes the next
+       utterance's beats.
+     - Medium
+     - Exactly four beats, and empty ranks carry word 14'h3FFF and score
+       32'hFFFFFFFF, which no scored word reaches.
+     - Bench run ``test=errors``
