@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a scan bypass.
+module reset_synchronizer (
+    input  wire clock,
+    input  wire reset_in_n,
+    input  wire test_mode,
+    output wire reset_out_n
+);
+
+    reg first_stage;   // may go metastable on release, read only by second_stage
+    reg second_stage;
+
+    always @(posedge clock or negedge reset_in_n) begin
+        if (!reset_in_n) begin
+            first_stage <= 1'b0;
+            second_stage <= 1'b0;
+        end else begin
+            first_stage <= 1'b1;
+            second_stage <= first_stage;
+        end
+    end
+
+    // In scan modes the reset comes straight from the pin so that the tester controls it.
+    assign reset_out_n = test_mode ? reset_in_n : second_stage;
+
+endmodule
