@@ -1,0 +1,90 @@
+// Four-phase request and acknowledge crossing for a word of held data.
+module handshake_crossing #(
+    parameter WIDTH = 16
+) (
+    input  wire             source_clock,
+    input  wire             source_reset_n,
+    input  wire [WIDTH-1:0] source_data,
+    output wire             source_load,        // source_data taken this cycle
+    input  wire             destination_clock,
+    input  wire             destination_reset_n,
+    output reg  [WIDTH-1:0] destination_data,
+    output reg              destination_update  // destination_data renewed this cycle
+);
+
+    reg  [1:0]      settle;
+    reg             request;
+    reg [WIDTH-1:0] held_data;
+    wire            acknowledge_synced;
+    reg             acknowledge;
+    wire            request_synced;
+    wire            capture;
+
+    // SOURCE SIDE
+    bit_synchronizer u_acknowledge_synchronizer (
+        .clock    (source_clock),
+        .reset_n  (source_reset_n),
+        .data_in  (acknowledge),
+        .data_out (acknowledge_synced)
+    );
+
+    // After a source reset the acknowledge may still be high from the last
+    // transfer. The first load waits two cycles, until the synchronizer shows
+    // the real level, so that it never changes data under a capture.
+    always @(posedge source_clock or negedge source_reset_n) begin
+        if (!source_reset_n) begin
+            settle <= 2'b00;
+        end else begin
+            settle <= {settle[0], 1'b1};
+        end
+    end
+
+    assign source_load = settle[1] && !request && !acknowledge_synced;
+
+    always @(posedge source_clock or negedge source_reset_n) begin
+        if (!source_reset_n) begin
+            request <= 1'b0;
+        end else if (source_load) begin
+            request <= 1'b1;
+        end else if (acknowledge_synced) begin
+            request <= 1'b0;
+        end
+    end
+
+    // Held data has no reset, so a source reset never changes a word that
+    // the destination may be capturing.
+    always @(posedge source_clock) begin
+        if (source_load) begin
+            held_data <= source_data;
+        end
+    end
+
+    // DESTINATION SIDE
+    bit_synchronizer u_request_synchronizer (
+        .clock    (destination_clock),
+        .reset_n  (destination_reset_n),
+        .data_in  (request),
+        .data_out (request_synced)
+    );
+
+    assign capture = request_synced && !acknowledge;
+
+    always @(posedge destination_clock or negedge destination_reset_n) begin
+        if (!destination_reset_n) begin
+            acknowledge <= 1'b0;
+            destination_update <= 1'b0;
+        end else begin
+            acknowledge <= request_synced;
+            destination_update <= capture;
+        end
+    end
+
+    always @(posedge destination_clock or negedge destination_reset_n) begin
+        if (!destination_reset_n) begin
+            destination_data <= {WIDTH{1'b0}};
+        end else if (capture) begin
+            destination_data <= held_data;
+        end
+    end
+
+endmodule
