@@ -1,0 +1,360 @@
+set faults {}
+set utilization_target 50.0
+set utilization_band {-2.0 5.0}      ;# ties, port buffers and placement repair add area
+set channel_range {260.0 340.0}      ;# between the facing pin edges of a model pair
+
+proc fault {message} {
+  global faults
+  lappend faults $message
+  puts "FAIL  $message"
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Lowest and highest routing level of a wire shape or via
+proc levels {shape} {
+  if {![$shape isVia]} {
+    set level [[$shape getTechLayer] getRoutingLevel]
+    return [list $level $level]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    if {[string match *dbSBox* $shape]} {
+      set via [$shape getBlockVia]
+    } else {
+      set via [$shape getVia]
+    }
+  }
+  return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+}
+
+proc covers {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  return [expr {$ox0 <= $ix0 && $oy0 <= $iy0 && $ox1 >= $ix1 && $oy1 >= $iy1}]
+}
+
+# SETTINGS AND LAYOUT
+# Only the settings in use are taken from the flow's variable file, since
+# some of its other lines are not valid Tcl.
+set settings {TECH_LEF SC_LEF ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER}
+set file [open $::env(CHECK_VARS)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set env\((\w+)\) } $line -> name] && $name in $settings} {
+    eval $line
+  }
+}
+close $file
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+lassign $core core_x0 core_y0 core_x1 core_y1
+set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+
+# KEEP-OUT
+set side [expr {($die_y1 - $die_y0) / 4.0}]
+set keepout [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1]
+lassign $keepout keepout_x0 keepout_y0
+puts [format "keep-out %.2f um square at %.2f %.2f" $side $keepout_x0 $keepout_y0]
+
+set covered 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers [box_um [$blockage getBBox]] $keepout]} {
+    set covered 1
+  }
+}
+if {!$covered} {
+  fault "no placement blockage covers the keep-out"
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [covers [box_um $box] $keepout]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fault "no routing blockage on $layer covers the keep-out"
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [box_um [$row getBBox]] $keepout]} {
+    fault "row [$row getName] reaches into the keep-out"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[overlaps [box_um [$inst getBBox]] $keepout]} {
+    fault "instance [$inst getName] lies in the keep-out"
+  }
+}
+
+set shape [odb::dbShape]
+set low_wires 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[lindex [levels $shape] 0] < $metal5 && [overlaps [box_um [$shape getBox]] $keepout]} {
+        incr low_wires
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[lindex [levels $box] 0] < $metal5 && [overlaps [box_um $box] $keepout]} {
+        incr low_wires
+      }
+    }
+  }
+}
+if {$low_wires > 0} {
+  fault "$low_wires wires or vias below Metal5 in the keep-out"
+}
+
+# UTILIZATION
+# (standard cells + macros) over (core area less the keep-out inside the core)
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set inside_x [expr {max(0.0, min($core_x1, $die_x1) - max($core_x0, $keepout_x0))}]
+set inside_y [expr {max(0.0, min($core_y1, $die_y1) - max($core_y0, $keepout_y0))}]
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $inside_x * $inside_y}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
+puts [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, free core %.0f um2)" \
+  $utilization $cell_area $macro_area $free_area]
+lassign $utilization_band below above
+if {$utilization < $utilization_target + $below || $utilization > $utilization_target + $above} {
+  fault [format "utilization %.1f %% lies outside %.1f to %.1f %%" $utilization \
+    [expr {$utilization_target + $below}] [expr {$utilization_target + $above}]]
+}
+
+# PINS
+set groups {
+  north {feat_*}
+  west  {model_*}
+  east  {result_*}
+  south {ring_in_* ring_out_*}
+  south {*}
+}
+set counts {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  if {[llength $boxes] == 0} {
+    fault "pin $name has no shape"
+    continue
+  }
+  if {$supply} {
+    foreach box $boxes {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        fault "supply pin $name has a shape on [[$box getTechLayer] getName]"
+      }
+    }
+    continue
+  }
+
+  foreach {edge patterns} $groups {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      break
+    }
+  }
+  dict incr counts $edge
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    lassign [box_um $box] x0 y0 x1 y1
+    if {[$layer getRoutingLevel] > $metal5} {
+      fault "pin $name is on [$layer getName], above Metal5"
+    }
+    switch $edge {
+      north { set on_edge [expr {$y1 == $die_y1}] }
+      south { set on_edge [expr {$y0 == $die_y0}] }
+      west  { set on_edge [expr {$x0 == $die_x0}] }
+      east  { set on_edge [expr {$x1 == $die_x1}] }
+    }
+    if {!$on_edge} {
+      fault [format "pin %s at %.2f %.2f is not on the %s edge" $name $x0 $y0 $edge]
+    }
+    if {($y1 == $die_y1 && $x1 > $keepout_x0) || ($x1 == $die_x1 && $y1 > $keepout_y0)} {
+      fault [format "pin %s at %.2f %.2f lies along the keep-out" $name $x0 $y0]
+    }
+  }
+}
+puts "pins by edge: $counts"
+
+# MACROS
+set model_macros {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  set box [box_um [$inst getBBox]]
+  set orient [$inst getOrient]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fault "macro $name is not fixed"
+  }
+  if {![covers $core $box]} {
+    fault "macro $name is not inside the core"
+  }
+  foreach other $macros {
+    if {[overlaps $box [lindex $other 1]]} {
+      fault "macro $name overlaps [lindex $other 0]"
+    }
+  }
+  lappend macros [list $name $box]
+  if {[string match *_1P_512x64_* [$master getName]]} {
+    # Feature macros: along the north edge with their pins facing south
+    if {$orient ne "R0"} {
+      fault "feature macro $name is $orient, not R0"
+    }
+    if {[lindex $box 3] < [lindex $core 3] - 20.0} {
+      fault "feature macro $name does not stand at the north edge"
+    }
+  } elseif {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    dict set model_macros $lane [list $name $orient $box]
+  } else {
+    fault "macro $name is neither a feature nor a model memory"
+  }
+}
+
+# Lane 2p faces south (R0) above lane 2p+1, which faces north (MX).
+foreach lane [lsort -integer [dict keys $model_macros]] {
+  lassign [dict get $model_macros $lane] name orient box
+  set planned [expr {$lane % 2 ? "MX" : "R0"}]
+  if {$orient ne $planned} {
+    fault "model macro $name is $orient, not $planned"
+  }
+  if {$lane % 2 == 0} {
+    set partner [expr {$lane + 1}]
+    if {![dict exists $model_macros $partner]} {
+      fault "model macro $name has no partner for lane $partner"
+      continue
+    }
+    lassign [dict get $model_macros $partner] partner_name partner_orient partner_box
+    set channel [expr {[lindex $box 1] - [lindex $partner_box 3]}]
+    lassign $channel_range low high
+    if {[lindex $box 0] != [lindex $partner_box 0] || $channel < $low || $channel > $high} {
+      fault [format "lanes %d and %d do not face each other across a %.0f to %.0f um channel (%.1f um)" \
+        $lane $partner $low $high $channel]
+    } else {
+      puts [format "lanes %d and %d face each other across %.1f um" $lane $partner $channel]
+    }
+  }
+}
+
+# SCAN
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_df} $master_name]} {
+    incr plain_flops
+    if {$plain_flops <= 10} {
+      fault "flop [$inst getName] is a $master_name, not a scan flop"
+    }
+  } elseif {[regexp {^sg13g2_sdf} $master_name]} {
+    incr scan_flops
+    foreach pin {SCE SCD} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        fault "scan flop [$inst getName] has $pin open"
+      }
+    }
+  }
+}
+if {$plain_flops > 10} {
+  fault "[expr {$plain_flops - 10}] more flops are not scan flops"
+}
+if {$scan_flops == 0} {
+  fault "no scan flops"
+}
+puts "scan flops $scan_flops"
+
+# ROUTING LAYERS
+if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+  fault "the flow routes up to $::env(MAX_ROUTING_LAYER), not Metal5"
+}
+set lowest [$tech findLayer $::env(MIN_ROUTING_LAYER)]
+if {$lowest eq "NULL" || [$lowest getRoutingLevel] > $metal5} {
+  fault "the flow's lowest routing layer $::env(MIN_ROUTING_LAYER) is not between Metal1 and Metal5"
+}
+set high_wires 0
+set top_metal2 0
+set top_metal2_level [[$tech findLayer TopMetal2] getRoutingLevel]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[lindex [levels $shape] 1] > $metal5} {
+        incr high_wires
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[lindex [levels $box] 1] >= $top_metal2_level} {
+        incr top_metal2
+      }
+    }
+  }
+}
+if {$high_wires > 0} {
+  fault "$high_wires signal wires or vias above Metal5"
+}
+if {$top_metal2 > 0} {
+  fault "$top_metal2 supply shapes on TopMetal2"
+}
+
+# VERDICT
+if {[llength $faults] > 0} {
+  puts "floorplan check: FAIL, [llength $faults] faults"
+  exit 1
+}
+puts "floorplan check: PASS"

@@ -1,0 +1,47 @@
+#!/bin/sh
+# Usage: check_floorplan_faults.sh TOOL PLACED_DEF VARS WORK_DIR
+set -eu
+tool=$1
+good=$2
+vars=$3
+work=$4
+check=$(cd "$(dirname "$0")/.." && pwd)/scripts/check_floorplan.tcl
+mkdir -p "$work"
+
+# FLIPPED MACRO
+# Lane 0's model memory turned to face north like its partner.
+awk '$1 == "-" && $2 ~ /^g_lane\\?\[0\\?\]\..*u_macro$/ { sub(/\) N ;$/, ") FS ;") } { print }' \
+  "$good" > "$work/flipped.def"
+
+# MOVED PIN
+# feat_valid moved along the north edge to 20 um from the northeast corner.
+awk '
+  /^UNITS DISTANCE MICRONS/ { dbu = $4 }
+  /^DIEAREA/ { die_x = $7 }
+  $1 == "-" && $2 == "feat_valid" && $3 == "+" { pin = 1 }
+  pin && /\+ (FIXED|PLACED) \(/ { $4 = die_x - 20 * dbu; pin = 0 }
+  { print }
+' "$good" > "$work/moved.def"
+
+status=0
+for case in flipped moved; do
+  if cmp -s "$good" "$work/$case.def"; then
+    echo "faults: the $case case changed nothing in $good"
+    status=1
+    continue
+  fi
+  case $case in
+    flipped) expected='model macro g_lane.*\[0.* is MX, not R0' ;;
+    moved) expected='pin feat_valid .* lies along the keep-out' ;;
+  esac
+  if CHECK_DEF="$work/$case.def" CHECK_VARS="$vars" "$tool" -exit -no_init "$check" > "$work/$case.log" 2>&1; then
+    echo "faults: the check passed the $case layout"
+    status=1
+  elif grep -q "$expected" "$work/$case.log"; then
+    echo "faults: $case caught: $(grep -m1 "$expected" "$work/$case.log")"
+  else
+    echo "faults: the check failed the $case layout without naming the fault, see $work/$case.log"
+    status=1
+  fi
+done
+exit $status
