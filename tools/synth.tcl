@@ -15,10 +15,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # Pads, hold-only delay cells, scan flops, latches and tri-states are left to later steps or never used.
-# sg13g2_dfrbp_2 and the gates and sighold follow the layout platform's own list.
+# sg13g2_lgcp_1, sighold and dfrbp_2 follow the layout platform's own list.
 set dont_use {
     sg13g2_IOPad*
-    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdf* sg13g2_dlygate*
     sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn* sg13g2_einvn*
@@ -29,6 +29,10 @@ set_thread_count [dict get $settings -threads]
 read_liberty -dont_use $dont_use \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     {*}[lmap macro $macros { string cat $kit/sg13g2_sram/lib/ $macro _slow_1p08V_125C.lib }]
+
+# The library bars the scan clock gate, which the RTL places by hand. No gate is inferred, since
+# clock gating stays off.
+unset_dont_use sg13g2_slgcp_1
 
 # Without the LEF views the estimate falls back to the library's wire load model, which overstates a large block.
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -62,7 +66,13 @@ read_sdc -read_dir /opt/signoff [dict get $settings -sdc]
 
 # CLOCK CELLS
 # Kept even where an enable is constant, so that the clock tree sees every gate of the RTL.
-set clock_cells [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
+set clock_cells {}
+foreach cell [get_cells -hierarchical -quiet *.u_cell] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        lappend clock_cells $cell
+    }
+}
+puts "clock gate cells kept: [llength $clock_cells]"
 if {[llength $clock_cells]} {
     set_dont_touch $clock_cells
 }

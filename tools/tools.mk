@@ -31,8 +31,10 @@ RTL_LINT = $(SYNTH_EXE) lint --top draytonite --rules chip --portable --empty-bl
 ifdef SYNTH_DIR
 
 # SYNTHESIS
+# A dropped constraint or a guessed setting stops the run. GUESS-203 stays a warning, since the clock
+# transition limit is meant for the layout alone.
 $(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_LIST) $(RTL_SOURCES) | $(SYNTH_DIR)/
-	$(SYNTH_EXE) tools/synth.tcl -lanes $(LANES) -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) \
+	$(SYNTH_EXE) --no-guess --allow GUESS-203 tools/synth.tcl -lanes $(LANES) -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) \
 		-files $(RTL_LIST) -sdc $(SDC_FILE) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04|PROOF-001" $(SYNTH_DIR)/synth.log || true
