@@ -89,9 +89,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports feat_ready]
 
 # MODEL STREAM
 set model_inputs [get_ports {model_tvalid model_tuser model_tlast model_tdata[*]}]
-set_input_delay {*}$core_outside -max $timing_model_budget $timing_model_inputs
-set_input_delay {*}$core_outside -min 0.0 $timing_model_inputs
-set_output_delay {*}$core_outside -max $timing_model_budget [get_ports model_tready]
+set_input_delay {*}$core_outside -max $model_budget $model_inputs
+set_input_delay {*}$core_outside -min 0.0 $model_inputs
+set_output_delay {*}$core_outside -max $model_budget [get_ports model_tready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports model_tready]
 
 # RESULT OUTPUT
