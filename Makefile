@@ -1,5 +1,5 @@
 LANES ?= 8
-BUILD := build
+BUILD := $(CURDIR)/build
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
