@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(PNR_EXE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOW_START = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_START = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/outline.json
 
 .PHONY: floorplan place cts route gds flow-tool
 
@@ -41,6 +41,12 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# A new outline redoes the floorplan and all after it.
+$(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 
 # STAGES
 floorplan: flow-tool $(FLOW_START)
