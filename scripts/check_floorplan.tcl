@@ -264,6 +264,7 @@ foreach inst [$block getInsts] {
 }
 
 # Lane 2p faces south (R0) above lane 2p+1, which faces north (MX).
+set channels {}
 foreach lane [lsort -integer [dict keys $model_macros]] {
   lassign [dict get $model_macros $lane] name orient box
   set planned [expr {$lane % 2 ? "MX" : "R0"}]
@@ -284,7 +285,44 @@ foreach lane [lsort -integer [dict keys $model_macros]] {
         $lane $partner $low $high $channel]
     } else {
       puts [format "lanes %d and %d face each other across %.1f um" $lane $partner $channel]
+      lappend channels [list $lane $partner [list [lindex $box 0] [lindex $partner_box 3] [lindex $box 2] [lindex $box 1]]]
     }
+  }
+}
+
+# CHANNEL DENSITY
+# Cell area in each pair's channel over the area of its rows
+proc overlap_area {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+foreach entry $channels {
+  lassign $entry lane partner area
+  lassign $area x0 y0 x1 y1
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set row_area [expr {$row_area + [overlap_area [box_um [$row getBBox]] $area]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+    set x [expr {($cx0 + $cx1) / 2.0}]
+    set y [expr {($cy0 + $cy1) / 2.0}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  if {$row_area > 0} {
+    puts [format "channel of lanes %d and %d: %.0f um2 of cells in %.0f um2 of rows, %.1f %%" \
+      $lane $partner $used $row_area [expr {100.0 * $used / $row_area}]]
   }
 }
 
