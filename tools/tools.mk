@@ -13,10 +13,8 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 
 # LAYOUT FLOW
-# The flow runs on the stock flow scripts with the router's executable in place of OpenROAD, and starts
-# from the synthesized netlist.
+# The stock flow scripts run on the layout tool's executable in place of OpenROAD.
 OPENROAD_EXE ?= $(PNR_EXE)
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
 # SIMULATION
 SIM_RUN = $(SIM_EXE) sim
