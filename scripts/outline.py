@@ -99,7 +99,7 @@ def scan_twin(master, library):
 
 
 def ceil_to(value, step):
-    return math.ceil(round(value / step, 9)) * step
+    return round(math.ceil(round(value / step, 9)) * step, 6)
 
 
 def main():
@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[], help="Liberty of the macros")
     parser.add_argument("--aspect", type=float, default=1.5, help="width over height")
     parser.add_argument("--utilization", type=float, default=0.5)
-    parser.add_argument("--margin", type=float, default=10.0, help="core margin inside the die, um")
+    parser.add_argument("--margin", type=float, default=10.0, help="least core margin inside the die, um")
     parser.add_argument("--keepout-share", type=float, default=0.25, help="keep-out side over die height")
     parser.add_argument("--json", required=True)
     parser.add_argument("--mk")
@@ -157,21 +157,22 @@ def main():
     needed = (standard_scan_area + macro_area) / args.utilization
 
     # OUTLINE
-    # (aspect H - 2m)(H - 2m) - (share H - m)^2 = needed, solved for the die height H.
-    m = args.margin
+    # The margins are whole sites and whole rows, so that rows and tracks start on one grid.
+    # (aspect H - 2 mx)(H - 2 my) - (share H - mx)(share H - my) = needed, solved for the die height H.
+    mx = ceil_to(args.margin, SITE_WIDTH)
+    my = ceil_to(args.margin, ROW_HEIGHT)
     share = args.keepout_share
     a = args.aspect - share * share
-    b = -(2 * m * args.aspect + 2 * m - 2 * share * m)
-    c = 4 * m * m - m * m - needed
+    b = -(2 * args.aspect * my + 2 * mx - share * (mx + my))
+    c = 3 * mx * my - needed
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
 
-    core_width = ceil_to(args.aspect * height - 2 * m, SITE_WIDTH)
-    core_height = ceil_to(height - 2 * m, ROW_HEIGHT)
-    die_width = round(core_width + 2 * m, 3)
-    die_height = round(core_height + 2 * m, 3)
+    core_width = ceil_to(args.aspect * height - 2 * mx, SITE_WIDTH)
+    core_height = ceil_to(height - 2 * my, ROW_HEIGHT)
+    die_width = round(core_width + 2 * mx, 3)
+    die_height = round(core_height + 2 * my, 3)
     keepout_side = round(share * die_height, 3)
-    inside = max(keepout_side - m, 0.0)
-    free_area = core_width * core_height - inside * inside
+    free_area = core_width * core_height - max(keepout_side - mx, 0.0) * max(keepout_side - my, 0.0)
     achieved = (standard_scan_area + macro_area) / free_area
 
     result = {
@@ -190,9 +191,9 @@ def main():
         "aspect": args.aspect,
         "utilization_target": args.utilization,
         "utilization": round(achieved, 4),
-        "margin_um": m,
+        "margin_um": [round(mx, 3), round(my, 3)],
         "die_um": [0.0, 0.0, die_width, die_height],
-        "core_um": [m, m, round(m + core_width, 3), round(m + core_height, 3)],
+        "core_um": [round(mx, 3), round(my, 3), round(mx + core_width, 3), round(my + core_height, 3)],
         "keepout_side_um": keepout_side,
         "keepout_um": [round(die_width - keepout_side, 3), round(die_height - keepout_side, 3), die_width, die_height],
     }
@@ -210,7 +211,7 @@ def main():
           f"flops {result['flops']}  macros {result['cells']['macro']}")
     print(f"standard cells {standard_area:.0f} um2, {standard_scan_area:.0f} um2 after scan substitution, "
           f"macros {macro_area:.0f} um2")
-    print(f"die {die_width:g} x {die_height:g} um, core margin {m:g} um, keep-out {keepout_side:g} um, "
+    print(f"die {die_width:g} x {die_height:g} um, core margins {mx:g} and {my:g} um, keep-out {keepout_side:g} um, "
           f"utilization {achieved:.2%}")
     return 0
 
