@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time against the
-requirements and the plan alone, by working concrete cases through it. Each
-finding below was shown with a failing case. The plan was fixed as stated, and
+requirements and the plan alone, by working concrete cases through it. The
+floorplan was reviewed again when trial synthesis chose 6 lanes (items FR-1
+to FR-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -112,3 +113,36 @@ the finding.
      - Exactly four beats, and empty ranks carry word 14'h3FFF and score
        32'hFFFFFFFF, which no scored word reaches.
      - Bench run ``test=errors``
+   * - FR-1
+     - With 6 lanes the outline is 1,460 um high, and two tiers of pairs
+       leave a 274 um channel. Two 6-lane lanes are about 120,200 um2, so a
+       channel starts at 74% and spills about 12% of its cells away from the
+       macro pins at a placement density of 0.65.
+     - High
+     - Lanes 0 to 3 in one tier of two pairs with 325 um channels (about
+       60%), the macros of lanes 4 and 5 along the south edge with their
+       lanes above them.
+     - Channel densities of the placement run in ``runs/``, printed by
+       ``scripts/check_floorplan.tcl``
+   * - FR-2
+     - Stacked tiers abut: the MX macro of one pair touches the R0 macro of
+       the next, and the two-port macro's Metal2 lies within 0.03 um of its
+       edge, which gives 1,034 Metal2 spacing errors at 0.06 um.
+     - High
+     - Every macro keeps its 20 um halo to the next.
+     - Macro spacing in ``scripts/check_floorplan.tcl``, DRC in sign-off
+   * - FR-3
+     - The build defaulted to 8 lanes in the RTL and the make files, so a
+       clean build made the 10-macro design while the documents describe
+       the 6-lane one.
+     - Medium
+     - 6 is the default everywhere, and the floorplan check counts the model
+       macros.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - FR-4
+     - The outline was 2,186.24 x 1,460.18 um, a ratio of 1.4972, because
+       height and width were rounded up separately.
+     - Low
+     - The height is rounded to the rows first and the width derived from
+       it.
+     - ``scripts/outline.py``, aspect ratio in ``scripts/check_floorplan.tcl``

@@ -316,10 +316,11 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle (wider than tall). The starting utilization is
-(standard-cell area after synthesis and scan-flop substitution, plus the ten
-macros) over (core area less the keep-out), 50%. The first synthesis computes
-the outline by script (``scripts/outline.py``). With about 690,000 um2 of
-cells and 1,070,340 um2 of macros that is about 2,350 by 1,565 um.
+(standard-cell area after synthesis and scan-flop substitution, plus the
+macros) over (core area less the keep-out), 50%. ``scripts/outline.py``
+computes the outline from the synthesized netlist. For the 6-lane design
+that is 2,186 x 1,460 um with a keep-out of 365 um (run record
+``runs/001-first-synthesis.rst``).
 
 Macros block Metal1 to Metal4 and keep all their pins on one edge, so signals
 cross them only east to west on Metal5, and north-to-south routes exist only
@@ -330,22 +331,39 @@ in the columns that no macro row spans. The floorplan follows the data flow:
   placement blockage and routing blockages on Metal1 to Metal4, and no pin
   lies on the north or east edge along it.
 - The two feature memories sit along the north edge, pins facing south, with
-  a gap of about 70 um between them for the feature pins (68 pins at two
-  tracks' pitch). The gap lies over a central spine about 170 um wide.
-- Below them a band of about 100 um holds the read registers, the dimension
-  select, the broadcast register and the engine control. The broadcast leaves
-  the band down the spine.
-- The model memories form facing pairs (one R0 with pins down above one MX
-  with pins up), two pairs stacked on each side of the spine for 8 lanes.
-  Each pair's channel is about 300 um between the facing macros (260 um clear
-  of 20 um halos) and holds the two lanes of its macros, at about 63% before
-  the clock tree and repair.
+  a gap of 70 um between them for the feature pins (68 pins at two tracks'
+  pitch). The gap lies over a central spine 170 um wide.
+- Below them a band holds the read registers, the dimension select, the
+  broadcast register and the engine control. The broadcast leaves the band
+  down the spine.
+- The model memories of lanes 0 to 3 form two facing pairs (one R0 with pins
+  down above one MX with pins up) in one tier below the band, pair 0 west of
+  the spine and pair 1 east of it. Each channel holds the two lanes of its
+  macros.
+- The model memories of lanes 4 and 5 stand along the south edge, pins up,
+  west and east of the spine. Lanes 4 and 5 fill the region between them and
+  the pairs above.
 - The loader stands in a west column beside the model stream pins. The
-  Viterbi unit, the sorter and the result port stand in the east column below
-  the keep-out, beside the result pins, and the ring node at the south end of
-  that column, beside the ring pins.
+  Viterbi unit, the sorter and the result port stand in the east column
+  below the keep-out, beside the result pins, and the ring node at the south
+  end of that column, beside the ring pins.
 - Clock and test pins sit on the south edge at the foot of the spine, so the
   clock trunk runs up the spine.
+
+A 6-lane lane is about 60,000 um2 after scan-flop substitution (its cells
+attributed by connection in the 6-lane netlist), so the two lanes of a pair
+are about 120,000 um2. At 60% of the clear channel, 703 um wide, that is
+285 um clear, or 325 um between facing macros with 20 um halos. The vertical
+stack of a core 1,436 um high is the top margin (15 um), the feature
+memories (191.3 um), 15 um, the band (60 um), 15 um, the pair (137.0 +
+325 + 137.0 um), the lower lane region (389 um), the south macros
+(137.0 um) and a south margin of 15 um. The lower region gives each of lanes
+4 and 5 about 245,000 um2, so they start at about 25%. The columns are the
+west column (120 um), a macro (703 um), the spine (170 um), a macro (703 um)
+and the east column (the rest, about 470 um).
+
+Two macros never abut: DRC sees the Metal2 inside the two-port macro within
+0.03 um of its edge, so every macro keeps its 20 um halo to the next.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
