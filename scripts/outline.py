@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the block outline from the area of a synthesized netlist.
-
-Every flip-flop is counted at the area of its scan twin, since the flow swaps
-them after the floorplan. The outline is width:height = aspect, and the
-keep-out is a square at the northeast corner of the die, a quarter of the die
-height on a side. The starting utilization is (standard cells after scan
-substitution + macros) / (core area - keep-out inside the core).
-"""
+"""Derive the block outline from the area of a synthesized netlist."""
 
 import argparse
 import json
@@ -103,7 +96,7 @@ def ceil_to(value, step):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="draytonite")
     parser.add_argument("--cells", required=True, help="Liberty of the standard cells")
@@ -144,6 +137,7 @@ def main():
             kind = "logic"
         figures[kind]["cells"] += number
         figures[kind]["area_um2"] += number * info["area"]
+        # Every flop is counted at its scan twin's area, since the flow swaps them after the floorplan.
         if info["flop"] and kind == "logic":
             twin = scan_twin(master, standard)
             twins[master] = twin
@@ -157,7 +151,8 @@ def main():
     needed = (standard_scan_area + macro_area) / args.utilization
 
     # OUTLINE
-    # The margins are whole sites and whole rows, so that rows and tracks start on one grid.
+    # The margins are whole sites and whole rows, so that rows and tracks start on one grid. The keep-out
+    # is a square at the northeast corner of the die, and only its part inside the core counts:
     # (aspect H - 2 mx)(H - 2 my) - (share H - mx)(share H - my) = needed, solved for the die height H.
     mx = ceil_to(args.margin, SITE_WIDTH)
     my = ceil_to(args.margin, ROW_HEIGHT)
