@@ -1,4 +1,4 @@
-LANES ?= 8
+LANES ?= 6
 BUILD := $(CURDIR)/build
 
 export PDK_ROOT ?= /opt/pdk
