@@ -1,6 +1,6 @@
 // Draytonite-ASR, a continuous-HMM word recognition engine.
 module draytonite #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
