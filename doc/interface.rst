@@ -48,7 +48,8 @@ Port               Dir    Width  Function
 An utterance is T frames (1 to 128) of 8 beats each. Beat k of a frame holds
 dimensions 4k to 4k+3, dimension 4k+i in bits 16i+15 to 16i, each a signed
 Q8.8 value. ``feat_first`` is high on beat 0 of frame 0 and ``feat_last`` on
-beat 7 of frame T-1.
+beat 7 of frame T-1. ``feat_first`` is read only while the port seeks the
+start of an utterance after a core reset.
 
 Model stream (west edge)
 ........................
@@ -118,7 +119,8 @@ Normal operation
    their start marker (``feat_first``, ``model_tuser``).
 2. The feature port accepts one utterance. Once ``feat_last`` is taken,
    ``feat_ready`` stays low until the last result beat has been taken. The
-   engine latches ``CTRL`` and ``THRESHOLD`` at that ``feat_last``.
+   engine latches ``CTRL`` and ``THRESHOLD`` in the cycle after that
+   ``feat_last`` is taken.
 3. The model stream is accepted whenever one of the two word slots is free,
    independently of the feature port. Words of a vocabulary may arrive before
    the utterance that they are scored against.
@@ -130,12 +132,14 @@ Normal operation
    A rank with no such word carries word 14'h3FFF and score 32'hFFFFFFFF,
    which no scored word can reach (the largest score of 128 frames is below
    2.2e9).
-6. After the fourth beat is taken, the engine is idle and ``feat_ready`` rises
-   again.
+6. ``BEST`` takes the word of rank 0 when the first beat is sent. After the
+   fourth beat is taken, the engine is idle and ``feat_ready`` rises again two
+   cycles later.
 
-A 16-state word over T frames takes at most 64T + 80 core cycles with 8 lanes
-(96T + 80 with 6), counted while its model is staged. Below T = 8 with 8
-lanes the model stream, at one beat a cycle, sets the word rate instead.
+A 16-state word over T frames takes at most 96T + 80 core cycles with the
+6 lanes built (64T + 80 with 8), counted while its model is staged. Below
+T = 6 the model stream, at one beat a cycle and 545 beats for 16 states,
+sets the word rate instead.
 
 Errors
 ------
@@ -205,8 +209,8 @@ a read request leaves as a read response whose data beat is the register's
 value. Acknowledges, responses and packets for other nodes pass unchanged. A
 valid beat after an idle cycle or after a complete packet is a header. If
 ``ring_in_valid`` is low in the cycle after a header, the packet ends there:
-a write request writes nothing, and a read response is still completed with
-its data beat.
+an addressed write request writes nothing and leaves as a lone acknowledge
+header, and a read response is still completed with its data beat.
 
 Registers
 .........
@@ -214,7 +218,7 @@ Registers
 =======  ==============  ======  =========  ================================================
 Addr     Name            Access  Default    Content
 =======  ==============  ======  =========  ================================================
-8'h00    ``ID``          RO      16'hD718   {8'hD7, revision 4'h1, lane count 4'h8}
+8'h00    ``ID``          RO      16'hD716   {8'hD7, revision 4'h1, lane count 4'h6}
 8'h01    ``CTRL``        RW      16'h0001   [0] GATE: 1 lets the lane and engine clock gates
                                             close when idle, 0 holds them open.
                                             [15:1] read as written, no effect

@@ -108,7 +108,7 @@ Module                    Content
                           slot release, engine and lane clock gate enables
 ``result_port``           Four result beats through an output register
 ``register_ring``         Ring node, ring registers and the two handshake crossings
-``skid_buffer``           Two-entry input register of the feature and model ports
+``skid_buffer``           One-entry input register of the feature and model ports
 ``clock_gate``            Wrapper of the scan-enabled clock gate cell sg13g2_slgcp_1
 ``clock_mux``             Wrapper of the ring clock mux (core_clk in test mode)
 ``bit_synchronizer``      Two-flop synchronizer
@@ -137,8 +137,10 @@ Stage    Content
 S0       Input registers: o from the broadcast register, {u, s} from the
          model memory's read register
 S1       d = o + u
-S2, S3   Square in two stages (partial products, then their sum and clamp)
-S4, S5   Scale in two stages (partial products, then their sum and clamp)
+S2, S3   Square: three 8 x 8 products of the bytes of the magnitude of d
+         (which saturates at d = -256.0), then their sum, truncation and clamp
+S4, S5   Scale: three 16 x 8 products of s with the bytes of q, then their
+         sum, truncation and clamp
 S6       Accumulate: a = sat(first ? w : a) + e, and b = a after the 32nd
          dimension
 =======  ==================================================================
@@ -158,18 +160,23 @@ pass of a word. Each lane reads its states' {8'h00, w} and {stay, advance}
 entries (2P reads). It keeps w in its own weight registers and passes the
 transition costs to the Viterbi unit's registers, which are free because the
 previous word's last frame is done by then. The preload and the pipeline
-drain are the overhead of a word. A 16-state word over T frames takes at most
-32PT + 80 cycles once its model is staged (64T + 80 with 8 lanes).
+drain are the overhead of a word. Words are scored strictly one after
+another, and every pass runs even when no lane is live in it, so a word of N
+states takes 2P + 32PT + 16 + N cycles when the next word is already staged.
+A 16-state word takes 96T + 38 cycles with 6 lanes (12,326 at T = 128) and
+64T + 36 with 8, inside the bounds of 96T + 80 and 64T + 80.
 
 Viterbi unit
 ............
 
 The Viterbi unit holds stay and advance for 16 states, a buffer of 16 b
-values and 16 path costs. A lane writes b of state l + kL when its pass k
-ends. When the last pass of frame t has written its b values, the unit
+values and 16 path costs. The engine control takes the b values of all lanes
+11 cycles after a pass's last dimension is issued. When the last pass of frame t has written its b values, the unit
 updates the N path costs one state a cycle, from state N-1 down to state 0,
-so that delta_t-1(j-1) is still the old value when state j reads it. The
-add-compare-select has two stages. The update of frame t ends before frame
+so that delta_t-1(j-1) is still the old value when state j reads it. A fetch
+stage is followed by the two-stage add-compare-select and a minimum stage.
+The output cost is added to both candidates before the compare, which gives
+the same result as adding it after, because the saturated sum is monotonic. The update of frame t ends before frame
 t+1's first pass writes its b values, so one b buffer suffices. At frame 1 the
 unit loads delta(0) = b_0 and MAX for the other states. At frame T it keeps
 the running minimum over the N states, which is the word's score.
@@ -229,15 +236,21 @@ With 8 lanes a slot uses 68 entries, with 6 lanes 102. The loader sends beat
 Model loader and word slots
 ...........................
 
-The loader takes the stream through its skid buffer. A header beat is taken
-only while a slot is free. The word's entries are written to the free slot as
+The loader takes the stream through its input register. Every word between
+the pin and the engine holds a claim on a slot, and a header is taken only
+while fewer than two claims are held. A claim ends when a dropped word
+without the last flag ends, or when the engine releases the slot, so
+``model_tready`` is low on a header exactly while two words hold or wait for
+slots. The word's entries are written to the free slot as
 they arrive, through a pipeline register at the mouth of each lane pair's
 channel. At a ``model_tlast`` on beat 1 + 34N the slot becomes full, with its
 descriptor (word index, N, last flag). A word that breaks the rules in
 ``doc/interface.rst`` leaves the slot free and counts an error. If its header
 had the last flag, the slot is marked full as an end marker with no word, so
-the vocabulary still ends in stream order. The engine frees a slot once it has
-issued the last read of that word, or at once for an end marker.
+the vocabulary still ends in stream order. A staged word is ready in the
+cycle its last entry is written. The engine frees a slot in the cycle after
+it issues the word's last read, or at once for an end marker, and the loader
+cannot write it for at least four more cycles.
 
 After a core reset the loader discards beats up to a beat with
 ``model_tuser`` high, which it takes as a header. The feature buffer likewise
@@ -251,8 +264,12 @@ Errors
 An utterance whose ``feat_last`` is not on beat 7, or which reaches a 129th
 frame, is dropped up to its ``feat_last``. A word whose N is 0 or above 16, or
 whose ``model_tlast`` is not on beat 1 + 34N, is dropped up to its
-``model_tlast``. Each drop adds one to an 8-bit saturating count
-(``ERRORS.FEAT``, ``ERRORS.MODEL``).
+``model_tlast``. A header that carries ``model_tlast`` is always dropped,
+and beats after beat 1 + 34N are not written. A model error counts at the
+word's ``model_tlast``, whatever the fault, and a feature error at the
+offending beat. Each drop adds one to an 8-bit saturating count
+(``ERRORS.FEAT``, ``ERRORS.MODEL``). ``feat_first`` and ``model_tuser`` are
+ignored outside the seek after a core reset.
 
 Clocks, resets and modes
 ------------------------
@@ -284,7 +301,9 @@ after it the core sees the request still high and takes the data. The core
 sets ``STATUS.SETTINGS`` at its first settings transfer after its reset, and
 ``feat_ready`` stays low until then. A write of ``ERRORS`` sets a clear flag
 on the ring side that travels with the settings and is removed when that
-transfer is acknowledged.
+transfer is acknowledged. A ring reset drops a clear that has not been loaded
+into a transfer yet. The held data of each crossing has no reset, so a reset
+of the sending side never changes data that the other side may be capturing.
 
 The modes are ``func`` (the main mode) and ``shift`` (scan shift at 25 MHz on
 the ``core_clk`` pin, with ``test_mode`` = 1 and ``scan_en`` = 1). When
@@ -308,9 +327,13 @@ A lane's enable comes from a valid bit carried down its pipeline beside the
 data. The gate opens one cycle before the first read of a live pass (or of
 the preload) and stays open until that pass's b value is stored, so it never
 freezes dimensions still in flight at a pass or word boundary. The engine gate
-covers the feature read path, the Viterbi unit and the sorter, and is open
-from the cycle before the first read of a word's preload until the sorter has
-taken the word's score. ``CTRL.GATE`` = 0 holds every gate open.
+covers the feature read request and select pipeline, the broadcast
+register, the Viterbi unit and the sorter. It is open in the cycle that
+clears the sorter and from the first preload cycle until the sorter has
+taken the word's score. The feature memories and their read registers run
+on the free clock, because the port writes them while the engine is idle.
+Each model memory's read port and read register run on its lane's gated
+clock. ``CTRL.GATE`` = 0 holds every gate open.
 
 Floorplan
 ---------
