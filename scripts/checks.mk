@@ -1,0 +1,45 @@
+# PATHS
+CHECKS_DIR := $(BUILD)/checks
+
+CHECK_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+CHECK_LEF_ARGS = $(addprefix --lef ,$(CHECK_LEFS))
+ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: checks check-faults hold-share hold-share-faults eco-count eco-count-faults
+
+checks: xcheck scan-check hold-share
+
+check-faults: xcheck-faults scan-check-faults hold-share-faults eco-count-faults
+
+# HOLD BUFFER SHARE
+# The specification's production target is under 8% of standard-cell area.
+HOLD_DEF ?= $(ROUTED_DEF)
+HOLD_LIMIT ?= 8
+
+hold-share: $(HOLD_DEF)
+	python3 scripts/hold_share.py $(HOLD_DEF) $(CHECK_LEF_ARGS) --limit $(HOLD_LIMIT)
+
+# A limit of zero is below any measured share, and a missing layout must fail too.
+hold-share-faults: $(HOLD_DEF) | $(CHECKS_DIR)/hold/
+	if python3 scripts/hold_share.py $(HOLD_DEF) $(CHECK_LEF_ARGS) --limit 0 > $(CHECKS_DIR)/hold/zero_limit.log; then \
+	  cat $(CHECKS_DIR)/hold/zero_limit.log; echo "faults: a zero limit passed"; exit 1; fi
+	if python3 scripts/hold_share.py $(CHECKS_DIR)/hold/absent.def $(CHECK_LEF_ARGS) --limit $(HOLD_LIMIT) \
+	  > $(CHECKS_DIR)/hold/absent.log; then echo "faults: a missing layout passed"; exit 1; fi
+	tail -2 $(CHECKS_DIR)/hold/zero_limit.log
+	@echo "faults: the zero limit and the missing layout failed as expected"
+
+# ECO CHANGE COUNT
+# The specification allows at most 4% of standard cells added or moved.
+ECO_LIMIT ?= 4
+
+eco-count:
+	@test -n "$(BASE)" -a -n "$(ECO)" || { echo "eco-count: give BASE=routed base DEF and ECO=ECO DEF"; exit 1; }
+	python3 scripts/eco_count.py $(BASE) $(ECO) $(CHECK_LEF_ARGS) --limit $(ECO_LIMIT)
+
+ECO_FAULT_BASE ?= $(ROUTED_DEF)
+
+eco-count-faults: $(ECO_FAULT_BASE) | $(CHECKS_DIR)/eco/
+	python3 tests/eco_count_faults.py $(ECO_FAULT_BASE) $(CHECKS_DIR)/eco $(CHECK_LEF_ARGS)
+
+include tools/checks.mk
