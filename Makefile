@@ -27,6 +27,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # TARGETS
 lint: $(LINT_STUBS)
