@@ -5,7 +5,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = draytonite
 export DESIGN_NICKNAME = draytonite
-LANES ?= 8
+LANES ?= 6
 export LANES
 
 # The netlist comes from the project's own synthesis, which the flow does not rerun.

@@ -1,10 +1,13 @@
 # PLANNED MARGINS (um)
 set ::plan(halo) 20.0               ;# around every macro
-set ::plan(band) 100.0              ;# read registers and engine control under the feature macros
-set ::plan(channel) 300.0           ;# between the facing pin edges of a model pair
+set ::plan(margin) 15.0             ;# above the feature macros and between the tiers of the stack
+set ::plan(south_margin) 30.0
+set ::plan(band) 60.0               ;# read registers and engine control under the feature macros
+set ::plan(channel_max) 300.0       ;# between the facing pin edges of a model pair
+set ::plan(channel_min) 240.0
 set ::plan(spine) 170.0
 set ::plan(feature_gap) 70.0        ;# between the feature macros, over the spine
-set ::plan(west_column) 200.0       ;# model loader
+set ::plan(west_column) 120.0       ;# model loader
 set ::plan(pin_tracks) 2            ;# pin pitch in routing tracks
 set ::plan(feature_master) RM_IHPSG13_1P_512x64_c2_bm_bist
 set ::plan(model_master) RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -89,8 +92,8 @@ set ::plan(east_x) [snap $::plan(spine_x1) $::plan(x_pitch)]
 set ::plan(east_column_x0) [expr {$::plan(east_x) + $model_width}]
 
 # FEATURE MACROS
-# Flush with the top of the core, pins facing south, the gap centred on the spine.
-set feature_y [snap [expr {$core_y1 - $::plan(feature_height)}] $::plan(grid)]
+# One margin below the top of the core, pins facing south, the gap centred on the spine.
+set feature_y [snap [expr {$core_y1 - $::plan(margin) - $::plan(feature_height)}] $::plan(grid)]
 set half_gap [expr {$::plan(feature_gap) / 2.0}]
 set ::plan(feature_gap_x0) [expr {$::plan(spine_center) - $half_gap}]
 set ::plan(feature_gap_x1) [expr {$::plan(spine_center) + $half_gap}]
@@ -106,22 +109,36 @@ set ::plan(places) {}
 lappend ::plan(places) [list [lindex $::plan(feature_insts) 0] $west_feature_x $feature_y R0]
 lappend ::plan(places) [list [lindex $::plan(feature_insts) 1] $east_feature_x $feature_y R0]
 
-# MODEL PAIRS
-# Pair p holds lanes 2p (R0, pins down) and 2p+1 (MX, pins up). The first
-# half of the pairs stack west of the spine from the top, the rest east.
+# CHANNEL
+# The two tiers of pairs take what is left between the band and the south
+# margin. Spare height beyond the widest channel stays below the lower tier.
 set model_height $::plan(model_height)
+set ::plan(pairs_top) [snap [expr {$feature_y - 2 * $::plan(margin) - $::plan(band)}] $::plan(grid)]
+set stack_bottom [expr {$core_y0 + $::plan(south_margin) + $::plan(margin)}]
+set channel [expr {($::plan(pairs_top) - $stack_bottom) / 2.0 - 2 * $model_height}]
+if {$channel < $::plan(channel_min)} {
+  error [format "plan: the core leaves a channel of %.1f um, under %.0f um" $channel $::plan(channel_min)]
+}
+set ::plan(channel) [expr {floor(min($channel, $::plan(channel_max)) / $::plan(grid)) * $::plan(grid)}]
+puts [format "plan: channel %.2f um between facing model macros" $::plan(channel)]
+
+# MODEL PAIRS
+# Pair p holds lanes 2p (R0, pins down) and 2p+1 (MX, pins up). Pairs fill
+# the two tiers west of the spine first, then east. With 6 lanes the lower
+# east slot stays free for the Viterbi unit, the sorter and the result port.
 set ::plan(pair_height) [expr {2 * $model_height + $::plan(channel)}]
-set ::plan(pairs_top) [snap [expr {$feature_y - 2 * $::plan(halo) - $::plan(band)}] $::plan(grid)]
 set pairs [expr {$::plan(lanes) / 2}]
-set west_pairs [expr {($pairs + 1) / 2}]
+if {$pairs > 4} {
+  error "plan: $pairs model pairs do not fit two tiers on two sides of the spine"
+}
 set ::plan(channels) {}
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  if {$pair < $west_pairs} {
+  if {$pair < 2} {
     set x $::plan(west_x)
     set row $pair
   } else {
     set x $::plan(east_x)
-    set row [expr {$pair - $west_pairs}]
+    set row [expr {$pair - 2}]
   }
   set top [expr {$::plan(pairs_top) - $row * $::plan(pair_height)}]
   set upper_y [snap [expr {$top - $model_height}] $::plan(grid)]
@@ -130,9 +147,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   lappend ::plan(places) [list [lindex $::plan(model_insts) [expr {2 * $pair + 1}]] $x $lower_y MX]
   lappend ::plan(channels) [list $pair $x [expr {$lower_y + $model_height}] [expr {$x + $model_width}] $upper_y]
 }
-set ::plan(pairs_bottom) [expr {$::plan(pairs_top) - $west_pairs * $::plan(pair_height)}]
-if {$::plan(pairs_bottom) - $::plan(halo) < $core_y0} {
-  error "plan: the model pairs end at $::plan(pairs_bottom) um, below the core"
+set ::plan(pairs_bottom) [expr {$::plan(pairs_top) - 2 * $::plan(pair_height)}]
+if {$::plan(pairs_bottom) < $stack_bottom - $::plan(grid)} {
+  error "plan: the model pairs end at $::plan(pairs_bottom) um, below the south margin"
 }
 if {$::plan(east_column_x0) + $::plan(halo) > [lindex $::plan(keepout) 0]} {
   error "plan: the east model macros reach the keep-out"

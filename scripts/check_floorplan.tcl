@@ -1,7 +1,7 @@
 set faults {}
 set utilization_target 50.0
 set utilization_band {-2.0 5.0}      ;# ties, port buffers and placement repair add area
-set channel_range {260.0 340.0}      ;# between the facing pin edges of a model pair
+set channel_range {240.0 300.0}      ;# between the facing pin edges of a model pair
 
 proc fault {message} {
   global faults
@@ -74,7 +74,11 @@ set metal5 [[$tech findLayer Metal5] getRoutingLevel]
 
 # KEEP-OUT
 set side [expr {($die_y1 - $die_y0) / 4.0}]
-set keepout [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1]
+# Snapped to database units, as the blockages are
+set keepout {}
+foreach value [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1] {
+  lappend keepout [um [expr {round($value * $dbu)}]]
+}
 lassign $keepout keepout_x0 keepout_y0
 puts [format "keep-out %.2f um square at %.2f %.2f" $side $keepout_x0 $keepout_y0]
 
@@ -278,7 +282,7 @@ foreach lane [lsort -integer [dict keys $model_macros]] {
       continue
     }
     lassign [dict get $model_macros $partner] partner_name partner_orient partner_box
-    set channel [expr {[lindex $box 1] - [lindex $partner_box 3]}]
+    set channel [expr {round(100.0 * ([lindex $box 1] - [lindex $partner_box 3])) / 100.0}]
     lassign $channel_range low high
     if {[lindex $box 0] != [lindex $partner_box 0] || $channel < $low || $channel > $high} {
       fault [format "lanes %d and %d do not face each other across a %.0f to %.0f um channel (%.1f um)" \
