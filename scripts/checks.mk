@@ -13,18 +13,21 @@ checks: xcheck scan-check hold-share
 check-faults: xcheck-faults scan-check-faults hold-share-faults eco-count-faults
 
 # HOLD BUFFER SHARE
-# The specification's production target is under 8% of standard-cell area.
+# The specification's production target is under 8% of standard-cell area. The
+# layout flow's hold repair names its buffers hold1, hold2 and so on.
 HOLD_DEF ?= $(ROUTED_DEF)
 HOLD_LIMIT ?= 8
+HOLD_NAMES ?= hold[0-9]+
+HOLD_ARGS = $(CHECK_LEF_ARGS) $(foreach pattern,$(HOLD_NAMES),--name '$(pattern)')
 
 hold-share: $(HOLD_DEF)
-	python3 scripts/hold_share.py $(HOLD_DEF) $(CHECK_LEF_ARGS) --limit $(HOLD_LIMIT)
+	python3 scripts/hold_share.py $(HOLD_DEF) $(HOLD_ARGS) --limit $(HOLD_LIMIT)
 
 # A limit of zero is below any measured share, and a missing layout must fail too.
 hold-share-faults: $(HOLD_DEF) | $(CHECKS_DIR)/hold/
-	if python3 scripts/hold_share.py $(HOLD_DEF) $(CHECK_LEF_ARGS) --limit 0 > $(CHECKS_DIR)/hold/zero_limit.log; then \
+	if python3 scripts/hold_share.py $(HOLD_DEF) $(HOLD_ARGS) --limit 0 > $(CHECKS_DIR)/hold/zero_limit.log; then \
 	  cat $(CHECKS_DIR)/hold/zero_limit.log; echo "faults: a zero limit passed"; exit 1; fi
-	if python3 scripts/hold_share.py $(CHECKS_DIR)/hold/absent.def $(CHECK_LEF_ARGS) --limit $(HOLD_LIMIT) \
+	if python3 scripts/hold_share.py $(CHECKS_DIR)/hold/absent.def $(HOLD_ARGS) --limit $(HOLD_LIMIT) \
 	  > $(CHECKS_DIR)/hold/absent.log; then echo "faults: a missing layout passed"; exit 1; fi
 	tail -2 $(CHECKS_DIR)/hold/zero_limit.log
 	@echo "faults: the zero limit and the missing layout failed as expected"
