@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
 # The library allows a fanout of 8, on clock nets too.

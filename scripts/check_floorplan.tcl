@@ -357,6 +357,162 @@ if {$scan_flops == 0} {
 }
 puts "scan flops $scan_flops"
 
+# SCAN CHAINS
+# Each chain runs from scan_in[i] to scan_out[i] through SCD pins, with
+# buffers, delay cells and lockup latches on the way. The chains hold every
+# scan flop once, differ by one flop at most, end on no synchronizer's first
+# stage, and have a lockup latch wherever they pass between the ring branch
+# (clocked through the ring clock mux) and the core tree.
+set chain_count 8
+set path_cells {^sg13g2_(buf|inv|dlygate)}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return core
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[string match *u_ring_clock_mux* [$inst getName]]} {
+      return ring
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set next [[$inst findITerm $pin] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+# Next scan element behind a net: {flop INST}, {latch INST}, {port NAME} or {}
+proc scan_successor {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [regexp {^sg13g2_sdf} $master_name]} {
+        return [list flop $inst]
+      }
+      if {$pin eq "D" && [regexp {^sg13g2_dll} $master_name]} {
+        return [list latch $inst]
+      }
+      if {[regexp $::path_cells $master_name]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return {}
+}
+
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fault "scan chain $chain has no scan_in port net"
+    continue
+  }
+  set net [$port getNet]
+  set flops {}
+  set latch_seen 0
+  set previous_branch {}
+  set ending {}
+  while {1} {
+    set next [scan_successor $net]
+    if {$next eq {}} {
+      fault "scan chain $chain breaks off after [llength $flops] flops at net [$net getName]"
+      break
+    }
+    lassign $next kind object
+    if {$kind eq "port"} {
+      set ending $object
+      break
+    }
+    if {$kind eq "latch"} {
+      set latch_seen 1
+      set net [output_net $object]
+      continue
+    }
+    set name [$object getName]
+    if {[dict exists $chained $name]} {
+      fault "scan flop $name stands in chains [dict get $chained $name] and $chain"
+      break
+    }
+    dict set chained $name $chain
+    set branch [clock_branch [[$object findITerm CLK] getNet]]
+    if {$previous_branch ne {} && $branch ne $previous_branch && !$latch_seen} {
+      fault "scan chain $chain passes from the $previous_branch to the $branch branch at $name without a lockup latch"
+    }
+    set previous_branch $branch
+    set latch_seen 0
+    lappend flops $name
+    set net [[$object findITerm Q] getNet]
+  }
+  if {$ending eq {}} {
+    continue
+  }
+  if {$ending ne "scan_out\[$chain\]"} {
+    fault "scan chain $chain ends at $ending"
+  }
+  if {[llength $flops] > 0 && [regexp {u_(request|acknowledge)_synchronizer\.first_stage|u_(core|ring)_reset\.first_stage} [lindex $flops end]]} {
+    fault "scan chain $chain ends on the synchronizer stage [lindex $flops end]"
+  }
+  lappend lengths [llength $flops]
+}
+if {[llength $lengths] == $chain_count} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    fault "scan chains hold $shortest to $longest flops, more than one apart"
+  }
+}
+if {[dict size $chained] != $scan_flops} {
+  fault "scan chains hold [dict size $chained] of $scan_flops scan flops"
+}
+puts "scan chains: $lengths flops"
+
 # ROUTING LAYERS
 if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} {
   fault "the flow routes up to $::env(MAX_ROUTING_LAYER), not Metal5"

@@ -23,8 +23,13 @@ awk '
   { print }
 ' "$good" > "$work/moved.def"
 
+# BROKEN CHAIN
+# The first scan input of chain 3 taken off its port net.
+awk '$1 == "-" && $2 == "scan_in[3]" && $3 == "(" { gsub(/\( [^ ]+ SCD \) /, "") } { print }' \
+  "$good" > "$work/broken.def"
+
 status=0
-for case in flipped moved; do
+for case in flipped moved broken; do
   if cmp -s "$good" "$work/$case.def"; then
     echo "faults: the $case case changed nothing in $good"
     status=1
@@ -33,6 +38,7 @@ for case in flipped moved; do
   case $case in
     flipped) expected='model macro g_lane.*\[0.* is MX, not R0' ;;
     moved) expected='pin feat_valid .* lies along the keep-out' ;;
+    broken) expected='scan chain 3 breaks off after 0 flops' ;;
   esac
   if CHECK_DEF="$work/$case.def" CHECK_VARS="$vars" "$tool" -exit -no_init "$check" > "$work/$case.log" 2>&1; then
     echo "faults: the check passed the $case layout"

@@ -1,0 +1,7 @@
+set flow_dir [file dirname [info script]]
+
+# SCAN CHAINS
+source [file join $flow_dir scan_stitch.tcl]
+
+# PLACEMENT CHECK
+source [file join $flow_dir place_check.tcl]

@@ -1,0 +1,258 @@
+source [file join [file dirname [info script]] plan.tcl]
+
+set ::scan(chains) 8
+set ::scan(stripe) 50.0              ;# height of one pass of the serpentine (um)
+set ::scan(lockup_master) sg13g2_dllrq_1
+set ::scan(tie_master) sg13g2_tiehi
+set ::scan(port_buffer_master) sg13g2_buf_1
+
+set block [ord::get_db_block]
+set dbu $::plan(dbu)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CLOCK DOMAIN OF EACH FLOP
+# A flop belongs to the ring branch when its clock comes through the ring
+# clock mux, and to the core tree otherwise. The clock is followed back
+# through buffers, inverters and clock gates.
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return core
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "scan: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match *u_ring_clock_mux* [$inst getName]]} {
+      return ring
+    }
+    set next NULL
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      error "scan: cannot follow clock net [$net getName] through [$inst getName]"
+    }
+    set net $next
+  }
+  error "scan: clock net [$net getName] is deeper than 32 cells"
+}
+
+proc first_stage {name} {
+  foreach pattern {*u_request_synchronizer.first_stage* *u_acknowledge_synchronizer.first_stage*
+                   *u_core_reset.first_stage* *u_ring_reset.first_stage*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# FLOPS BY PLACEMENT
+# Flops are ordered along a serpentine of horizontal stripes, west to east
+# and back, from the south. Ring flops are ordered the same way and enter
+# the sequence as one run, next to the core flop nearest their middle, so
+# that the chains change clock branch as seldom as possible.
+set flops {core {} ring {}}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    error "scan: [$inst getName] has no clock"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set stripe [expr {int(floor($y / $::scan(stripe)))}]
+  set key [expr {$stripe % 2 ? -$x : $x}]
+  dict lappend flops [clock_branch $clock] [list $stripe $key $inst $x $y]
+}
+proc serpentine {entries} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $entries]]
+}
+set core_order [serpentine [dict get $flops core]]
+set ring_order [serpentine [dict get $flops ring]]
+
+set order $core_order
+if {[llength $ring_order] > 0} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $ring_order {
+    set sum_x [expr {$sum_x + [lindex $entry 3]}]
+    set sum_y [expr {$sum_y + [lindex $entry 4]}]
+  }
+  set middle_x [expr {$sum_x / [llength $ring_order]}]
+  set middle_y [expr {$sum_y / [llength $ring_order]}]
+  set nearest 0
+  set best Inf
+  set index 0
+  foreach entry $core_order {
+    set distance [expr {abs([lindex $entry 3] - $middle_x) + abs([lindex $entry 4] - $middle_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set order [concat [lrange $core_order 0 $nearest] $ring_order [lrange $core_order [expr {$nearest + 1}] end]]
+}
+set branch_of {}
+foreach branch {core ring} {
+  foreach entry [dict get $flops $branch] {
+    dict set branch_of [[lindex $entry 2] getName] $branch
+  }
+}
+
+# CHAINS
+# Consecutive runs of the order, balanced within one flop. A chain must not
+# end on a synchronizer's first stage, so such a last flop trades places
+# with the nearest flop before it that is not one.
+set total [llength $order]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set length [expr {$total / $::scan(chains) + ($chain < $total % $::scan(chains) ? 1 : 0)}]
+  set members {}
+  foreach entry [lrange $order $start [expr {$start + $length - 1}]] {
+    lappend members [lindex $entry 2]
+  }
+  set start [expr {$start + $length}]
+  set last [expr {[llength $members] - 1}]
+  for {set swap $last} {$swap >= 0 && [first_stage [[lindex $members $swap] getName]]} {incr swap -1} {}
+  if {$swap < 0} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  if {$swap != $last} {
+    set end [lindex $members $last]
+    lset members $last [lindex $members $swap]
+    lset members $swap $end
+  }
+  lappend chains $members
+}
+
+# STITCHING
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc place_beside {inst reference} {
+  set box [$reference getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_inst {master_name name reference} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  place_beside $inst $reference
+  return $inst
+}
+
+set lockups {}
+set record {}
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set members [lindex $chains $chain]
+  set previous_net [port_net "scan_in\[$chain\]"]
+  set previous NULL
+  set position 0
+  foreach flop $members {
+    set name [$flop getName]
+
+    # Lockup latch where the chain changes clock branch
+    if {$previous ne "NULL" && [dict get $branch_of [$previous getName]] ne [dict get $branch_of $name]} {
+      set latch_name "scan_lockup_latch_${chain}_$position"
+      set latch [new_inst $::scan(lockup_master) $latch_name $previous]
+      set tie [new_inst $::scan(tie_master) "scan_lockup_tie_${chain}_$position" $previous]
+      set tie_net [odb::dbNet_create $block "scan_lockup_reset_${chain}_$position"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_$position"]
+      [$latch findITerm Q] connect $previous_net
+      $latch setDoNotTouch 1
+      $tie setDoNotTouch 1
+      lappend lockups $latch_name
+      lappend record [list $chain $position $latch_name lockup]
+      incr position
+    }
+
+    set scan_input [$flop findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$flop findITerm Q] getNet]
+    if {$previous_net eq "NULL"} {
+      error "scan: $name has no Q net"
+    }
+    lappend record [list $chain $position $name flop]
+    incr position
+    set previous $flop
+  }
+
+  # The RTL ties scan_out low. The tie comes off the port, which gets a
+  # buffer from the last flop instead.
+  set out_net [port_net "scan_out\[$chain\]"]
+  foreach iterm [$out_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      set loads 0
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  set buffer [new_inst $::scan(port_buffer_master) "scan_out_buffer_$chain" $previous]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm X] connect $out_net
+}
+global_connect
+
+# CHAIN FILE
+set file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+puts $file "# chain position instance kind"
+foreach line $record {
+  puts $file [join $line " "]
+}
+close $file
+
+set lengths {}
+foreach members $chains {
+  lappend lengths [llength $members]
+}
+puts "scan: [llength $chains] chains of $lengths flops, [llength [dict get $flops ring]] on the ring branch"
+puts "scan: [llength $lockups] lockup latches: $lockups"
