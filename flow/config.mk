@@ -59,8 +59,15 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
-# The library allows a fanout of 8, on clock nets too.
+# The library allows a fanout of 8, on clock nets too, so the leaves take at
+# most 8 sinks and the trunk gets a buffer every 40 rows.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(FLOW_DIR)/before_clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
+# Timing is repaired in the hook, once the SDC counts port budgets from the
+# tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
 # Hold into the SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set fanout_limit 8
+set gate_buffer sg13g2_buf_4
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Net where a leaf net's tree begins: up through the tree's buffers and
+# inverters, stopping at a port, a clock gate or the clock mux.
+proc tree_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock tree: net [$net getName] is deeper than 64 cells"
+}
+
+# GATED CLOCKS
+# A gate with ten registers or fewer can be left without a tree, and
+# sign-off wants a buffer on every clock net.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    insert_buffer -buffer_cell $gate_buffer -net [$net getName] -buffer_name ${name}_tree -net_name ${name}_tree
+    puts "clock tree: buffer added behind [$inst getName] ([llength [$net getITerms]] pins)"
+  }
+}
+
+# SRAM CLOCK PINS
+# Each pin joins the leaf net whose driver stands nearest to it on the same
+# branch of the tree, one SRAM to a leaf and within the fanout limit. The
+# tree is then evened out for the new loads.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(sdf|df)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  dict set leaves [$net getName] [list [[tree_source $net] getName] [$box xCenter] [$box yCenter]]
+}
+set taken {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set box [$iterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set best {}
+  set best_distance Inf
+  dict for {leaf place} $leaves {
+    lassign $place source leaf_x leaf_y
+    if {$source ne $net_name || $leaf in $taken} {
+      continue
+    }
+    if {[llength [[$block findNet $leaf] getITerms]] > $fanout_limit} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "clock tree: no leaf of $net_name has room for $inst_name/$pin"
+  }
+  $iterm connect [$block findNet $best]
+  lappend taken $best
+
+  # The leaf now drives a long wire to the macro, so its driver is raised
+  # to size 8 of its kind.
+  set driver [[driver_of [$block findNet $best]] getInst]
+  if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$driver getMaster] getName] -> kind - size] && $size < 8} {
+    $driver swapMaster [[ord::get_db] findMaster ${kind}_8]
+  }
+  puts [format "clock tree: %s/%s on %s, %.0f um from its driver" $inst_name $pin $best \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+estimate_parasitics -placement
+repair_clock_tree
+
+# PORT BUDGETS
+# The SDC counts port delays from the mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+source $::env(DRAYTONITE_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_skew
+report_clock_latency
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_fanout -max_capacitance -violators
