@@ -4,7 +4,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 -include $(PROJECT_DIR)/tools/tools.mk
 
 # INPUTS
-LANES ?= 8
+LANES ?= 6
 FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/$(LANES)/synth.v
 FLOW_SDC ?= $(PROJECT_DIR)/constraints/draytonite.sdc
 FLOW_OUTLINE ?= $(PROJECT_DIR)/build/synth/$(LANES)/outline.json
@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_START = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/outline.json
 
-.PHONY: floorplan place cts route gds flow-tool
+.PHONY: floorplan place cts global-route route gds flow-tool
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -48,26 +48,82 @@ $(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 
+# HOOKS
+# The flow does not follow its hook scripts, so a changed hook removes the
+# first database of its stage, and the flow restarts there.
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
+  pins.tcl macros.tcl rows.tcl pdn.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl place_check.tcl fastroute.tcl)
+CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
+ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl)
+
+$(FLOW_RESULTS)/floorplan.hooks: $(FLOORPLAN_HOOKS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(FLOW_RESULTS)/place.hooks: $(PLACE_HOOKS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+$(FLOW_RESULTS)/cts.hooks: $(CTS_HOOKS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(FLOW_RESULTS)/route.hooks: $(ROUTE_HOOKS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	touch $@
+
 # STAGES
-floorplan: flow-tool $(FLOW_START)
+floorplan: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks
 	$(ORFS) floorplan
 
-place: flow-tool $(FLOW_START)
+place: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks
 	$(ORFS) 3_3_place_gp
 
-cts: flow-tool $(FLOW_START)
+cts: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks $(FLOW_RESULTS)/cts.hooks
 	$(ORFS) cts
 
-route: flow-tool $(FLOW_START)
+# Global route alone, to judge congestion and timing before detailed routing
+global-route: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks $(FLOW_RESULTS)/cts.hooks \
+  $(FLOW_RESULTS)/route.hooks
+	$(ORFS) grt
+
+route: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks $(FLOW_RESULTS)/cts.hooks \
+  $(FLOW_RESULTS)/route.hooks
 	$(ORFS) route
 
-gds: flow-tool $(FLOW_START)
+gds: flow-tool $(FLOW_START) $(FLOW_RESULTS)/floorplan.hooks $(FLOW_RESULTS)/place.hooks $(FLOW_RESULTS)/cts.hooks \
+  $(FLOW_RESULTS)/route.hooks
 	$(ORFS) finish
 
 # DEF COPIES
 # The open tools and the floorplan check read the layout as DEF.
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb | flow-tool
 	FLOW_ODB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init $(FLOW_DIR)/write_def.tcl
+
+# PICTURES
+# Drawn by the open tools from the DEF copies, for example 3_place.png,
+# 5_1_grt_congestion.png (a heat map of their own global route) or 6_final.png.
+PICTURE_EXE ?= openroad
+PICTURE_RESOLUTION ?= 1.5
+PICTURE_VIEW = placed
+$(FLOW_RESULTS)/5_%.png $(FLOW_RESULTS)/6_%.png: PICTURE_VIEW = routed
+$(FLOW_RESULTS)/%_congestion.png: PICTURE_VIEW = congestion
+
+define draw_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(FLOW_OBJECTS)/vars.tcl PICTURE_DEF=$< PICTURE_VIEW=$(PICTURE_VIEW) \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
+endef
+
+$(FLOW_RESULTS)/%_congestion.png: $(FLOW_RESULTS)/%.def $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/picture.tcl
+	$(draw_picture)
+
+$(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/picture.tcl
+	$(draw_picture)
 
 # FLOORPLAN CHECK
 FLOW_CHECKED ?= $(FLOW_RESULTS)/3_3_place_gp.def
@@ -81,7 +137,8 @@ check-floorplan: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
 	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# A placed layout with a flipped macro and a pin moved along the keep-out must fail the check.
+# A placed layout with a flipped macro, a pin moved along the keep-out or a broken scan chain must
+# fail the check.
 check-floorplan-faults: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
 	$(PROJECT_DIR)/tests/check_floorplan_faults.sh $(PNR_EXE) $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl \
 	  $(FLOW_RESULTS)/faults
