@@ -20,11 +20,11 @@ HOLD_LIMIT ?= 8
 HOLD_NAMES ?= hold[0-9]+
 HOLD_ARGS = $(CHECK_LEF_ARGS) $(foreach pattern,$(HOLD_NAMES),--name '$(pattern)')
 
-hold-share: $(HOLD_DEF)
+hold-share: $(abspath $(HOLD_DEF))
 	python3 scripts/hold_share.py $(HOLD_DEF) $(HOLD_ARGS) --limit $(HOLD_LIMIT)
 
 # A limit of zero is below any measured share, and a missing layout must fail too.
-hold-share-faults: $(HOLD_DEF) | $(CHECKS_DIR)/hold/
+hold-share-faults: $(abspath $(HOLD_DEF)) | $(CHECKS_DIR)/hold/
 	if python3 scripts/hold_share.py $(HOLD_DEF) $(HOLD_ARGS) --limit 0 > $(CHECKS_DIR)/hold/zero_limit.log; then \
 	  cat $(CHECKS_DIR)/hold/zero_limit.log; echo "faults: a zero limit passed"; exit 1; fi
 	if python3 scripts/hold_share.py $(CHECKS_DIR)/hold/absent.def $(HOLD_ARGS) --limit $(HOLD_LIMIT) \
@@ -42,7 +42,7 @@ eco-count:
 
 ECO_FAULT_BASE ?= $(ROUTED_DEF)
 
-eco-count-faults: $(ECO_FAULT_BASE) | $(CHECKS_DIR)/eco/
+eco-count-faults: $(abspath $(ECO_FAULT_BASE)) | $(CHECKS_DIR)/eco/
 	python3 tests/eco_count_faults.py $(ECO_FAULT_BASE) $(CHECKS_DIR)/eco $(CHECK_LEF_ARGS)
 
 include tools/checks.mk
