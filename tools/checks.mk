@@ -52,12 +52,13 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_NETLIST ?= $(ROUTED_NETLIST)
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_RUN = --top scan_shift_tb tests/scan_shift_tb.v $(CHECK_MODELS) +chains=$(SCAN_CHAINS)
+SCAN_INPUTS = $(abspath $(SCAN_NETLIST) $(SCAN_CHAINS))
 
-scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS) | $(SCAN_DIR)/
+scan-check: $(SCAN_INPUTS) | $(SCAN_DIR)/
 	$(call check_sim,$(SCAN_DIR)/shift.log,SCAN,$(SCAN_NETLIST) $(SCAN_RUN))
 
 # A swapped and a cut link in copies of the netlist must fail.
-scan-check-faults: $(SCAN_NETLIST) $(SCAN_CHAINS) | $(SCAN_DIR)/
+scan-check-faults: $(SCAN_INPUTS) | $(SCAN_DIR)/
 	python3 tests/scan_faults.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/faults
 	$(call check_sim_fails,$(SCAN_DIR)/faults/swapped.log,SCAN,$(SCAN_DIR)/faults/swapped.v $(SCAN_RUN))
 	$(call check_sim_fails,$(SCAN_DIR)/faults/cut.log,SCAN,$(SCAN_DIR)/faults/cut.v $(SCAN_RUN))
