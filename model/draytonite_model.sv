@@ -121,6 +121,20 @@ package draytonite_model;
       return 1 + BEATS_PER_STATE * states;
     endfunction
 
+    function word_model copy(logic [13:0] new_index, bit new_last);
+      word_model word;
+      word = new();
+      word.index = new_index;
+      word.states = states;
+      word.last = new_last;
+      word.negated_mean = negated_mean;
+      word.inverse_variance = inverse_variance;
+      word.weight = weight;
+      word.stay = stay;
+      word.advance = advance;
+      return word;
+    endfunction
+
     // Header carries a 5-bit N, so an illegal count of 17 to 31 can be encoded for error tests.
     function logic [31:0] header();
       logic [4:0] count;
@@ -148,72 +162,6 @@ package draytonite_model;
   class vocabulary;
     word_model words[$];
   endclass
-
-  // EQUATION (1)
-  function automatic logic [23:0] output_cost(utterance speech, int frame, word_model word, int state);
-    logic [23:0] a;
-    logic signed [16:0] d;
-    a = word.weight[state];
-    for (int p = 0; p < DIMS; p++) begin
-      d = difference(speech.feature[frame][p], word.negated_mean[state][p]);
-      a = accumulate(a, scale(word.inverse_variance[state][p], square(d)));
-    end
-    return a;
-  endfunction
-
-  // EQUATIONS (2) TO (4)
-  // Frame 1 loads delta(0) = b_0(1) and MAX elsewhere, with no transition cost.
-  function automatic path_vector_t final_path_costs(cost_table_t b, int frames, int states,
-                                                    transition_vector_t stay, transition_vector_t advance);
-    path_vector_t delta;
-    path_vector_t previous;
-    logic [31:0] by_stay;
-    logic [31:0] by_advance;
-    for (int j = 0; j < MAX_STATES; j++)
-      delta[j] = PATH_MAX;
-    delta[0] = {8'h00, b[0][0]};
-    for (int t = 1; t < frames; t++) begin
-      previous = delta;
-      for (int j = 0; j < states; j++) begin
-        by_stay = path_add(previous[j], {16'h0000, stay[j]});
-        if (j == 0)
-          delta[j] = path_add(by_stay, {8'h00, b[t][j]});
-        else begin
-          by_advance = path_add(previous[j-1], {16'h0000, advance[j-1]});
-          delta[j] = path_add(path_min(by_stay, by_advance), {8'h00, b[t][j]});
-        end
-      end
-    end
-    return delta;
-  endfunction
-
-  function automatic logic [31:0] viterbi_score(cost_table_t b, int frames, int states,
-                                               transition_vector_t stay, transition_vector_t advance);
-    path_vector_t delta;
-    logic [31:0] best;
-    delta = final_path_costs(b, frames, states, stay, advance);
-    best = PATH_MAX;
-    for (int j = 0; j < states; j++)
-      best = path_min(best, delta[j]);
-    return best;
-  endfunction
-
-  function automatic logic [31:0] word_score(utterance speech, word_model word);
-    cost_table_t b;
-    transition_vector_t stay;
-    transition_vector_t advance;
-    for (int t = 0; t < MAX_FRAMES; t++)
-      for (int j = 0; j < MAX_STATES; j++)
-        b[t][j] = '0;
-    for (int t = 0; t < speech.frames; t++)
-      for (int j = 0; j < word.states; j++)
-        b[t][j] = output_cost(speech, t, word, j);
-    for (int j = 0; j < MAX_STATES; j++) begin
-      stay[j] = word.stay[j];
-      advance[j] = word.advance[j];
-    end
-    return viterbi_score(b, speech.frames, word.states, stay, advance);
-  endfunction
 
   // BEST FOUR
   class best_four;
@@ -256,13 +204,85 @@ package draytonite_model;
     endfunction
   endclass
 
-  function automatic result_beats_t score_vocabulary(utterance speech, vocabulary words);
-    best_four sorter;
-    sorter = new();
-    foreach (words.words[i])
-      sorter.offer(word_score(speech, words.words[i]), words.words[i].index, speech.threshold);
-    return sorter.beats();
-  endfunction
+
+  // SCORING
+  // Static methods, so that a simulator builds each once rather than at every call.
+  class scoring;
+
+    // EQUATION (1)
+    static function logic [23:0] output_cost(utterance speech, int frame, word_model word, int state);
+      logic [23:0] a;
+      logic signed [16:0] d;
+      a = word.weight[state];
+      for (int p = 0; p < DIMS; p++) begin
+        d = difference(speech.feature[frame][p], word.negated_mean[state][p]);
+        a = accumulate(a, scale(word.inverse_variance[state][p], square(d)));
+      end
+      return a;
+    endfunction
+
+    // EQUATIONS (2) TO (4)
+    // Frame 1 loads delta(0) = b_0(1) and MAX elsewhere, with no transition cost.
+    static function path_vector_t final_path_costs(cost_table_t b, int frames, int states,
+                                                   transition_vector_t stay, transition_vector_t advance);
+      path_vector_t delta;
+      path_vector_t previous;
+      logic [31:0] by_stay;
+      logic [31:0] by_advance;
+      for (int j = 0; j < MAX_STATES; j++)
+        delta[j] = PATH_MAX;
+      delta[0] = {8'h00, b[0][0]};
+      for (int t = 1; t < frames; t++) begin
+        previous = delta;
+        for (int j = 0; j < states; j++) begin
+          by_stay = path_add(previous[j], {16'h0000, stay[j]});
+          if (j == 0)
+            delta[j] = path_add(by_stay, {8'h00, b[t][j]});
+          else begin
+            by_advance = path_add(previous[j-1], {16'h0000, advance[j-1]});
+            delta[j] = path_add(path_min(by_stay, by_advance), {8'h00, b[t][j]});
+          end
+        end
+      end
+      return delta;
+    endfunction
+
+    static function logic [31:0] viterbi_score(cost_table_t b, int frames, int states,
+                                              transition_vector_t stay, transition_vector_t advance);
+      path_vector_t delta;
+      logic [31:0] best;
+      delta = final_path_costs(b, frames, states, stay, advance);
+      best = PATH_MAX;
+      for (int j = 0; j < states; j++)
+        best = path_min(best, delta[j]);
+      return best;
+    endfunction
+
+    static function logic [31:0] word_score(utterance speech, word_model word);
+      cost_table_t b;
+      transition_vector_t stay;
+      transition_vector_t advance;
+      for (int t = 0; t < MAX_FRAMES; t++)
+        for (int j = 0; j < MAX_STATES; j++)
+          b[t][j] = '0;
+      for (int t = 0; t < speech.frames; t++)
+        for (int j = 0; j < word.states; j++)
+          b[t][j] = output_cost(speech, t, word, j);
+      for (int j = 0; j < MAX_STATES; j++) begin
+        stay[j] = word.stay[j];
+        advance[j] = word.advance[j];
+      end
+      return viterbi_score(b, speech.frames, word.states, stay, advance);
+    endfunction
+
+    static function result_beats_t score_vocabulary(utterance speech, vocabulary words);
+      best_four sorter;
+      sorter = new();
+      foreach (words.words[i])
+        sorter.offer(word_score(speech, words.words[i]), words.words[i].index, speech.threshold);
+      return sorter.beats();
+    endfunction
+  endclass
 
   function automatic logic [7:0] count_up(logic [7:0] count);
     return (count == 8'hFF) ? count : count + 8'd1;

@@ -101,8 +101,8 @@ module model_check;
     word.inverse_variance[0][2] = 16'hFFFF;
     speech.feature[0][4] = 16'h0020;
     word.inverse_variance[0][4] = 16'h0180;
-    check("b of the worked state", output_cost(speech, 0, word, 0), 3750);
-    check("score of one frame, one state", word_score(speech, word), 3750);
+    check("b of the worked state", scoring::output_cost(speech, 0, word, 0), 3750);
+    check("score of one frame, one state", scoring::word_score(speech, word), 3750);
 
     // Each of 32 dimensions adds 2^19 (d = 16.0, s = 8.0), so the 32nd saturates.
     for (int p = 0; p < DIMS; p++) begin
@@ -111,9 +111,9 @@ module model_check;
       word.inverse_variance[0][p] = 16'h0800;
     end
     word.weight[0] = '0;
-    check("b saturates at the 32nd dimension", output_cost(speech, 0, word, 0), 24'hFF_FFFF);
+    check("b saturates at the 32nd dimension", scoring::output_cost(speech, 0, word, 0), 24'hFF_FFFF);
     word.inverse_variance[0][31] = 16'h0000;
-    check("b of 31 dimensions", output_cost(speech, 0, word, 0), 24'hF8_0000);
+    check("b of 31 dimensions", scoring::output_cost(speech, 0, word, 0), 24'hF8_0000);
 
     // Every dimension at -128.0 + -128.0 with s = 1.0 saturates the square and then the sum.
     for (int p = 0; p < DIMS; p++) begin
@@ -121,12 +121,12 @@ module model_check;
       word.negated_mean[0][p] = 16'h8000;
       word.inverse_variance[0][p] = 16'h0100;
     end
-    check("b with saturated squares", output_cost(speech, 0, word, 0), 24'hFF_FFFF);
+    check("b with saturated squares", scoring::output_cost(speech, 0, word, 0), 24'hFF_FFFF);
     for (int p = 1; p < DIMS; p++)
       word.inverse_variance[0][p] = 16'h0000;
-    check("b with one saturated square", output_cost(speech, 0, word, 0), 24'hFF_FFFF);
+    check("b with one saturated square", scoring::output_cost(speech, 0, word, 0), 24'hFF_FFFF);
     word.inverse_variance[0][0] = 16'h0080;
-    check("b with half a saturated square", output_cost(speech, 0, word, 0), 24'h7F_FFFF);
+    check("b with half a saturated square", scoring::output_cost(speech, 0, word, 0), 24'h7F_FFFF);
 
     // PATH SATURATION
     check("MAX + 1.0", path_add(32'hFFFF_FFFF, 32'h0000_0100), 32'hFFFF_FFFF);
@@ -139,11 +139,11 @@ module model_check;
     advance[0] = 16'd179;
     b[0][0] = 24'd10240;
     b[0][1] = 24'd3072;
-    check("DR-1 word A", viterbi_score(b, 1, 2, stay, advance), 10240);
+    check("DR-1 word A", scoring::viterbi_score(b, 1, 2, stay, advance), 10240);
     b[0][0] = 24'd5120;
     b[0][1] = 24'd7680;
-    check("DR-1 word B", viterbi_score(b, 1, 2, stay, advance), 5120);
-    delta = final_path_costs(b, 1, 2, stay, advance);
+    check("DR-1 word B", scoring::viterbi_score(b, 1, 2, stay, advance), 5120);
+    delta = scoring::final_path_costs(b, 1, 2, stay, advance);
     check("DR-1 state 1 unreached", delta[1], 32'hFFFF_FFFF);
 
     // DR-1 through the whole model: s = 0, so b = w.
@@ -168,7 +168,7 @@ module model_check;
     word.stay[0] = 16'd179;
     word.advance[0] = 16'd179;
     words.words.push_back(word);
-    beats = score_vocabulary(speech, words);
+    beats = scoring::score_vocabulary(speech, words);
     check("DR-1 rank 0", beats[0], {2'd0, 14'd22, 32'd5120});
     check("DR-1 rank 1", beats[1], {2'd1, 14'd21, 32'd10240});
     check("DR-1 rank 2 empty", beats[2], {2'd2, 14'h3FFF, 32'hFFFF_FFFF});
@@ -185,10 +185,10 @@ module model_check;
     stay[0] = 16'd128;
     stay[1] = 16'd256;
     advance[0] = 16'd64;
-    delta = final_path_costs(b, 2, 2, stay, advance);
+    delta = scoring::final_path_costs(b, 2, 2, stay, advance);
     check("T = 2 word A delta(0)", delta[0], 11648);
     check("T = 2 word A delta(1)", delta[1], 10560);
-    check("T = 2 word A", viterbi_score(b, 2, 2, stay, advance), 10560);
+    check("T = 2 word A", scoring::viterbi_score(b, 2, 2, stay, advance), 10560);
 
     // Word B: b(1) = (20.0, 30.0), b(2) = (30.0, 2.0), stay = (3.0, 0), advance_0 = 1.5
     // delta_2 = (53.0, 23.5).
@@ -199,7 +199,7 @@ module model_check;
     b[1][1] = 24'd512;
     stay[0] = 16'd768;
     advance[0] = 16'd384;
-    check("T = 2 word B", viterbi_score(b, 2, 2, stay, advance), 6016);
+    check("T = 2 word B", scoring::viterbi_score(b, 2, 2, stay, advance), 6016);
 
     // T = 3, three states, stay = 1.0, advance = 2.0
     // b(1) = (10, 10, 10), b(2) = (4, 1, 7), b(3) = (5, 3, 1)
@@ -216,14 +216,14 @@ module model_check;
     b[2][0] = 24'd1280;
     b[2][1] = 24'd768;
     b[2][2] = 24'd256;
-    delta = final_path_costs(b, 2, 3, stay, advance);
+    delta = scoring::final_path_costs(b, 2, 3, stay, advance);
     check("T = 3 delta_2(1)", delta[1], 3328);
     check("T = 3 delta_2(2) saturated", delta[2], 32'hFFFF_FFFF);
-    delta = final_path_costs(b, 3, 3, stay, advance);
+    delta = scoring::final_path_costs(b, 3, 3, stay, advance);
     check("T = 3 delta_3(0)", delta[0], 5376);
     check("T = 3 delta_3(1)", delta[1], 4352);
     check("T = 3 delta_3(2)", delta[2], 4096);
-    check("T = 3 score", viterbi_score(b, 3, 3, stay, advance), 4096);
+    check("T = 3 score", scoring::viterbi_score(b, 3, 3, stay, advance), 4096);
 
     // BEST FOUR: threshold 16'h0002, words 5, 9, 2, 7, 3, 1 in stream order
     sorter = new();

@@ -1,0 +1,2 @@
+include = "signoff/draytonite.limits.toml"
+design = "design.json"
