@@ -134,7 +134,7 @@ $(FLOW_OBJECTS)/vars.tcl: $(FLOW_DIR)/config.mk
 .PHONY: check-floorplan check-floorplan-faults place-check-faults
 
 check-floorplan: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
-	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl \
+	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_LANES=$(LANES) \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # A placed layout with a flipped macro, a pin moved along the keep-out or a broken scan chain must

@@ -3,7 +3,7 @@ set ::plan(halo) 20.0               ;# around every macro
 set ::plan(margin) 15.0             ;# above the feature macros and between the tiers of the stack
 set ::plan(south_margin) 30.0
 set ::plan(band) 60.0               ;# read registers and engine control under the feature macros
-set ::plan(channel_max) 300.0       ;# between the facing pin edges of a model pair
+set ::plan(channel_max) 325.0       ;# between the facing pin edges of a model pair
 set ::plan(channel_min) 240.0
 set ::plan(spine) 170.0
 set ::plan(feature_gap) 70.0        ;# between the feature macros, over the spine
@@ -109,47 +109,70 @@ set ::plan(places) {}
 lappend ::plan(places) [list [lindex $::plan(feature_insts) 0] $west_feature_x $feature_y R0]
 lappend ::plan(places) [list [lindex $::plan(feature_insts) 1] $east_feature_x $feature_y R0]
 
-# CHANNEL
-# The two tiers of pairs take what is left between the band and the south
-# margin. Spare height beyond the widest channel stays below the lower tier.
+# MODEL MACROS
+# Lanes 0 to 3 stand in one tier of two facing pairs below the band, pair 0
+# west of the spine and pair 1 east: lane 2p is R0 (pins down) above lane
+# 2p+1, MX (pins up). With 8 lanes pairs 2 and 3 form a second tier. With 6
+# lanes the macros of lanes 4 and 5 stand along the south edge, MX with pins
+# up, west and east of the spine, and their lanes fill the region above.
 set model_height $::plan(model_height)
 set ::plan(pairs_top) [snap [expr {$feature_y - 2 * $::plan(margin) - $::plan(band)}] $::plan(grid)]
-set stack_bottom [expr {$core_y0 + $::plan(south_margin) + $::plan(margin)}]
-set channel [expr {($::plan(pairs_top) - $stack_bottom) / 2.0 - 2 * $model_height}]
+set stack_bottom [expr {$core_y0 + $::plan(south_margin)}]
+set lanes $::plan(lanes)
+if {$lanes ni {6 8}} {
+  error "plan: no arrangement for $lanes lanes"
+}
+
+# A second tier of pairs shares the height with the first, one margin apart,
+# so that no two macros abut.
+if {$lanes == 8} {
+  set channel [expr {($::plan(pairs_top) - $stack_bottom - $::plan(margin)) / 2.0 - 2 * $model_height}]
+} else {
+  set channel $::plan(channel_max)
+}
 if {$channel < $::plan(channel_min)} {
   error [format "plan: the core leaves a channel of %.1f um, under %.0f um" $channel $::plan(channel_min)]
 }
 set ::plan(channel) [expr {floor(min($channel, $::plan(channel_max)) / $::plan(grid)) * $::plan(grid)}]
+set ::plan(pair_height) [expr {2 * $model_height + $::plan(channel)}]
 puts [format "plan: channel %.2f um between facing model macros" $::plan(channel)]
 
-# MODEL PAIRS
-# Pair p holds lanes 2p (R0, pins down) and 2p+1 (MX, pins up). Pairs fill
-# the two tiers west of the spine first, then east. With 6 lanes the lower
-# east slot stays free for the Viterbi unit, the sorter and the result port.
-set ::plan(pair_height) [expr {2 * $model_height + $::plan(channel)}]
-set pairs [expr {$::plan(lanes) / 2}]
-if {$pairs > 4} {
-  error "plan: $pairs model pairs do not fit two tiers on two sides of the spine"
-}
-set ::plan(channels) {}
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  if {$pair < 2} {
-    set x $::plan(west_x)
-    set row $pair
-  } else {
-    set x $::plan(east_x)
-    set row [expr {$pair - 2}]
-  }
-  set top [expr {$::plan(pairs_top) - $row * $::plan(pair_height)}]
+proc place_pair {pair x top} {
+  set model_height $::plan(model_height)
   set upper_y [snap [expr {$top - $model_height}] $::plan(grid)]
   set lower_y [snap [expr {$upper_y - $::plan(channel) - $model_height}] $::plan(grid)]
   lappend ::plan(places) [list [lindex $::plan(model_insts) [expr {2 * $pair}]] $x $upper_y R0]
   lappend ::plan(places) [list [lindex $::plan(model_insts) [expr {2 * $pair + 1}]] $x $lower_y MX]
-  lappend ::plan(channels) [list $pair $x [expr {$lower_y + $model_height}] [expr {$x + $model_width}] $upper_y]
+  lappend ::plan(channels) [list $pair $x [expr {$lower_y + $model_height}] [expr {$x + $::plan(model_width)}] $upper_y]
+  return $lower_y
 }
-set ::plan(pairs_bottom) [expr {$::plan(pairs_top) - 2 * $::plan(pair_height)}]
+
+set ::plan(channels) {}
+set ::plan(south_regions) {}
+set tier_bottom [place_pair 0 $::plan(west_x) $::plan(pairs_top)]
+place_pair 1 $::plan(east_x) $::plan(pairs_top)
+if {$lanes == 8} {
+  set second_top [expr {$tier_bottom - $::plan(margin)}]
+  set ::plan(pairs_bottom) [place_pair 2 $::plan(west_x) $second_top]
+  place_pair 3 $::plan(east_x) $second_top
+} else {
+  set south_y [snap $stack_bottom $::plan(grid)]
+  set region_y0 [expr {$south_y + $model_height}]
+  set index 4
+  foreach x [list $::plan(west_x) $::plan(east_x)] {
+    lappend ::plan(places) [list [lindex $::plan(model_insts) $index] $x $south_y MX]
+    lappend ::plan(south_regions) [list $index $x $region_y0 [expr {$x + $::plan(model_width)}] $tier_bottom]
+    incr index
+  }
+  set region [expr {$tier_bottom - $region_y0}]
+  if {$region < $::plan(channel_min)} {
+    error [format "plan: the south lanes get a region of %.1f um, under %.0f um" $region $::plan(channel_min)]
+  }
+  puts [format "plan: south lane regions %.2f um high" $region]
+  set ::plan(pairs_bottom) $south_y
+}
 if {$::plan(pairs_bottom) < $stack_bottom - $::plan(grid)} {
-  error "plan: the model pairs end at $::plan(pairs_bottom) um, below the south margin"
+  error "plan: the model macros end at $::plan(pairs_bottom) um, below the south margin"
 }
 if {$::plan(east_column_x0) + $::plan(halo) > [lindex $::plan(keepout) 0]} {
   error "plan: the east model macros reach the keep-out"

@@ -1,7 +1,13 @@
 set faults {}
 set utilization_target 50.0
 set utilization_band {-2.0 5.0}      ;# ties, port buffers and placement repair add area
-set channel_range {240.0 300.0}      ;# between the facing pin edges of a model pair
+set channel_range {240.0 330.0}      ;# between the facing pin edges of a model pair
+set macro_spacing 20.0               ;# halo kept between any two macros
+set aspect_range {1.498 1.502}       ;# outline width over height
+set lanes 6
+if {[info exists ::env(CHECK_LANES)]} {
+  set lanes $::env(CHECK_LANES)
+}
 
 proc fault {message} {
   global faults
@@ -71,6 +77,15 @@ set core [box_um [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
 set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+
+# OUTLINE
+set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+lassign $aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+  fault [format "outline ratio %.4f, not 3:2" $aspect]
+} else {
+  puts [format "outline %.2f x %.2f um, ratio %.4f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
+}
 
 # KEEP-OUT
 set side [expr {($die_y1 - $die_y0) / 4.0}]
@@ -267,13 +282,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lane 2p faces south (R0) above lane 2p+1, which faces north (MX).
+# Two macros never abut, since the model macro's Metal2 lies 0.03 um from its edge.
+foreach first $macros {
+  foreach second $macros {
+    if {[lindex $first 0] >= [lindex $second 0]} {
+      continue
+    }
+    lassign [lindex $first 1] ax0 ay0 ax1 ay1
+    lassign [lindex $second 1] bx0 by0 bx1 by1
+    set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+    if {$gap < $macro_spacing - 0.01} {
+      fault [format "macros %s and %s are %.2f um apart, under %.0f um" [lindex $first 0] [lindex $second 0] $gap $macro_spacing]
+    }
+  }
+}
+
+if {[dict size $model_macros] != $lanes} {
+  fault "[dict size $model_macros] model macros, expected one for each of $lanes lanes"
+}
+
+# Lanes 0 to 3 (0 to 7 with 8 lanes) stand in facing pairs: lane 2p faces
+# south (R0) above lane 2p+1, which faces north (MX). With 6 lanes the macros
+# of lanes 4 and 5 face north (MX) along the south edge.
 set channels {}
 foreach lane [lsort -integer [dict keys $model_macros]] {
   lassign [dict get $model_macros $lane] name orient box
-  set planned [expr {$lane % 2 ? "MX" : "R0"}]
+  set south_row [expr {$lanes == 6 && $lane >= 4}]
+  set planned [expr {$lane % 2 || $south_row ? "MX" : "R0"}]
   if {$orient ne $planned} {
     fault "model macro $name is $orient, not $planned"
+  }
+  if {$south_row} {
+    if {[lindex $box 1] > [lindex $core 1] + 40.0} {
+      fault "model macro $name does not stand at the south edge"
+    }
+    set above [lindex $box 3]
+    set ceiling [lindex $core 3]
+    dict for {other entry} $model_macros {
+      set other_box [lindex $entry 2]
+      if {[lindex $other_box 0] == [lindex $box 0] && [lindex $other_box 1] > $above} {
+        set ceiling [expr {min($ceiling, [lindex $other_box 1])}]
+      }
+    }
+    lappend channels [list $lane $lane [list [lindex $box 0] $above [lindex $box 2] $ceiling]]
+    continue
   }
   if {$lane % 2 == 0} {
     set partner [expr {$lane + 1}]
@@ -325,8 +377,13 @@ foreach entry $channels {
     }
   }
   if {$row_area > 0} {
-    puts [format "channel of lanes %d and %d: %.0f um2 of cells in %.0f um2 of rows, %.1f %%" \
-      $lane $partner $used $row_area [expr {100.0 * $used / $row_area}]]
+    if {$lane == $partner} {
+      set label "region of lane $lane"
+    } else {
+      set label "channel of lanes $lane and $partner"
+    }
+    puts [format "%s: %.0f um2 of cells in %.0f um2 of rows, %.1f %%" \
+      $label $used $row_area [expr {100.0 * $used / $row_area}]]
   }
 }
 
