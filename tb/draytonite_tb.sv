@@ -14,9 +14,9 @@ module draytonite_tb;
 
   // PORTS
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
@@ -560,6 +560,8 @@ module draytonite_tb;
                      feature_taken, features_target, model_taken, models_target));
   endtask
 
+  // Both resets start high and fall here, so that their falling edges reach every register
+  // before the first check.
   task automatic start_up();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
