@@ -49,6 +49,7 @@ $(BENCH_EXE): $(BENCH_SOURCES) tb/cell_models.v rtl/files.f $(BENCH_RTL)
 
 bench: $(BENCH_EXE)
 	@mkdir -p $(BENCH_DIR)/logs
+	@rm -f $(BENCH_DIR)/logs/*.log
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/logs/$$(echo $$run | tr -d +).log; \

@@ -88,7 +88,6 @@ module draytonite_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
   end
 
   // CLOCKS
@@ -98,7 +97,7 @@ module draytonite_tb;
   event ring_sample;
 
   initial begin
-    #0;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns / 2.0 - SAMPLE_LEAD_NS);
       ->core_sample;
@@ -242,7 +241,6 @@ module draytonite_tb;
   longint word_cycle_total = 0;
   int word_cycle_words = 0;
   logic [13:0] best_word = 14'h3FFF;
-  bit best_known = 1'b0;
   real settings_changed_at = 0.0;
 
   function void forget_core_state();
@@ -255,7 +253,6 @@ module draytonite_tb;
     result_position = 0;
     result_held = 1'b0;
     feature_closed = 1'b0;
-    best_known = 1'b0;
   endfunction
 
   // Utterances and vocabularies pair up in the order they complete.
@@ -300,7 +297,6 @@ module draytonite_tb;
       group_last_cycle.delete(0);
       groups_received++;
       feature_closed = 1'b0;
-      best_known = 1'b1;
     end
   endfunction
 
@@ -824,6 +820,24 @@ module draytonite_tb;
     wait_idle(2_000, "one bad word");
     ring_cycles(SETTLE_RING_CYCLES);
     expect_register(ADDR_ERRORS, 16'h0100, "ERRORS after one bad word");
+
+    // tlast one beat early, one beat late, on the header, and one beat early at N = 16
+    word = data.word(60, 1, 1'b0, 1'b0);
+    send_word(word, 1'b0, word.beat_count() - 1);
+    word = data.word(61, 1, 1'b0, 1'b0);
+    send_word(word, 1'b0, 33);
+    word = data.word(62, 1, 1'b0, 1'b0);
+    send_word(word, 1'b0, 35);
+    word = data.word(63, 3, 1'b0, 1'b0);
+    send_word(word, 1'b0, 0);
+    word = data.word(64, 16, 1'b0, 1'b0);
+    send_word(word, 1'b0, 34 * 16 - 1);
+    word = data.word(65, 2, 1'b1, 1'b0);
+    send_word(word, 1'b0, word.beat_count() - 1);
+    send_utterance(data.speech(3, 1'b0));
+    wait_idle(10_000, "tlast one beat off");
+    ring_cycles(SETTLE_RING_CYCLES);
+    expect_register(ADDR_ERRORS, 16'h0500, "ERRORS after four more bad words");
 
     // Saturation at 255: one-beat words with N = 0.
     word = data.word(41, 0, 1'b0, 1'b0);
