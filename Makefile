@@ -28,6 +28,8 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include tb/bench.mk
+-include tools/bench_sim.mk
 
 # TARGETS
 lint: $(LINT_STUBS)
@@ -51,3 +53,12 @@ $(OUTLINE): $(SYNTH_NETLIST) scripts/outline.py
 
 %/:
 	mkdir -p $@
+
+# SIGN-OFF INPUTS
+# The supply feed points follow the TopMetal1 straps of the floorplan.
+POWER_SOURCES := signoff/draytonite.power.toml
+
+power-sources: $(FLOW_RESULTS)/2_floorplan.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $(POWER_SOURCES)
+
+.PHONY: power-sources
