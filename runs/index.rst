@@ -35,3 +35,30 @@ um2. A dash means the stage did not produce the figure.
      - -
      - -
      - 534,407
+   * - `002 <002-first-layout.rst>`_ A (two tiers)
+     - ``32f0e71``
+     - Global route
+     - +0.55
+     - 0
+     - +0.10
+     - 18
+     - -
+     - -
+   * - `002 <002-first-layout.rst>`_ B (two tiers, spine blockages)
+     - ``32f0e71``
+     - GDS
+     - +0.214
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 682,650
+   * - `002 <002-first-layout.rst>`_ C (one tier, south macros)
+     - ``20dec73``
+     - GDS
+     - +0.398
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 685,927
