@@ -123,10 +123,10 @@ if {$lanes ni {6 8}} {
   error "plan: no arrangement for $lanes lanes"
 }
 
-# A second tier of pairs shares the height with the first, one margin apart,
-# so that no two macros abut.
+# A second tier of pairs shares the height with the first, one halo apart,
+# so that the tiers keep the spacing that any two macros keep.
 if {$lanes == 8} {
-  set channel [expr {($::plan(pairs_top) - $stack_bottom - $::plan(margin)) / 2.0 - 2 * $model_height}]
+  set channel [expr {($::plan(pairs_top) - $stack_bottom - $::plan(halo)) / 2.0 - 2 * $model_height}]
 } else {
   set channel $::plan(channel_max)
 }
@@ -152,7 +152,7 @@ set ::plan(south_regions) {}
 set tier_bottom [place_pair 0 $::plan(west_x) $::plan(pairs_top)]
 place_pair 1 $::plan(east_x) $::plan(pairs_top)
 if {$lanes == 8} {
-  set second_top [expr {$tier_bottom - $::plan(margin)}]
+  set second_top [expr {$tier_bottom - $::plan(halo)}]
   set ::plan(pairs_bottom) [place_pair 2 $::plan(west_x) $second_top]
   place_pair 3 $::plan(east_x) $second_top
 } else {
