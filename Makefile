@@ -62,3 +62,48 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $(POWER_SOURCES)
 
 .PHONY: power-sources
+
+# CONTINUOUS INTEGRATION
+# The test command of the README. Every step runs, and the summary counts them.
+CI_DIR := $(BUILD)/ci
+PLACED_STAGE := 3_3_place_gp
+PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
+CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/draytonite.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-model: model-check
+
+ci-docs:
+	for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+ci-synth: synth equiv
+
+ci-place: place check-floorplan
+
+ci-equiv: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST) LAYOUT_STAGE=$(PLACED_STAGE)
+
+ci-scan: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(PLACED_NETLIST)
+
+ci-early: $(FLOW_RESULTS)/$(PLACED_STAGE).def
+	signoff run signoff/draytonite.toml --early $(FLOW_RESULTS)/$(PLACED_STAGE).def --out $(CI_DIR)/early
+
+ci-xcheck: xcheck-rtl xcheck-synth
+
+ci-faults: check-floorplan-faults place-check-faults xcheck-faults
+
+.PHONY: ci $(CI_STEPS)

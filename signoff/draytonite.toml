@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floorplan and stitches eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches where a scan chain passes between the ring branch and the core tree"
