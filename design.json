@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=short",
       "+test=gating",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

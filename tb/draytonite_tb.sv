@@ -9,6 +9,7 @@ module draytonite_tb;
   localparam real RING_PHASE_NS = 7.3;
   localparam real SAMPLE_LEAD_NS = 0.01;
   localparam int SETTLE_RING_CYCLES = 40;         // a setting out and a copy back, 16 cycles each
+  localparam int CORE_CLOSED_CYCLES = 3;          // samples after a core release with every port closed
   localparam real SETTINGS_WINDOW_NS = 20 * RING_PERIOD_NS;
   localparam int PASSES = (16 + LANES - 1) / LANES;
 
@@ -88,6 +89,7 @@ module draytonite_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    test_mode = test_name == "test_mode";
   end
 
   // CLOCKS
@@ -322,8 +324,16 @@ module draytonite_tb;
       end
       if (core_release_age < 1000)
         core_release_age++;
-      if (core_release_age <= 2 && (feat_ready !== 1'b0 || model_tready !== 1'b0 || result_valid !== 1'b0))
+      if (test_mode !== 1'b1 && core_release_age <= CORE_CLOSED_CYCLES &&
+          (feat_ready !== 1'b0 || model_tready !== 1'b0 || result_valid !== 1'b0))
         fail($sformatf("a core port is open in cycle %0d after the core reset release", core_release_age));
+
+      // Both slots are free after a core reset, so model_tready rises at the first edge that the
+      // loader sees out of reset: the third after the pin, or the first in test mode.
+      if (core_release_age == (test_mode === 1'b1 ? 2 : CORE_CLOSED_CYCLES + 1) && model_tready !== 1'b1)
+        fail($sformatf("model_tready is still low in cycle %0d after the core reset release", core_release_age));
+      if (test_mode === 1'b1 && core_release_age == 1 && model_tready !== 1'b0)
+        fail("model_tready is high before the first edge after the core reset release");
       if ($isunknown({feat_ready, model_tready, result_valid}) || (result_valid === 1'b1 && $isunknown(result_data)))
         fail("unknown value on a core output");
 
@@ -363,6 +373,7 @@ module draytonite_tb;
 
   // RING MONITOR
   // Beats sampled in the two ring_clk edges after the release meet the synchronizer and are lost.
+  // In test mode the ring runs on core_clk and its reset comes straight from the pin, so none is.
   bit ring_in_reset = 1'b1;
   int ring_age = 0;
   bit ring_expected_valid = 1'b0;
@@ -377,7 +388,10 @@ module draytonite_tb;
     logic [15:0] old_threshold;
     bit header_in;
     forever begin
-      @(ring_sample);
+      if (test_mode === 1'b1)
+        @(core_sample);
+      else
+        @(ring_sample);
       if (ring_rst_n !== 1'b1) begin
         ring_in_reset = 1'b1;
         node.ring_reset();
@@ -395,7 +409,7 @@ module draytonite_tb;
         ring_age++;
       if ($isunknown(ring_out_valid) || (ring_out_valid === 1'b1 && $isunknown(ring_out_data)))
         fail("unknown value on the ring output");
-      if (ring_age <= 2) begin
+      if (test_mode !== 1'b1 && ring_age <= 2) begin
         if (ring_out_valid !== 1'b0)
           fail($sformatf("ring_out_valid is high in cycle %0d after the ring reset release", ring_age));
         continue;
@@ -437,16 +451,21 @@ module draytonite_tb;
 
   // RING MASTER
   task automatic ring_cycles(int count);
-    repeat (count) @(negedge ring_clk);
+    repeat (count) begin
+      if (test_mode === 1'b1)
+        @(negedge core_clk);
+      else
+        @(negedge ring_clk);
+    end
   endtask
 
   task automatic ring_send(logic [15:0] beats[$]);
     foreach (beats[i]) begin
-      @(negedge ring_clk);
+      ring_cycles(1);
       ring_in_valid = 1'b1;
       ring_in_data = beats[i];
     end
-    @(negedge ring_clk);
+    ring_cycles(1);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   endtask
@@ -455,7 +474,7 @@ module draytonite_tb;
     int waited;
     waited = 0;
     while (ring_data_beats == beats_seen && waited < 8) begin
-      @(negedge ring_clk);
+      ring_cycles(1);
       waited++;
     end
     if (ring_data_beats == beats_seen)
@@ -1117,6 +1136,65 @@ module draytonite_tb;
     end_test(20_000);
   endtask
 
+  // TEST TEST MODE
+  // Scan capture setting (test_mode = 1, scan_en = 0): the ring domain runs on core_clk and both
+  // resets come straight from their pins.
+  task automatic run_test_mode();
+    utterance speech;
+    vocabulary words;
+    word_model word;
+    logic [15:0] threshold;
+    watchdog_ns = 400_000.0;
+    start_up();
+
+    // Ring on core_clk
+    expect_register(ADDR_ID, {8'hD7, 4'h1, 4'(LANES)}, "ID in test mode");
+    ring_write(ADDR_CTRL, 16'h0000);
+    ring_write(ADDR_THRESHOLD, 16'h0123);
+    expect_register(ADDR_CTRL, 16'h0000, "CTRL in test mode");
+    expect_register(ADDR_THRESHOLD, 16'h0123, "THRESHOLD in test mode");
+    ring_cycles(SETTLE_RING_CYCLES);
+    expect_register(ADDR_STATUS, status_value(1, 1, 1, 2'd0), "STATUS in test mode");
+
+    // Ring reset from the pin: the defaults return, and a write in the first cycle after the
+    // release is taken.
+    speech = data.speech(3, 1'b0);
+    words = data.words(4, 50, 1, 16, 1'b0, 20);
+    threshold = splitting_threshold(speech, words);
+    ring_cycles(1);
+    ring_rst_n = 1'b0;
+    ring_cycles(2);
+    ring_rst_n = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = {KIND_WRITE, RING_NODE, ADDR_THRESHOLD};
+    ring_cycles(1);
+    ring_in_data = threshold;
+    ring_cycles(1);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0000;
+    ring_cycles(4);
+    expect_register(ADDR_CTRL, 16'h0001, "CTRL after a ring reset in test mode");
+    expect_register(ADDR_THRESHOLD, threshold, "THRESHOLD written in the first cycle after the release");
+    #(SETTINGS_WINDOW_NS);
+
+    // Core reset from the pin, with a vocabulary and an utterance waiting on their ports
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    send_vocabulary(words);
+    send_utterance(speech);
+    core_cycles(3);
+    core_rst_n = 1'b1;
+    wait_idle(20_000, "utterance in test mode");
+    word = data.word(90, 2, 1'b0, 1'b0);
+    send_word(word, 1'b0, 10);
+    wait_idle(1000, "bad word in test mode");
+    ring_cycles(SETTLE_RING_CYCLES);
+    expect_register(ADDR_STATUS, status_value(1, 0, 0, 2'd0), "STATUS after an utterance in test mode");
+    expect_register(ADDR_ERRORS, 16'h0100, "ERRORS in test mode");
+    expect_register(ADDR_BEST, {2'b00, best_word}, "BEST in test mode");
+    end_test(1000);
+  endtask
+
   // RUN
   initial begin
     #1;
@@ -1130,6 +1208,7 @@ module draytonite_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "test_mode": run_test_mode();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
