@@ -9,6 +9,7 @@ module draytonite_tb;
   localparam real RING_PHASE_NS = 7.3;
   localparam real SAMPLE_LEAD_NS = 0.01;
   localparam int SETTLE_RING_CYCLES = 40;         // a setting out and a copy back, 16 cycles each
+  localparam int COPY_RING_CYCLES = 16;           // bound for a core change to show in a copy register
   localparam int CORE_CLOSED_CYCLES = 3;          // samples after a core release with every port closed
   localparam real SETTINGS_WINDOW_NS = 20 * RING_PERIOD_NS;
   localparam int PASSES = (16 + LANES - 1) / LANES;
@@ -503,6 +504,13 @@ module draytonite_tb;
       fail($sformatf("%s reads %04h, expected %04h", name, value, expected));
   endtask
 
+  // A copy register shows a core change within COPY_RING_CYCLES. The read's data beat is
+  // sampled two ring cycles after its header is driven.
+  task automatic expect_copy(logic [7:0] address, logic [15:0] expected, string name);
+    ring_cycles(COPY_RING_CYCLES - 3);
+    expect_register(address, expected, name);
+  endtask
+
   function logic [15:0] status_value(bit settings, bit feature_seek, bit model_seek, logic [1:0] engine);
     return {11'd0, engine, model_seek, feature_seek, settings};
   endfunction
@@ -798,16 +806,14 @@ module draytonite_tb;
     speech = data.speech(10, 1'b0);
     send_utterance(speech);
     wait_idle(20_000, "model stream faults");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'h0400, "ERRORS after four bad words");
+    expect_copy(ADDR_ERRORS, 16'h0400, "ERRORS after four bad words");
 
     // Feature faults: feat_last on beat 5 of frame 3, then an utterance of 129 frames.
     speech = data.speech(128, 1'b0);
     send_feature_range(speech, 0, 3 * 8 + 5, 1'b1);
     send_feature_range(speech, 0, 129 * 8 - 1, 1'b1);
     wait_idle(5_000, "feature faults");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, errors_value(), "ERRORS after two bad utterances");
+    expect_copy(ADDR_ERRORS, errors_value(), "ERRORS after two bad utterances");
     if (errors_value() !== 16'h0402)
       fail($sformatf("model counts %04h after the feature faults, expected 0402", errors_value()));
 
@@ -827,8 +833,7 @@ module draytonite_tb;
     word = data.word(30, 0, 1'b1, 1'b0);
     send_word(word, 1'b1, 0);
     wait_idle(5_000, "empty vocabulary");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'h0602, "ERRORS after six bad words");
+    expect_copy(ADDR_ERRORS, 16'h0602, "ERRORS after six bad words");
 
     // Clear, then count again from zero.
     ring_write(ADDR_ERRORS, 16'h5A5A);
@@ -837,8 +842,7 @@ module draytonite_tb;
     word = data.word(40, 2, 1'b0, 1'b0);
     send_word(word, 1'b1, 10);
     wait_idle(2_000, "one bad word");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'h0100, "ERRORS after one bad word");
+    expect_copy(ADDR_ERRORS, 16'h0100, "ERRORS after one bad word");
 
     // tlast one beat early, one beat late, on the header, and one beat early at N = 16
     word = data.word(60, 1, 1'b0, 1'b0);
@@ -855,16 +859,14 @@ module draytonite_tb;
     send_word(word, 1'b0, word.beat_count() - 1);
     send_utterance(data.speech(3, 1'b0));
     wait_idle(10_000, "tlast one beat off");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'h0500, "ERRORS after four more bad words");
+    expect_copy(ADDR_ERRORS, 16'h0500, "ERRORS after four more bad words");
 
     // Saturation at 255: one-beat words with N = 0.
     word = data.word(41, 0, 1'b0, 1'b0);
     for (int i = 0; i < 260; i++)
       send_word(word, 1'b0, 0);
     wait_idle(5_000, "saturating model errors");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'hFF00, "ERRORS saturated");
+    expect_copy(ADDR_ERRORS, 16'hFF00, "ERRORS saturated");
 
     // A good utterance and vocabulary still score after all of that.
     speech = data.speech(5, 1'b0);
@@ -936,8 +938,7 @@ module draytonite_tb;
     speech = data.speech(4, 1'b0);
     send_feature_range(speech, 0, 12, 1'b0);
     wait_idle(1000, "partial utterance");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_STATUS, status_value(1, 0, 1, 2'd1), "STATUS while capturing");
+    expect_copy(ADDR_STATUS, status_value(1, 0, 1, 2'd1), "STATUS while capturing");
 
     // STATUS while results wait on back pressure, then BEST
     send_feature_range(speech, 13, 31, 1'b1);
@@ -946,12 +947,10 @@ module draytonite_tb;
     send_vocabulary(words);
     while (result_valid !== 1'b1 && core_cycle < 200_000)
       @(negedge core_clk);
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_STATUS, status_value(1, 0, 0, 2'd3), "STATUS while sending results");
+    expect_copy(ADDR_STATUS, status_value(1, 0, 0, 2'd3), "STATUS while sending results");
     result_ready_percent = 100;
     wait_idle(2000, "held results");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_STATUS, status_value(1, 0, 0, 2'd0), "STATUS when idle again");
+    expect_copy(ADDR_STATUS, status_value(1, 0, 0, 2'd0), "STATUS when idle again");
     expect_register(ADDR_BEST, {2'b00, best_word}, "BEST");
 
     // STATUS while scoring: two 16-state words over 32 frames take about 4,300 cycles.
@@ -961,11 +960,9 @@ module draytonite_tb;
     send_utterance(speech);
     while (feature_queue.size() > 0 || feature_driving)
       @(negedge core_clk);
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_STATUS, status_value(1, 0, 0, 2'd2), "STATUS while scoring");
+    expect_copy(ADDR_STATUS, status_value(1, 0, 0, 2'd2), "STATUS while scoring");
     wait_idle(10_000, "scoring");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_BEST, {2'b00, best_word}, "BEST after the second utterance");
+    expect_copy(ADDR_BEST, {2'b00, best_word}, "BEST after the second utterance");
     end_test(1000);
   endtask
 
@@ -994,8 +991,7 @@ module draytonite_tb;
     send_vocabulary(data.words(3, 2, 1, 16, 1'b0, 0));
     send_utterance(data.speech(6, 1'b0));
     wait_idle(20_000, "before the first core reset");
-    ring_cycles(SETTLE_RING_CYCLES);
-    expect_register(ADDR_ERRORS, 16'h0100, "ERRORS before the core reset");
+    expect_copy(ADDR_ERRORS, 16'h0100, "ERRORS before the core reset");
 
     // Core reset in mid-frame and mid-word. The sources carry on with the rest of the utterance
     // and vocabulary, then start the next ones with their start markers.
@@ -1059,6 +1055,25 @@ module draytonite_tb;
   endtask
 
   // TEST RING RESET
+  // The first status transfer after a ring reset passes the ring side's two-stage request
+  // synchronizer, which leaves reset together with the ring node. A read whose header is taken
+  // at the first edge after the release therefore still returns the default, and the core's
+  // value must show within COPY_RING_CYCLES of the release.
+  task automatic read_copy_across_ring_reset(logic [7:0] address, logic [15:0] default_value,
+                                             logic [15:0] core_value, string name);
+    if (default_value === core_value)
+      fail($sformatf("bench sequencing: %s already holds its default", name));
+    ring_cycles(1);
+    ring_rst_n = 1'b0;
+    ring_cycles(2);
+    ring_rst_n = 1'b1;
+    ring_cycles(1);
+    expect_register(address, default_value, {name, " read in the first cycle after a ring reset"});
+    while (ring_age < COPY_RING_CYCLES - 3)
+      ring_cycles(1);
+    expect_register(address, core_value, {name, " read 16 ring cycles after a ring reset"});
+  endtask
+
   task automatic run_ring_reset();
     utterance speech;
     vocabulary words;
@@ -1110,6 +1125,11 @@ module draytonite_tb;
     send_vocabulary(words);
     send_utterance(speech);
     wait_idle(40_000, "utterance after the ring reset");
+
+    // Copies across a ring reset, one register at a time
+    read_copy_across_ring_reset(ADDR_STATUS, 16'h0000, status_value(1, 0, 0, 2'd0), "STATUS");
+    read_copy_across_ring_reset(ADDR_ERRORS, 16'h0000, errors_value(), "ERRORS");
+    read_copy_across_ring_reset(ADDR_BEST, BEST_DEFAULT, {2'b00, best_word}, "BEST");
 
     // Ring reset just after a setting change
     speech = data.speech(6, 1'b0);
