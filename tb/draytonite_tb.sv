@@ -898,8 +898,11 @@ module draytonite_tb;
     // Writes, read-only registers and unknown addresses
     ring_write(ADDR_CTRL, 16'hA5A4);
     expect_register(ADDR_CTRL, 16'hA5A4, "CTRL as written");
+    ring_write(ADDR_CTRL, 16'h5A5B);
+    expect_register(ADDR_CTRL, 16'h5A5B, "CTRL as written with GATE set");
     ring_write(ADDR_THRESHOLD, 16'h1234);
     expect_register(ADDR_THRESHOLD, 16'h1234, "THRESHOLD as written");
+    expect_register(ADDR_CTRL, 16'h5A5B, "CTRL after a write of THRESHOLD");
     ring_write(ADDR_ID, 16'hBEEF);
     ring_write(ADDR_STATUS, 16'hFFFF);
     ring_write(ADDR_BEST, 16'h0000);
