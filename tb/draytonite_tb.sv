@@ -1054,7 +1054,29 @@ module draytonite_tb;
     next_speech = data.speech(5, 1'b0);
     send_utterance(next_speech);
     send_vocabulary(data.words(4, 1200, 1, 16, 1'b0, 20));
-    end_test(40_000);
+    wait_idle(40_000, "after the reset while scoring");
+
+    // Core resets swept across the path updates of both frames of a 16-state word, with the
+    // engine gate in use, so that the engine clock stops in the middle of an update. A word of
+    // T = 2 starts its first update about 110 cycles after feat_last and ends near 240.
+    ring_write(ADDR_THRESHOLD, 16'hFFFF);
+    ring_write(ADDR_CTRL, 16'h0001);
+    ring_cycles(SETTLE_RING_CYCLES);
+    for (int offset = 96; offset <= 250; offset += 5) begin
+      send_vocabulary(data.words(1, 1300 + offset, 16, 16, 1'b0, 0));
+      while (model_queue.size() > 0 || model_driving)
+        @(negedge core_clk);
+      feature_mark = utterances_taken;
+      send_utterance(data.speech(2, 1'b0));
+      while (utterances_taken == feature_mark)
+        @(negedge core_clk);
+      core_cycles(offset);
+      pulse_core_reset(2);
+      send_utterance(data.speech(2, 1'b0));
+      send_vocabulary(data.words(2, 1600 + offset, 1, 16, 1'b0, 0));
+      wait_idle(10_000, $sformatf("utterance after a reset %0d cycles after feat_last", offset));
+    end
+    end_test(1000);
   endtask
 
   // TEST RING RESET
