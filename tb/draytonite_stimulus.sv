@@ -104,6 +104,25 @@ package draytonite_stimulus;
       return result;
     endfunction
 
+    // Copies of one word with every weight raised by an offset of its own. The offset adds to
+    // every output cost, so each path and the score rise by T times the offset.
+    function vocabulary near_ties(int count, int first_index, int states, int offset_bits);
+      vocabulary result;
+      word_model base;
+      word_model model;
+      logic [23:0] offset;
+      result = new();
+      base = word(first_index, states, 1'b0, 1'b0);
+      for (int i = 0; i < count; i++) begin
+        model = base.copy(14'(first_index + i), i == count - 1);
+        offset = 24'(generator.range(0, (1 << offset_bits) - 1));
+        for (int j = 0; j < MAX_STATES; j++)
+          model.weight[j] = base.weight[j] + offset;
+        result.words.push_back(model);
+      end
+      return result;
+    endfunction
+
     // VOCABULARIES
     // The last word carries the last-word flag. A tie copies an earlier word under a new index,
     // so that it scores exactly the same.

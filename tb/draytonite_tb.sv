@@ -699,6 +699,14 @@ module draytonite_tb;
     speech = data.speech(2, 1'b0);
     send_vocabulary(data.words(3, 400, 16, 16, 1'b0, 0));
     send_utterance(speech);
+
+    // Near ties: scores apart by less than 2^4, then 2^8 and on to 2^20, so that every bit of
+    // the sorter's compare decides some insertion
+    for (int bits = 4; bits <= 20; bits += 4) begin
+      speech = data.speech(1 + bits % 3, 1'b0);
+      send_vocabulary(data.near_ties(8, 500 + 10 * bits, 2, bits));
+      send_utterance(speech);
+    end
     end_test(20_000);
   endtask
 
