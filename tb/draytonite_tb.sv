@@ -869,12 +869,35 @@ module draytonite_tb;
     wait_idle(10_000, "tlast one beat off");
     expect_copy(ADDR_ERRORS, 16'h0500, "ERRORS after four more bad words");
 
+    // A header with tlast straight after a word whose tlast came one beat early: both words are
+    // dropped, and a header-only word with the last flag still ends the vocabulary.
+    word = data.word(70, 4, 1'b0, 1'b0);
+    send_word(word, 1'b0, word.beat_count() - 1);
+    word = data.word(71, 1, 1'b0, 1'b0);
+    send_word(word, 1'b0, word.beat_count() - 2);
+    word = data.word(72, 2, 1'b0, 1'b0);
+    send_word(word, 1'b0, 0);
+    word = data.word(73, 16, 1'b0, 1'b0);
+    send_word(word, 1'b0, word.beat_count() - 2);
+    word = data.word(74, 5, 1'b1, 1'b0);
+    send_word(word, 1'b0, 0);
+    send_utterance(data.speech(2, 1'b0));
+    wait_idle(10_000, "header-only words after an early tlast");
+    expect_copy(ADDR_ERRORS, 16'h0900, "ERRORS after header-only words");
+
     // Saturation at 255: one-beat words with N = 0.
     word = data.word(41, 0, 1'b0, 1'b0);
     for (int i = 0; i < 260; i++)
       send_word(word, 1'b0, 0);
     wait_idle(5_000, "saturating model errors");
     expect_copy(ADDR_ERRORS, 16'hFF00, "ERRORS saturated");
+
+    // Saturation of the feature count: one-beat utterances whose feat_last is on beat 0
+    speech = data.speech(1, 1'b0);
+    for (int i = 0; i < 260; i++)
+      send_feature_range(speech, 0, 0, 1'b1);
+    wait_idle(5_000, "saturating feature errors");
+    expect_copy(ADDR_ERRORS, 16'hFFFF, "ERRORS with both counts saturated");
 
     // A good utterance and vocabulary still score after all of that.
     speech = data.speech(5, 1'b0);
