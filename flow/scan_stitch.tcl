@@ -51,6 +51,24 @@ proc clock_branch {net} {
   error "scan: clock net [$net getName] is deeper than 32 cells"
 }
 
+# A flop without a reset has its RESET_B tied high, so its output is unknown
+# until the first capture after reset.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$reset getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc first_stage {name} {
   foreach pattern {*u_request_synchronizer.first_stage* *u_acknowledge_synchronizer.first_stage*
                    *u_core_reset.first_stage* *u_ring_reset.first_stage*} {
@@ -119,9 +137,10 @@ foreach branch {core ring} {
 }
 
 # CHAINS
-# Consecutive runs of the order, balanced within one flop. A chain must not
-# end on a synchronizer's first stage, so such a last flop trades places
-# with the nearest flop before it that is not one.
+# Consecutive runs of the order, balanced within one flop. Each chain must
+# end on a flop that has a reset and is not a synchronizer's first stage, or
+# scan_out is unknown after reset in functional mode. The nearest such flop
+# before the end moves to the end, and the flops between keep their order.
 set total [llength $order]
 set chains {}
 set start 0
@@ -133,14 +152,17 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   }
   set start [expr {$start + $length}]
   set last [expr {[llength $members] - 1}]
-  for {set swap $last} {$swap >= 0 && [first_stage [[lindex $members $swap] getName]]} {incr swap -1} {}
-  if {$swap < 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
+  for {set end $last} {$end >= 0} {incr end -1} {
+    set candidate [lindex $members $end]
+    if {[has_reset $candidate] && ![first_stage [$candidate getName]]} {
+      break
+    }
   }
-  if {$swap != $last} {
-    set end [lindex $members $last]
-    lset members $last [lindex $members $swap]
-    lset members $swap $end
+  if {$end < 0} {
+    error "scan: chain $chain holds no flop with a reset to end on"
+  }
+  if {$end != $last} {
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
   }
   lappend chains $members
 }
@@ -255,4 +277,8 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 puts "scan: [llength $chains] chains of $lengths flops, [llength [dict get $flops ring]] on the ring branch"
+foreach members $chains {
+  lappend endings [[lindex $members end] getName]
+}
+puts "scan: chains end on $endings"
 puts "scan: [llength $lockups] lockup latches: $lockups"
