@@ -311,7 +311,8 @@ the ``core_clk`` pin, with ``test_mode`` = 1 and ``scan_en`` = 1). When
 reset synchronizers pass their reset pin straight through, so every chain
 shifts from one clock pin and every reset comes from a pin. There are eight
 chains, balanced within one flop and ordered by placement. A chain that passes
-from the ring branch to the core tree gets a lockup latch, and no chain ends
+from the ring branch to the core tree gets a lockup latch. Every chain ends
+on a flop with a reset, so that ``scan_out`` is known after reset, and never
 on a synchronizer's first stage. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unused until the chains are stitched.
 
