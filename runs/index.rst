@@ -62,3 +62,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 685,927
+   * - `003 <003-bench-mutants.rst>`_ (bench)
+     - ``40ddec5``
+     - Bench, mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

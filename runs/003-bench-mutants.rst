@@ -1,4 +1,4 @@
-002 Bench against the mutants
+003 Bench against the mutants
 =============================
 
 The first mutant run on the testbench caught 29 of 30 drawn mutants and 17 of
