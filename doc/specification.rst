@@ -418,9 +418,14 @@ Interface              Clock                Input and output delay (func)
 ``result_*``           core_clk             3.7 ns
 ``ring_in_*``,         ring_clk             18 ns
 ``ring_out_*``
-``scan_in``,           core_clk (shift)     10 ns, a quarter of the 40 ns
-``scan_out``                                shift period
+``scan_in``,           core_clk             A quarter of the period: 2.034 ns
+``scan_out``                                in func, 10 ns in shift
 =====================  ===================  ==================================
+
+In shift every other port also takes 10 ns on core_clk, which clocks the
+ring domain then, and ``ring_clk`` is held low. ``test_mode`` and ``scan_en``
+take a quarter of the period from the clock pin rather than from the mean
+arrival, because either can reach the register that sets the mean arrival.
 
 Every port has a minimum delay of 0, and is driven by an sg13g2_buf_4 and
 loaded with 10 fF. Every handshake port is registered at the pin (skid
@@ -458,4 +463,5 @@ Run                    Content
 ``test=short``         T = 1 and T = 2
 ``test=gating``        Words with N = 16, 12, 4, 1 and 16 again, gating on
 ``test=ring``          Ring register accesses and packets for other nodes
+``test=test_mode``     Test mode with ``scan_en`` low: reset bypass, the ring on core_clk
 =====================  ==================================================================

@@ -23,6 +23,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.034]
+output_ns = [0.0, 2.034]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
