@@ -81,7 +81,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/draytonite.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/draytonite.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci-model: model-check
 
@@ -107,3 +107,25 @@ ci-xcheck: xcheck-rtl xcheck-synth
 ci-faults: check-floorplan-faults place-check-faults xcheck-faults
 
 .PHONY: ci $(CI_STEPS)
+
+# SIGN-OFF
+# From a clean checkout: synthesis, the layout to GDS, the hand-off views, the
+# whole sign-off run and the project's own checks on the routed netlist.
+signoff: synth equiv gds handoff
+	signoff run signoff/draytonite.toml -j 8
+	$(MAKE) --no-print-directory checks
+
+.PHONY: signoff
+
+# README PICTURE
+# A small routed view of the final layout, committed with the figures it shows.
+readme-picture: $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/vars.tcl
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final_small.png
+	cp $(FLOW_RESULTS)/6_final_small.png runs/layout.png
+
+$(FLOW_RESULTS)/6_final_small.png: PICTURE_RESOLUTION = 3.6
+$(FLOW_RESULTS)/6_final_small.png: PICTURE_VIEW = routed
+$(FLOW_RESULTS)/6_final_small.png: $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/picture.tcl
+	$(draw_picture)
+
+.PHONY: readme-picture

@@ -343,7 +343,7 @@ The outline is a 3:2 rectangle (wider than tall). The starting utilization is
 (standard-cell area after synthesis and scan-flop substitution, plus the
 macros) over (core area less the keep-out), 50%. ``scripts/outline.py``
 computes the outline from the synthesized netlist. For the 6-lane design
-that is 2,186 x 1,460 um with a keep-out of 365 um (run record
+that is 2,188.32 x 1,459.08 um with a keep-out of 364.77 um (run record
 ``runs/001-first-synthesis.rst``).
 
 Macros block Metal1 to Metal4 and keep all their pins on one edge, so signals
@@ -390,6 +390,27 @@ Two macros never abut: DRC sees the Metal2 inside the two-port macro within
 0.03 um of its edge, so every macro keeps its 20 um halo to the next.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+RTL freeze
+..........
+
+The RTL is frozen at commit ``8af6df9`` with 6 lanes. Later RTL changes need
+a reason from a report, a review or a failing test. At the freeze,
+``scripts/outline.py`` gives:
+
+=======================================  ==========================
+Figure                                   Value
+=======================================  ==========================
+Standard-cell area after synthesis       534,407 um2
+Standard-cell area after scan-flop       616,338 um2
+substitution
+Macro area (eight macros)                877,805 um2
+Die                                      2,188.32 x 1,459.08 um
+Die area                                 3,192,934 um2
+Core inset                               10.08 um (x), 11.34 um (y)
+Keep-out side                            364.77 um
+Starting utilization                     49.99%
+=======================================  ==========================
 
 Power grid
 ----------
