@@ -114,7 +114,7 @@ source $::env(DRAYTONITE_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -56,6 +56,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# Repairs of slew and load keep part of each limit in hand (percent).
+# Sign-off extracts its own wires at maximum RC, 12% above nominal, and read
+# 1.23 ns on a 700 um net that the placement estimate had at 0.92 ns.
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
@@ -73,6 +78,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
 
 # FINISH
 # Decap cells next to some cells break Metal1 spacing, so only fill cells are used.

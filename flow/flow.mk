@@ -55,7 +55,7 @@ FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl floorplan.tcl keepout.tcl sp
   pins.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl place_check.tcl fastroute.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
-ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl)
+ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl after_global_route.tcl)
 
 $(FLOW_RESULTS)/floorplan.hooks: $(FLOORPLAN_HOOKS)
 	mkdir -p $(FLOW_RESULTS)
