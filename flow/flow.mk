@@ -53,7 +53,7 @@ $(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
 # first database of its stage, and the flow restarts there.
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
   pins.tcl macros.tcl rows.tcl pdn.tcl)
-PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl place_check.tcl fastroute.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl port_buffers.tcl place_check.tcl fastroute.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
 ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl after_global_route.tcl)
 

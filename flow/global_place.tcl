@@ -3,5 +3,8 @@ set flow_dir [file dirname [info script]]
 # SCAN CHAINS
 source [file join $flow_dir scan_stitch.tcl]
 
+# PORT BUFFERS
+source [file join $flow_dir port_buffers.tcl]
+
 # PLACEMENT CHECK
 source [file join $flow_dir place_check.tcl]

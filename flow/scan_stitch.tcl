@@ -139,8 +139,20 @@ foreach branch {core ring} {
 # CHAINS
 # Consecutive runs of the order, balanced within one flop. Each chain must
 # end on a flop that has a reset and is not a synchronizer's first stage, or
-# scan_out is unknown after reset in functional mode. The nearest such flop
-# before the end moves to the end, and the flops between keep their order.
+# scan_out is unknown after reset in functional mode. Where the last flop is
+# not such a flop, the one that stands nearest to it moves to the end. It may
+# come from another chain where that keeps the balance, and the flops left
+# behind keep their order.
+proc may_end {inst} {
+  return [expr {[has_reset $inst] && ![first_stage [$inst getName]]}]
+}
+
+proc distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
+}
+
 set total [llength $order]
 set chains {}
 set start 0
@@ -151,20 +163,42 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
     lappend members [lindex $entry 2]
   }
   set start [expr {$start + $length}]
-  set last [expr {[llength $members] - 1}]
-  for {set end $last} {$end >= 0} {incr end -1} {
-    set candidate [lindex $members $end]
-    if {[has_reset $candidate] && ![first_stage [$candidate getName]]} {
-      break
+  lappend chains $members
+}
+
+set endings {}
+foreach entry $order {
+  set inst [lindex $entry 2]
+  dict set endings [$inst getName] [may_end $inst]
+}
+for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
+  set members [lindex $chains $chain]
+  set last [lindex $members end]
+  if {[dict get $endings [$last getName]]} {
+    continue
+  }
+  set best Inf
+  set from -1
+  for {set other 0} {$other < $::scan(chains)} {incr other} {
+    set others [lindex $chains $other]
+    if {$other != $chain && [llength $others] != [llength $members] + 1} {
+      continue
+    }
+    for {set index 0} {$index < [llength $others] - 1} {incr index} {
+      set candidate [lindex $others $index]
+      if {[dict get $endings [$candidate getName]] && [distance $candidate $last] < $best} {
+        set best [distance $candidate $last]
+        set from $other
+        set at $index
+      }
     }
   }
-  if {$end < 0} {
-    error "scan: chain $chain holds no flop with a reset to end on"
+  if {$from < 0} {
+    error "scan: no flop with a reset for the end of chain $chain"
   }
-  if {$end != $last} {
-    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
-  }
-  lappend chains $members
+  set moved [lindex $chains $from $at]
+  lset chains $from [lreplace [lindex $chains $from] $at $at]
+  lset chains $chain [concat [lindex $chains $chain] [list $moved]]
 }
 
 # STITCHING
@@ -202,7 +236,12 @@ set lockups {}
 set record {}
 for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   set members [lindex $chains $chain]
-  set previous_net [port_net "scan_in\[$chain\]"]
+
+  # Each scan_in gets a buffer of its own, so that no port meets a flop.
+  set buffer [new_inst $::scan(port_buffer_master) "scan_in_buffer_$chain" [lindex $members 0]]
+  [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous_net
   set previous NULL
   set position 0
   foreach flop $members {
@@ -277,8 +316,12 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 puts "scan: [llength $chains] chains of $lengths flops, [llength [dict get $flops ring]] on the ring branch"
+set ends {}
+set links {}
 foreach members $chains {
-  lappend endings [[lindex $members end] getName]
+  lappend ends [[lindex $members end] getName]
+  lappend links [format %.0f [expr {[distance [lindex $members end-1] [lindex $members end]] / double($dbu)}]]
 }
-puts "scan: chains end on $endings"
+puts "scan: chains end on $ends"
+puts "scan: last links of $links um"
 puts "scan: [llength $lockups] lockup latches: $lockups"

@@ -24,8 +24,8 @@ awk '
 ' "$good" > "$work/moved.def"
 
 # BROKEN CHAIN
-# The first scan input of chain 3 taken off its port net.
-awk '$1 == "-" && $2 == "scan_in[3]" && $3 == "(" { gsub(/\( [^ ]+ SCD \) /, "") } { print }' \
+# The port buffer of chain 3 taken off its port net.
+awk '$1 == "-" && $2 == "scan_in[3]" && $3 == "(" { gsub(/\( [^ ]+ A \) /, "") } { print }' \
   "$good" > "$work/broken.def"
 
 status=0
