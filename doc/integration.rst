@@ -31,7 +31,9 @@ Pins
 ----
 
 Pins are placed two routing tracks apart, in name order within each group,
-bit 0 first.
+bit 0 first. Every pin except ``core_clk`` and ``ring_clk`` meets exactly one
+buffer, placed beside it and marked dont_touch, so the chip sees one buffer
+input or output at each port.
 
 .. list-table::
    :header-rows: 1

@@ -71,3 +71,12 @@ um2. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - `005 <005-slew-and-port-buffers.rst>`_ (slew margins, port buffers)
+     - ``023d5b3``
+     - GDS
+     - +0.430
+     - 0
+     - +0.068
+     - 1
+     - 0
+     - 687,021
