@@ -16,6 +16,11 @@ EQUIV_WALL_S ?= 3600
 # The stock flow scripts run on the layout tool's executable in place of OpenROAD.
 OPENROAD_EXE ?= $(PNR_EXE)
 
+# PRODUCTION ECO
+# The layout tool pads every hold end that it visits unless told to stop at
+# those that miss, which would add ten times the buffers that the ECO needs.
+ECO_HOLD_ARGS ?= -hold_missed_only
+
 # SIMULATION
 SIM_RUN = $(SIM_EXE) sim
 SIM_VERILATE = $(SIM_EXE) verilate
