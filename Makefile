@@ -27,6 +27,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 -include tb/bench.mk
 -include tools/bench_sim.mk

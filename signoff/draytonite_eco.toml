@@ -1,0 +1,90 @@
+include = ["signoff/draytonite.limits.toml", "signoff/draytonite.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/6/synth.v"
+def = "build/eco/production/draytonite.def"
+gds = "build/eco/production/draytonite.gds"
+
+# PRODUCTION LIMITS
+# The locked limits already set the base slew bar, which cannot be overridden here,
+# so the production limit of 0.7 ns on data nets comes from eco/production.sdc.
+[[timing.clock]]
+name = "core_clk"
+uncertainty_ns = [0.06, 0.25]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+uncertainty_ns = [0.06, 0.25]
+
+# FROZEN BASE
+[frozen]
+start = "build/flow/results/ihp-sg13g2/draytonite/lanes6/6_final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the production stepping may only add buffers and resize cells on the routed base"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["eco/production.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/production.sdc"]
+
+# PORTS
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.034]
+output_ns = [0.0, 2.034]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers pass the pins straight through and the tester moves them only with the clock stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_settings_crossing.request", "u_ring.u_settings_crossing.acknowledge", "u_ring.u_status_crossing.request", "u_ring.u_status_crossing.acknowledge"]
+reason = "request and acknowledge of the four-phase handshakes between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_settings_crossing.held_data", "u_ring.u_status_crossing.held_data"]
+reason = "held stable while the request is high and captured on the synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floorplan and stitches eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches where a scan chain passes between the ring branch and the core tree"
