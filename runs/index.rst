@@ -80,3 +80,12 @@ um2. A dash means the stage did not produce the figure.
      - 1
      - 0
      - 687,021
+   * - `006 <006-production-eco.rst>`_ (production ECO on the base of 002 C)
+     - ``73339f7``
+     - ECO to GDS
+     - +0.496
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 681,443
