@@ -6,6 +6,13 @@ synth = "build/synth/6/synth.v"
 def = "build/flow/results/ihp-sg13g2/draytonite/lanes6/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/draytonite/lanes6/6_final.gds"
 
+# DECKS
+# At this size the extra rules run flat on one core each, and two of them had
+# not finished after 75 minutes in run 004. A release leaves them out above
+# 10,000 cells, and so do the whole runs here.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
