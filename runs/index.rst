@@ -71,6 +71,15 @@ um2. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - `004 <004-first-signoff.rst>`_ (whole sign-off of 002 C)
+     - ``7435c76``
+     - Sign-off, DRC unfinished
+     - met
+     - 0
+     - met
+     - -
+     - not finished
+     - 685,927
    * - `005 <005-slew-and-port-buffers.rst>`_ (slew margins, port buffers)
      - ``023d5b3``
      - GDS
