@@ -463,6 +463,25 @@ Crossings between ``ring_clk`` and ``core_clk`` carry a ``set_max_delay`` of
 one core period with the hold check removed. Nothing else is an exception
 without a written reason.
 
+Production stepping
+-------------------
+
+Engineering samples ship from the base revision. The production stepping
+adopts tighter hold and slew guidance for extended-temperature parts: a hold
+uncertainty of 60 ps (base 40 ps) and a transition limit of 0.7 ns on data
+nets (base 1.2 ns, clock nets 0.5 ns in both). It is an ECO on the routed
+base database, because logic, macros, pins, power grid and clock tree are
+frozen. Only added buffers and resized cells are allowed, at most 4% of the
+standard-cell instances added or moved, setup at slow must stay met, and hold
+buffers must stay under 8% of the standard-cell area.
+
+``eco/production.sdc`` reads the base constraints unchanged and tightens the
+two figures. ``eco/production.tcl`` repairs slew and hold in up to three
+rounds on the extracted base, moving only new and resized cells, and
+reroutes the touched nets. ``signoff/draytonite_eco.toml`` signs it off with
+the same limits, a ``[frozen]`` table against the base and its own hold
+uncertainty.
+
 Verification
 ------------
 
