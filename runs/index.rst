@@ -98,3 +98,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 681,443
+   * - `007 <007-second-signoff.rst>`_ (whole sign-off of 005)
+     - ``06763d0``
+     - Sign-off
+     - +0.435
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 687,021
