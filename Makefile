@@ -110,11 +110,14 @@ ci-faults: check-floorplan-faults place-check-faults xcheck-faults
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS, the hand-off views, the
-# whole sign-off run and the project's own checks on the routed netlist.
-signoff: synth equiv gds handoff
-	signoff run signoff/draytonite.toml -j 8
-	$(MAKE) --no-print-directory checks
+# From a clean checkout: synthesis, the base layout to GDS, the hand-off views,
+# the production ECO, both whole sign-off runs and the project's own checks.
+signoff: synth equiv gds handoff eco eco-gds
+	status=0; \
+	signoff run signoff/draytonite.toml -j 8 || status=1; \
+	signoff run signoff/draytonite_eco.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks eco-counts || status=1; \
+	exit $$status
 
 .PHONY: signoff
 

@@ -24,6 +24,12 @@ start = "build/flow/results/ihp-sg13g2/draytonite/lanes6/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the production stepping may only add buffers and resize cells on the routed base"
 
+# DECKS
+# As in the base configuration, the kit's extra rules are left out above
+# 10,000 cells, as a release does.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
