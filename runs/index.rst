@@ -107,3 +107,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 687,021
+   * - `008 <008-production-signoff.rst>`_ (production ECO on 007, sign-off)
+     - ``a492f71``
+     - ECO, sign-off
+     - +0.436
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 687,589
