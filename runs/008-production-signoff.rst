@@ -56,6 +56,13 @@ DRC markers (main rules)               0                   0
 Router violations                      0                   0
 =====================================  ==================  ==================
 
+The base's whole run with ``--record`` on the layout of run 007 gave::
+
+    SIGNOFF OPEN draytonite (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Both runs wrote their figures to ``runs/signoff.csv``, which the ``record``
+check of later runs compares against.
+
 A first production run started without ``[decks] extra_rules = false`` and
 was stopped in the extra decks after every other check had passed.
 
