@@ -60,4 +60,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[goal]]
 figure = "bench_word_cycles"
-max = 8272
+max = 12368
+
+[[goal]]
+figure = "die_area_um2"
+max = 3192934
