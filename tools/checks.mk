@@ -34,9 +34,11 @@ xcheck-rtl: | $(XCHECK_DIR)/
 xcheck-synth: $(SYNTH_NETLIST) | $(XCHECK_DIR)/
 	$(call check_sim,$(XCHECK_DIR)/synth.log,XCHECK,--top xcheck_tb $(XCHECK_BENCH) $(SYNTH_NETLIST) $(CHECK_MODELS))
 
+XCHECK_ROUTED_LOG ?= $(XCHECK_DIR)/routed.log
+
 xcheck-routed: | $(XCHECK_DIR)/
 	@test -f $(ROUTED_NETLIST) || { echo "xcheck: no routed netlist at $(ROUTED_NETLIST)"; exit 1; }
-	$(call check_sim,$(XCHECK_DIR)/routed.log,XCHECK,--top xcheck_tb $(XCHECK_BENCH) $(ROUTED_NETLIST) $(CHECK_MODELS))
+	$(call check_sim,$(XCHECK_ROUTED_LOG),XCHECK,--top xcheck_tb $(XCHECK_BENCH) $(ROUTED_NETLIST) $(CHECK_MODELS))
 
 # Each patch in tests/faults takes a reset off a control flop in a copy of the RTL.
 xcheck-faults: | $(XCHECK_DIR)/
@@ -53,9 +55,10 @@ SCAN_NETLIST ?= $(ROUTED_NETLIST)
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_RUN = --top scan_shift_tb tests/scan_shift_tb.v $(CHECK_MODELS) +chains=$(SCAN_CHAINS)
 SCAN_INPUTS = $(abspath $(SCAN_NETLIST) $(SCAN_CHAINS))
+SCAN_LOG ?= $(SCAN_DIR)/shift.log
 
 scan-check: $(SCAN_INPUTS) | $(SCAN_DIR)/
-	$(call check_sim,$(SCAN_DIR)/shift.log,SCAN,$(SCAN_NETLIST) $(SCAN_RUN))
+	$(call check_sim,$(SCAN_LOG),SCAN,$(SCAN_NETLIST) $(SCAN_RUN))
 
 # A swapped and a cut link in copies of the netlist must fail.
 scan-check-faults: $(SCAN_INPUTS) | $(SCAN_DIR)/
