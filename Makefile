@@ -110,16 +110,44 @@ ci-faults: check-floorplan-faults place-check-faults xcheck-faults
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
-# From a clean checkout: synthesis, the base layout to GDS, the hand-off views,
-# the production ECO, both whole sign-off runs and the project's own checks.
-signoff: synth equiv gds handoff eco eco-gds
-	status=0; \
-	signoff run signoff/draytonite.toml -j 8 || status=1; \
-	signoff run signoff/draytonite_eco.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks eco-counts || status=1; \
-	exit $$status
+# From a clean checkout: synthesis, the base layout to GDS, the production ECO
+# and its GDS, the hand-off views of both, both whole sign-off runs, then the
+# project's own checks on both final netlists. Every step runs, and the summary
+# counts them.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 8
+PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
+OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks
 
-.PHONY: signoff
+signoff: synth equiv gds eco eco-gds handoff
+	@passed=0; failed=0; \
+	for config in signoff/draytonite.toml signoff/draytonite_eco.toml; do \
+	  echo "=== signoff run $$config"; \
+	  if signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$config FAILED"; fi; \
+	done; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Both final netlists against the RTL, with scan held off.
+equiv-final: $(ROUTED_NETLIST) $(PRODUCTION_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(ROUTED_NETLIST) LAYOUT_STAGE=base
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PRODUCTION_NETLIST) LAYOUT_STAGE=production
+
+# Scan shift and the four-state reset on the production netlist, which adds
+# hold buffers to the routed base.
+production-checks: $(PRODUCTION_NETLIST)
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(PRODUCTION_NETLIST) \
+	  SCAN_LOG=$(CHECKS_DIR)/scan/production.log
+	$(MAKE) --no-print-directory xcheck-routed ROUTED_NETLIST=$(PRODUCTION_NETLIST) \
+	  XCHECK_ROUTED_LOG=$(CHECKS_DIR)/xcheck/production.log
+
+.PHONY: signoff equiv-final production-checks
 
 # README PICTURE
 # A small routed view of the final layout, committed with the figures it shows.
