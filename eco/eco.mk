@@ -54,3 +54,6 @@ ECO_BASE_DEF ?= $(basename $(ECO_BASE_ODB)).def
 eco-counts: $(ECO_RESULTS)/draytonite.def
 	$(MAKE) --no-print-directory eco-count BASE=$(ECO_BASE_DEF) ECO=$<
 	$(MAKE) --no-print-directory hold-share HOLD_DEF=$< HOLD_NAMES='hold[0-9]+ eco_hold_[0-9]+'
+
+# The hand-off rules name the results of both revisions, so they follow the ECO's.
+-include $(FLOW_DIR)/handoff.mk

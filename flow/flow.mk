@@ -155,4 +155,3 @@ place-check-faults: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OBJECTS)/vars.tcl | 
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/tests/place_check_faults.tcl > $(FLOW_RESULTS)/faults/$$case.log 2>&1; \
 	  status=$$?; tail -1 $(FLOW_RESULTS)/faults/$$case.log; test $$status -eq 0 || exit 1; \
 	done
--include $(FLOW_DIR)/handoff.mk

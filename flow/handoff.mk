@@ -1,56 +1,131 @@
 # HAND-OFF VIEWS
-# Written from the final database into HANDOFF_DIR, for the chip's integration.
-HANDOFF_DIR ?= $(FLOW_WORK)/handoff/$(FLOW_VARIANT)
+# Each revision gets a folder of its own under HANDOFF_ROOT, for the chip's integration.
+HANDOFF_ROOT ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_REVISIONS ?= base production
 HANDOFF_CORNERS = slow fast
-HANDOFF_VIEWS = draytonite.gds draytonite.lef draytonite.v draytonite.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),draytonite_$(corner).lib draytonite_$(corner).spef)
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = draytonite.gds draytonite.odb draytonite.lef draytonite.v \
+  $(foreach corner,$(HANDOFF_CORNERS),draytonite_$(corner).lib draytonite_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),draytonite_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing_$(mode)_$(corner).rpt))
+
+# SOURCES
+# The production database is written beside the ECO's DEF by the same rule, so the production
+# views follow the DEF and GDS targets of the ECO.
+HANDOFF_base_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_base_DEPS = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_base_GDS = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_base_SDC = $(FLOW_SDC)
+HANDOFF_production_ODB = $(ECO_RESULTS)/draytonite.odb
+HANDOFF_production_DEPS = $(ECO_RESULTS)/draytonite.def
+HANDOFF_production_GDS = $(ECO_RESULTS)/draytonite.gds
+HANDOFF_production_SDC = $(ECO_SDC)
 
 .PHONY: handoff handoff-check
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_OBJECTS)/vars.tcl
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
 	$(check_handoff)
 
-handoff-check: $(FLOW_OBJECTS)/vars.tcl
+handoff-check:
 	$(check_handoff)
 
-$(HANDOFF_DIR)/draytonite.gds: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# REVISION RULES
+# handoff_rules: revision
+define handoff_rules
+$(HANDOFF_ROOT)/$(1)/draytonite.gds: $(HANDOFF_$(1)_GDS)
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/draytonite.v: $(FLOW_RESULTS)/6_final.v
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_ROOT)/$(1)/draytonite.odb: $(HANDOFF_$(1)_DEPS)
+	mkdir -p $$(@D)
+	cp $(HANDOFF_$(1)_ODB) $$@
 
-$(HANDOFF_DIR)/draytonite.sdc: $(FLOW_RESULTS)/6_final.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_ROOT)/$(1)/draytonite.lef $(HANDOFF_ROOT)/$(1)/draytonite.v &: $(HANDOFF_$(1)_DEPS) \
+  $(FLOW_DIR)/handoff_abstract.tcl | flow-tool
+	mkdir -p $$(@D)
+	HANDOFF_ODB=$(HANDOFF_$(1)_ODB) HANDOFF_LEF=$$(@D)/draytonite.lef HANDOFF_NETLIST=$$(@D)/draytonite.v \
+	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_abstract.tcl > $$(@D)/abstract.log 2>&1 \
+	  || { tail $$(@D)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/draytonite.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/handoff_abstract.tcl | flow-tool
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_ODB=$< HANDOFF_LEF=$@ $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	  || { tail $(HANDOFF_DIR)/abstract.log; exit 1; }
+$(HANDOFF_ROOT)/$(1)/draytonite_%.lib $(HANDOFF_ROOT)/$(1)/draytonite_%.spef: $(HANDOFF_$(1)_DEPS) $(HANDOFF_$(1)_SDC) \
+  $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/handoff_model.tcl | flow-tool
+	mkdir -p $$(@D)
+	HANDOFF_CORNER=$$* HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_ODB=$(HANDOFF_$(1)_ODB) HANDOFF_SDC=$(HANDOFF_$(1)_SDC) \
+	  HANDOFF_SPEF=$$(@D)/draytonite_$$*.spef HANDOFF_LIB=$$(@D)/draytonite_$$*.lib \
+	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_model.tcl > $$(@D)/model_$$*.log 2>&1 \
+	  || { tail $$(@D)/model_$$*.log; exit 1; }
+endef
 
-# The timing views come from the constraints without the driving cell, which would otherwise be
-# counted into every arc, and each corner has a session of its own, since a second corner
-# loaded beside it would give its clock-to-output times to both views.
-$(HANDOFF_DIR)/timing_model.sdc: $(FLOW_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_DIR)/draytonite_%.lib $(HANDOFF_DIR)/draytonite_%.spef: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)/timing_model.sdc \
+# Each mode and corner has a session of its own on the hand-off SPEF. The session at slow also
+# writes the mode's SDC as the timer resolved it, so that it reads without the environment.
+# handoff_timing_rules: revision, mode, corner, SDC to write or empty
+define handoff_timing_rules
+$(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).rpt $(4) &: $(HANDOFF_ROOT)/$(1)/draytonite_$(3).spef $(HANDOFF_$(1)_SDC) \
   $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/handoff_timing.tcl | flow-tool
-	HANDOFF_CORNER=$* HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_ODB=$< HANDOFF_SDC=$(HANDOFF_DIR)/timing_model.sdc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/draytonite_$*.spef HANDOFF_LIB=$(HANDOFF_DIR)/draytonite_$*.lib \
-	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_DIR)/timing_$*.log 2>&1 \
-	  || { tail $(HANDOFF_DIR)/timing_$*.log; exit 1; }
-	grep '^handoff:' $(HANDOFF_DIR)/timing_$*.log
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_ODB=$(HANDOFF_$(1)_ODB) \
+	  HANDOFF_SDC=$(HANDOFF_$(1)_SDC) HANDOFF_SPEF=$$< HANDOFF_REPORT=$(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).rpt \
+	  HANDOFF_SDC_OUT=$(4) \
+	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).log 2>&1 \
+	  || { tail $(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).log; exit 1; }
+	grep '^handoff:' $(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).log
+endef
 
-# Every view is read back by the open tools, which must find the block, its pins and the
-# annotated nets.
+handoff_sdc = $(if $(filter slow,$(3)),$(HANDOFF_ROOT)/$(1)/draytonite_$(2).sdc)
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_timing_rules,$(revision),$(mode),$(corner),$(call handoff_sdc,$(revision),$(mode),$(corner)))))))
+
+# READ-BACK
+# Every view of each folder is read back, the GDS by KLayout, the database by the layout tool and
+# the rest by the open timer, which must find the block, its pins, the annotated nets and each
+# mode's clocks. A missing or empty view fails first.
 HANDOFF_CHECK_EXE ?= openroad
 
 define check_handoff
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff.tcl
-	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	for revision in $(HANDOFF_REVISIONS); do \
+	  directory=$(HANDOFF_ROOT)/$$revision; \
+	  echo "=== handoff $$revision"; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    test -s $$directory/$$view || { echo "FAIL  $$directory/$$view is missing or empty"; exit 1; }; \
+	  done; \
+	  python3 $(PROJECT_DIR)/scripts/check_gds.py $$directory/draytonite.gds draytonite || exit 1; \
+	  HANDOFF_ODB=$$directory/draytonite.odb HANDOFF_NETLIST=$$directory/draytonite.v \
+	    $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_DIR=$$directory HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_MODE=$$mode \
+	      $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_sdc.tcl || exit 1; \
+	  done; \
+	  HANDOFF_DIR=$$directory HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff.tcl || exit 1; \
+	done
 endef
+
+# READ-BACK FAULTS
+# A copy of the base folder without its LEF, and one whose slow SPEF ends after half its nets,
+# must both fail the read-back. The SPEF is cut between two nets, so that it still parses and
+# the annotation check has to find the loss. Run after make handoff.
+HANDOFF_FAULTS ?= $(PROJECT_DIR)/build/handoff_faults
+HANDOFF_FAULT_CASES = missing_lef short_spef
+
+.PHONY: handoff-check-faults
+
+handoff-check-faults:
+	rm -rf $(HANDOFF_FAULTS)
+	for case in $(HANDOFF_FAULT_CASES); do \
+	  mkdir -p $(HANDOFF_FAULTS)/$$case/base; \
+	  cp -l $(addprefix $(HANDOFF_ROOT)/base/,$(HANDOFF_VIEWS)) $(HANDOFF_FAULTS)/$$case/base/ || exit 1; \
+	done
+	rm $(HANDOFF_FAULTS)/missing_lef/base/draytonite.lef
+	rm $(HANDOFF_FAULTS)/short_spef/base/draytonite_slow.spef
+	spef=$(HANDOFF_ROOT)/base/draytonite_slow.spef; \
+	  half=$$(($$(wc -l < $$spef) / 2)); \
+	  cut=$$(grep -n '^\*D_NET' $$spef | awk -F: -v half=$$half '$$1 > half {print $$1 - 1; exit}'); \
+	  head -n $$cut $$spef > $(HANDOFF_FAULTS)/short_spef/base/draytonite_slow.spef
+	for case in $(HANDOFF_FAULT_CASES); do \
+	  if $(MAKE) --no-print-directory handoff-check HANDOFF_ROOT=$(HANDOFF_FAULTS)/$$case HANDOFF_REVISIONS=base \
+	    > $(HANDOFF_FAULTS)/$$case.log 2>&1; then \
+	    echo "faults: the case $$case passed the read-back"; exit 1; fi; \
+	  echo "$$case: $$(grep -m1 -E '^FAIL|Error' $(HANDOFF_FAULTS)/$$case.log)"; \
+	done
+	@echo "faults: every case failed the read-back as expected"

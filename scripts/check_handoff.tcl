@@ -36,9 +36,9 @@ link_design draytonite
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 puts "netlist: [llength $ports] ports, [llength [get_cells *]] cells"
 foreach corner $corners {
-  read_spef -corner $corner $directory/draytonite_$corner.spef
+  read_spef -name $corner -corner $corner $directory/draytonite_$corner.spef
   sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
+  report_parasitic_annotation -name $corner -report_unannotated
   set text [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $text]} {
     fault "no annotation report for the $corner SPEF"
@@ -62,11 +62,6 @@ foreach corner $corners {
   } else {
     puts "spef $corner: every loaded driver annotated"
   }
-}
-read_sdc $directory/draytonite.sdc
-puts "sdc: [llength [all_clocks]] clocks, [lmap clock [all_clocks] {get_name $clock}]"
-if {[llength [all_clocks]] != 2} {
-  fault "the SDC defines [llength [all_clocks]] clocks, not core_clk and ring_clk"
 }
 
 # TIMING VIEWS
