@@ -129,3 +129,13 @@ handoff-check-faults:
 	  echo "$$case: $$(grep -m1 -E '^FAIL|Error' $(HANDOFF_FAULTS)/$$case.log)"; \
 	done
 	@echo "faults: every case failed the read-back as expected"
+
+# PIN TABLE
+# doc/pins.rst is generated from the final DEF of both revisions, which must agree pin for pin.
+PIN_TABLE = $(PROJECT_DIR)/doc/pins.rst
+
+.PHONY: pin-table
+
+pin-table: $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/draytonite.def $(PROJECT_DIR)/scripts/pin_table.py
+	cd $(PROJECT_DIR) && python3 scripts/pin_table.py --base $(FLOW_RESULTS)/6_final.def \
+	  --production $(ECO_RESULTS)/draytonite.def -o $(PIN_TABLE)
