@@ -146,3 +146,17 @@ the finding.
      - The height is rounded to the rows first and the width derived from
        it.
      - ``scripts/outline.py``, aspect ratio in ``scripts/check_floorplan.tcl``
+   * - R-4
+     - The integration notes took their figures from the layouts of runs
+       002 C and 004, which both released revisions replace. Their mean slow
+       ``core_clk`` insertion was 2.317 ns, against 2.396 ns on the final
+       views. They gave the pin order only as name order with a span per
+       group, so no pin position could be checked against the layout.
+     - Medium
+     - The notes take outline, keep-out, power feed, clocks, port budgets
+       and the differences between the revisions from the released layouts
+       and their hand-off views. ``doc/pins.rst`` lists every pin with its
+       edge, layer and centre, generated from the final DEF of both
+       revisions, which must agree.
+     - ``make handoff``, ``make pin-table``, run record
+       ``runs/011-handoff-views.rst``

@@ -1,20 +1,72 @@
 Integration notes
 =================
 
-Draytonite-ASR is delivered as one hard block, ``draytonite``, with its GDS,
-LEF, Liberty views for the slow and fast corners, netlist, SPEF and SDC
-(``make handoff``). This note gives what the chip needs to place, feed and
-time it. Figures are from the layout of run 002 C (``runs/002-first-layout.rst``)
-unless a later run record says otherwise.
+Draytonite-ASR is delivered as one hard block, ``draytonite``, in two
+revisions. Engineering samples use the base revision, and the production
+stepping uses the production revision, which is an ECO on the routed base
+with tighter hold and slew guidance. Both revisions have the same outline,
+pins, macros, power grid and clock tree, so the chip's floorplan takes either
+one. Each revision has its own timing views, and the chip must time each
+stepping with its own.
+
+``make handoff`` writes the views of each revision into a folder of its own,
+``build/handoff/base`` and ``build/handoff/production``, and reads every view
+back (run record ``runs/011-handoff-views.rst``). The figures in this note
+come from those views unless another run or make target is named.
+
+Hand-off views
+--------------
+
+=============================  ==================================================
+File                           Content
+=============================  ==================================================
+``draytonite.gds``             Layout, top cell ``draytonite``
+``draytonite.odb``             Routed database of the layout flow
+``draytonite.lef``             Abstract: signal pins, the TopMetal1 supply
+                               straps, and every layer from Metal1 to TopMetal1
+                               blocked over the whole block
+``draytonite.v``               Netlist with the antenna diode, without fill and
+                               decap cells
+``draytonite_slow.lib``,       Timing models of the functional mode at
+``draytonite_fast.lib``        slow_1p08V_125C and fast_1p32V_m40C
+``draytonite_slow.spef``,      Parasitics of the routed block
+``draytonite_fast.spef``
+``draytonite_func.sdc``,       Block constraints of each mode, written by the
+``draytonite_shift.sdc``       timer after it resolved them
+``timing_MODE_CORNER.rpt``     Setup and hold summaries and the worst paths of
+                               each mode and corner
+=============================  ==================================================
+
+Note these limits of the views:
+
+- The kit has one set of extraction rules, so both SPEF files hold the same
+  nominal extraction. Sign-off times slow at maximum RC and fast at minimum
+  RC, so the views read more hold slack at fast than sign-off does. On the
+  production revision the views give +0.054 ns and sign-off gave +0.020 ns
+  (``runs/008-production-signoff.rst``).
+- The timing models cover the functional mode only. The chip times scan
+  shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
+- The timing models leave out the path exceptions that have ``-through`` or
+  ``-to`` (the crossings between ``core_clk`` and ``ring_clk``), which makes
+  them tighter than the block, and they count no driving cell into the input
+  arcs.
+- The SDC files give every port delay, except those of ``test_mode`` and
+  ``scan_en``, with a ``-reference_pin`` on the register whose clock arrival
+  is nearest the mean at slow. They need no environment variable and no
+  helper script.
 
 Outline and keep-out
 --------------------
+
+The outline comes from ``scripts/outline.py`` at the RTL freeze
+(``runs/001-first-synthesis.rst``), and the keep-out from the final
+database.
 
 =======================  =============================================
 Item                     Value
 =======================  =============================================
 Die                      2,188.32 x 1,459.08 um, origin at the southwest
-Core                     inset 10.08 um (x) and 11.34 um (y)
+Core                     (10.08, 11.34) to (2,178.24, 1,447.74) um
 Keep-out                 (1,823.55, 1,094.31) to (2,188.32, 1,459.08),
                          a square of 364.77 um at the northeast corner
 Top signal layer         Metal5
@@ -22,86 +74,140 @@ Supply layers            Metal5 and TopMetal1, TopMetal2 unused
 =======================  =============================================
 
 The keep-out is reserved for the chip's process monitor and its ESD clamp.
-The block puts no cell and no wire below Metal5 there. Its own Metal5 and
-TopMetal1 supply straps do cross it, so the chip's cells in the keep-out
-must stay below Metal5 as well. No pin lies on the north or east edge along
-the keep-out.
+The block places no cell there and has routing blockages on Metal1 to
+Metal4. Its own Metal5 and TopMetal1 supply straps do cross the keep-out, so
+the chip's cells there must stay below Metal5 as well. No pin lies on the
+north or east edge along the keep-out.
 
 Pins
 ----
 
-Pins are placed two routing tracks apart, in name order within each group,
-bit 0 first. Every pin except ``core_clk`` and ``ring_clk`` meets exactly one
-buffer, placed beside it and marked dont_touch, so the chip sees one buffer
-input or output at each port.
+``doc/pins.rst`` lists every signal pin with its edge, layer and centre.
+``make pin-table`` generates it with ``scripts/pin_table.py`` from the final
+DEF of both revisions, and fails if the two differ in any pin. The pins are
+identical in both revisions.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 10 10 30
+Pins are placed two routing tracks apart (0.96 um on Metal4, 0.84 um on
+Metal3), in name order within each group and bit 0 first. Every pin except
+``core_clk`` and ``ring_clk`` meets exactly one buffer, placed beside it and
+marked dont_touch, so the chip sees one buffer input or output at each port.
 
-   * - Group
-     - Edge
-     - Layer
-     - Span (um)
-   * - ``feat_data[63:0]``, ``feat_first``, ``feat_last``, ``feat_ready``,
-       ``feat_valid``
-     - north
-     - Metal4
-     - x 875.52 to 939.84
-   * - ``model_tdata[31:0]``, ``model_tlast``, ``model_tready``,
-       ``model_tuser``, ``model_tvalid``
-     - west
-     - Metal3
-     - y 581.70 to 611.10
-   * - ``result_data[47:0]``, ``result_ready``, ``result_valid``
-     - east
-     - Metal3
-     - y 532.14 to 573.30
-   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
-     - south
-     - Metal4
-     - x 897.60 to 917.76
-   * - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_out_data[15:0]``,
-       ``ring_out_valid``
-     - south
-     - Metal4
-     - x 1,920.96 to 1,952.64
+=====================================================  =====  ======  ====
+Group                                                  Edge   Layer   Pins
+=====================================================  =====  ======  ====
+``feat_*``                                             north  Metal4  68
+``model_*``                                            west   Metal3  36
+``result_*``                                           east   Metal3  50
+``core_clk``, ``core_rst_n``, ``ring_clk``,            south  Metal4  22
+``ring_rst_n``, ``scan_en``, ``scan_in[7:0]``,
+``scan_out[7:0]``, ``test_mode``
+``ring_in_*``, ``ring_out_*``                          south  Metal4  34
+=====================================================  =====  ======  ====
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running
 north to south over the whole core. VDD and VSS alternate, 37.8 um apart, so
-each net repeats every 75.6 um, with the first VDD strap at x = 23.68 um.
+each net repeats every 75.6 um. The first VDD strap is centred at
+x = 23.68 um and the first VSS strap at x = 61.48 um. The LEF abstract holds
+every strap shape.
 
 We assume that the chip's TopMetal2 straps run east to west over the block,
 VDD and VSS alternating 50 um apart, with VDD at y = 50 + 100k um and VSS at
 y = 100 + 100k um. The block is fed where a TopMetal2 strap crosses a
-TopMetal1 strap of its own net, about 400 points a net. Sign-off computes
-the static drop from these points (``signoff/draytonite.power.toml``,
-written by ``make power-sources``). The block may use 2.5% of the supply on
-each rail, and the chip's grid above TopMetal1 takes its own share on top.
-A chip with another TopMetal2 pitch must rerun the drop analysis with its
-own points.
+TopMetal1 strap of its own net, which gives 408 points on VDD and 392 on VSS
+(``make power-sources``, written to ``signoff/draytonite.power.toml``).
+Sign-off computes the static drop from these points. The block may use 2.5%
+of the supply on each rail, and both revisions drop 0.072% on the worst rail
+(``runs/007-second-signoff.rst``, ``runs/008-production-signoff.rst``). The
+chip's grid above TopMetal1 takes its own share on top. A chip with another
+TopMetal2 pitch must rerun the drop analysis with its own points.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` and ``ring_clk`` enter on the south edge at the foot of the
-central spine. Port budgets count from the mean clock arrival at the
-registers, so the chip sees the specification's budgets at the pins. The
-insertion delays, on the flow's own extraction of the layout after the scan
-chain fix (``runs/004-first-signoff.rst``), are:
+central spine. The insertion delay below is the late arrival of the rising
+edge at the flops' clock pins, with the 5% OCV derate, on the hand-off SPEF.
+SRAM clock pins are left out, and the ring registers, which also see
+``core_clk`` through the clock mux, count for ``ring_clk`` alone.
 
-============  ==============================  ==============================
-Clock         Slow (mean, range)              Fast (mean, range)
-============  ==============================  ==============================
-core_clk      2.317 ns, 2.168 to 2.506 ns     1.000 ns, 0.923 to 1.063 ns
-ring_clk      1.158 ns, 1.107 to 1.175 ns     0.503 ns, 0.469 to 0.510 ns
-============  ==============================  ==============================
+=========  ==========  =========  ===============================  ===============================
+Clock      Revision    Registers  Slow (mean, range)               Fast (mean, range)
+=========  ==========  =========  ===============================  ===============================
+core_clk   base        5,519      2.396 ns, 2.244 to 2.598 ns      1.031 ns, 0.953 to 1.097 ns
+core_clk   production  5,519      2.396 ns, 2.244 to 2.603 ns      1.031 ns, 0.953 to 1.099 ns
+ring_clk   base        124        1.144 ns, 1.113 to 1.170 ns      0.488 ns, 0.463 to 0.498 ns
+ring_clk   production  124        1.144 ns, 1.113 to 1.170 ns      0.488 ns, 0.463 to 0.498 ns
+=========  ==========  =========  ===============================  ===============================
 
-``ring_clk`` is asynchronous to ``core_clk``. Both resets are asserted asynchronously and released inside the block.
+The ECO changed no clock cell or clock wire. The production revision's
+latest ``core_clk`` arrival is still 5 ps later, because nets rerouted beside
+one branch of the tree add 2 fF of coupling to it. ``ring_clk`` is asynchronous to ``core_clk``. Both resets
+are asserted asynchronously and released inside the block.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's
+registers, so a chip whose registers are clocked at the block's mean
+insertion delay sees the budgets below at the pins.
+
+=====================================  ===========  ===================  ============
+Ports                                  Clock        Func                 Shift
+=====================================  ===========  ===================  ============
+``feat_*``                             core_clk     3.3 ns               10 ns
+``model_*`` (``model_tready`` too)     core_clk     4.1 ns               10 ns
+``result_*``                           core_clk     3.7 ns               10 ns
+``ring_in_*``, ``ring_out_*``          ring_clk     18 ns                10 ns
+``scan_in[*]``, ``scan_out[*]``        core_clk     2.034 ns             10 ns
+``test_mode``, ``scan_en``             core_clk     2.034 ns, from the   10 ns
+                                                    clock pin
+=====================================  ===========  ===================  ============
+
+In shift every port is timed on ``core_clk``, which then also clocks the ring
+domain. Every port has a minimum delay of 0, is driven by an sg13g2_buf_4 and
+is loaded with 10 fF. The reset pins have no port delay, and their paths
+into the block are bounded to one core period.
+
+The worst hold slack lies at the ports in both modes, so it is the chip's
+margin for hold at the pins. At fast it is +0.064 ns (base) and +0.054 ns
+(production) on ``feat_data`` in func, and +0.061 ns and +0.041 ns on
+``ring_out_valid`` in shift.
+
+Revisions
+---------
+
+The production revision adopts the foundry's revised hold and slew guidance
+for extended-temperature parts. The ECO added buffers and resized cells, and
+left logic, macros, pins, power grid and clock tree as they were. Cell counts
+are from ``make eco-counts`` (``runs/008-production-signoff.rst``), and
+slacks from ``make handoff``.
+
+=====================================  ==============  ==============
+Item                                   Base            Production
+=====================================  ==============  ==============
+Hold uncertainty                       40 ps           60 ps
+Transition limit on data nets          1.2 ns          0.7 ns
+Transition limit on clock nets         0.5 ns          0.5 ns
+Standard cells                         42,210          42,278
+Cells added (slew, hold buffers)       -               68 (39, 29)
+Cells resized                          -               38
+Cells moved                            -               7
+Cells added or moved                   -               75 (0.18%)
+Hold-buffer share of cell area         1.81%           1.85%
+Setup slack, func, slow                +0.430 ns       +0.430 ns
+Hold slack, func, fast                 +0.064 ns       +0.054 ns
+Hold slack, shift, fast                +0.061 ns       +0.041 ns
+=====================================  ==============  ==============
+
+The chip must time the production stepping with the production SDC, whose
+hold uncertainty and data transition limit apply to the chip's nets into the
+block as well.
+
+Scan shift
+----------
 
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ring domain runs on
 ``core_clk`` at 25 MHz, ``ring_clk`` must be held low, and the resets go
