@@ -41,9 +41,11 @@ Note these limits of the views:
 
 - The kit has one set of extraction rules, so both SPEF files hold the same
   nominal extraction. Sign-off times slow at maximum RC and fast at minimum
-  RC, so the views read more hold slack at fast than sign-off does. On the
-  production revision the views give +0.054 ns and sign-off gave +0.020 ns
-  (``runs/008-production-signoff.rst``).
+  RC, so hold at fast on the views (under Revisions below) differs from
+  sign-off's, which was +0.077 ns on the base and +0.020 ns on the
+  production revision (``runs/007-second-signoff.rst``,
+  ``runs/008-production-signoff.rst``). The sign-off figures are the
+  block's hold margins.
 - The timing models cover the functional mode only. The chip times scan
   shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
 - The timing models leave out the path exceptions that have ``-through`` or
@@ -144,8 +146,10 @@ ring_clk   production  124        1.144 ns, 1.113 to 1.170 ns      0.488 ns, 0.4
 
 The ECO changed no clock cell or clock wire. The production revision's
 latest ``core_clk`` arrival is still 5 ps later, because nets rerouted beside
-one branch of the tree add 2 fF of coupling to it. ``ring_clk`` is asynchronous to ``core_clk``. Both resets
-are asserted asynchronously and released inside the block.
+one branch of the tree add 2 fF of coupling to it.
+
+``ring_clk`` is asynchronous to ``core_clk``. Both resets are asserted
+asynchronously and released inside the block.
 
 Port budgets
 ------------
@@ -171,10 +175,9 @@ domain. Every port has a minimum delay of 0, is driven by an sg13g2_buf_4 and
 is loaded with 10 fF. The reset pins have no port delay, and their paths
 into the block are bounded to one core period.
 
-The worst hold slack lies at the ports in both modes, so it is the chip's
-margin for hold at the pins. At fast it is +0.064 ns (base) and +0.054 ns
-(production) on ``feat_data`` in func, and +0.061 ns and +0.041 ns on
-``ring_out_valid`` in shift.
+On the views the worst hold path of each mode lies at a port, at
+``feat_data`` in func and at ``ring_out_valid`` in shift, so the hold slacks
+under Revisions are also the margins at those pins.
 
 Revisions
 ---------
@@ -182,8 +185,8 @@ Revisions
 The production revision adopts the foundry's revised hold and slew guidance
 for extended-temperature parts. The ECO added buffers and resized cells, and
 left logic, macros, pins, power grid and clock tree as they were. Cell counts
-are from ``make eco-counts`` (``runs/008-production-signoff.rst``), and
-slacks from ``make handoff``.
+are from ``make eco-counts`` (``runs/008-production-signoff.rst``), the split
+of the added cells from the ECO's log, and slacks from ``make handoff``.
 
 =====================================  ==============  ==============
 Item                                   Base            Production
