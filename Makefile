@@ -1,6 +1,12 @@
 LANES ?= 6
 BUILD := $(CURDIR)/build
 
+# FILE DATES
+# A new checkout dates every file anew. Files whose content has not changed
+# since the last call get their earlier date back, so make redoes a stage only
+# when the content of its inputs changes.
+RESTAMP := $(shell python3 scripts/restamp.py $(BUILD)/stamps.json)
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
