@@ -50,6 +50,7 @@
     "files": [
       "model/draytonite_model.sv",
       "tb/draytonite_stimulus.sv",
+      "tb/gating_monitor.sv",
       "tb/draytonite_tb.sv"
     ],
     "inc": [],

@@ -501,7 +501,45 @@ Run                    Content
 ``test=errors``        Early and late ``model_tlast``, illegal N, ``feat_last`` off a frame
                        boundary, a 129th frame, a dropped last word
 ``test=short``         T = 1 and T = 2
-``test=gating``        Words with N = 16, 12, 4, 1 and 16 again, gating on
+``test=gating``        Words with N = 16, 12, 9, 4, 1 and 16 again in three rounds: T = 4,
+                       where the engine waits for each word, T = 9, and T = 9 with
+                       ``CTRL.GATE`` at 0
 ``test=ring``          Ring register accesses and packets for other nodes
 ``test=test_mode``     Test mode with ``scan_en`` low: reset bypass, the ring on core_clk
 =====================  ==================================================================
+
+Gated clocks
+............
+
+A monitor bound into every sg13g2_slgcp_1 cell (``tb/gating_monitor.sv``)
+records each edge of the six lane clocks and the engine clock, and the
+testbench checks them in every run against the schedule of reads. The first
+read A of each word is taken from lane 0, which is live in every word. The
+preload then reads at A to A + 2P - 1, two entries for each pass, and pass k
+of frame t reads from A + 2P + 32(Pt + k). With ``CTRL.GATE`` latched at 1:
+
+- A lane's clock has an edge in every cycle from one cycle before the first
+  read of each live pass until 8 cycles after its last read (the read
+  register, then S0 to S6), and from one cycle before each live preload pair
+  until one cycle after its second read. It has no edge later than 11 cycles
+  after such a last read, nor earlier than one cycle before the next live
+  read.
+- The engine clock has an edge in every cycle from A until 11 + N cycles
+  after the word's last read, and none earlier than A - 3 or later than
+  16 + N cycles after that read. One more edge may fall between
+  ``feat_last`` and the first word, to clear the sorter.
+- No gated clock has an edge from the cycle in which the first result beat is
+  offered until the next ``feat_last`` is taken.
+
+With ``CTRL.GATE`` latched at 0 every gated clock has an edge in every cycle
+of the same stretches. A word cannot start earlier than 2P + 32PT + 16 + N
+cycles after the one before it, so a word that waits for its model is found
+by the first lane 0 edge after that. The edge that takes ``feat_last`` and
+the one that latches ``CTRL`` are not checked, and nor is the time from a
+core reset to the next ``feat_last``, because the latched ``CTRL.GATE`` has
+no stated reset value.
+
+The checks act on the RTL only. Sign-off's gate-level simulation flattens
+the gate cells into the netlist, so no monitor is bound there, and each run
+prints that the checks are off. At gate level a gate that closes too early
+still shows as wrong scores, but a gate held open shows nowhere.

@@ -15,7 +15,7 @@ SRAM_MODELS := \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
-BENCH_SOURCES := model/draytonite_model.sv tb/draytonite_stimulus.sv tb/draytonite_tb.sv
+BENCH_SOURCES := model/draytonite_model.sv tb/draytonite_stimulus.sv tb/gating_monitor.sv tb/draytonite_tb.sv
 MODEL_SOURCES := model/draytonite_model.sv model/model_check.sv
 
 # Runs and the core period come from design.json, the list that sign-off also runs.

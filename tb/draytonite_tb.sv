@@ -225,6 +225,221 @@ module draytonite_tb;
     end
   end
 
+  // GATED CLOCKS
+  // A scored utterance is checked when its first result beat is offered, and the idle stretch
+  // after it at the next feat_last, at a core reset or at the end of the run.
+  localparam int READ_TAIL = 8;                   // read register and S0 to S6 after a pass's last read
+  localparam int PRELOAD_TAIL = 1;                // read register after the second preload read
+  localparam int B_TAKEN = 11;                    // b is stored by then, counted from a pass's last read
+  localparam int ENGINE_LEAD = 3;                 // engine opening ahead of the lanes' first read
+  localparam int WORD_DRAIN = 16;                 // a word ends WORD_DRAIN + N cycles after its last read
+
+  class gating_group;
+    longint last_feature_cycle;
+    bit gating;
+    int frames;
+    int states[$];
+  endclass
+
+  bit utterance_gating[$];
+  gating_group gating_groups[$];
+  bit gating_idle_open = 1'b0;
+  bit gating_idle_on = 1'b0;
+  longint gating_idle_from = 0;
+  int gating_present = -1;
+  int gated_groups_checked = 0;
+  int gated_groups_on = 0;
+  int gated_idle_checked = 0;
+
+  function automatic string gate_name(int gate);
+    return gate == draytonite_gating::ENGINE ? "engine clock" : $sformatf("lane %0d clock", gate);
+  endfunction
+
+  // Gate-level simulation flattens the gate cells away, so there the checks stay off.
+  function automatic bit gates_found();
+    int found;
+    if (gating_present >= 0)
+      return gating_present == 1;
+    found = 0;
+    for (int gate = 0; gate < draytonite_gating::GATES; gate++)
+      if (draytonite_gating::gate_record(gate).monitors > 0)
+        found++;
+    if (found == 0) begin
+      $display("gated clock checks off: no clock gate cell found");
+      gating_present = 0;
+      return 0;
+    end
+    for (int gate = 0; gate < draytonite_gating::GATES; gate++)
+      if (draytonite_gating::gate_record(gate).monitors != 1)
+        fail($sformatf("%s has %0d clock gate cells", gate_name(gate),
+                       draytonite_gating::gate_record(gate).monitors));
+    gating_present = 1;
+    return 1;
+  endfunction
+
+  function automatic bit expect_stopped(int gate, longint from, longint to, string what);
+    longint found;
+    if (to < from)
+      return 1;
+    found = draytonite_gating::gate_record(gate).next_edge(from);
+    if (found < 0 || found > to)
+      return 1;
+    fail($sformatf("%s has an edge in cycle %0d %s (cycles %0d to %0d)", gate_name(gate), found, what, from, to));
+    return 0;
+  endfunction
+
+  function automatic bit expect_running(int gate, longint from, longint to, string what);
+    longint gap;
+    if (to < from)
+      return 1;
+    gap = draytonite_gating::gate_record(gate).first_gap(from, to);
+    if (gap < 0)
+      return 1;
+    fail($sformatf("%s has no edge in cycle %0d %s (cycles %0d to %0d)", gate_name(gate), gap, what, from, to));
+    return 0;
+  endfunction
+
+  // No edge between the windows, which are in order of their first cycle
+  function automatic void expect_only_within(int gate, longint window_first[$], longint window_last[$],
+                                            longint from, longint to, string what);
+    longint cursor;
+    cursor = from;
+    foreach (window_first[i]) begin
+      if (window_first[i] > cursor && !expect_stopped(gate, cursor, window_first[i] - 1, what))
+        return;
+      if (window_last[i] + 1 > cursor)
+        cursor = window_last[i] + 1;
+    end
+    void'(expect_stopped(gate, cursor, to, what));
+  endfunction
+
+  // Schedule with CTRL.GATE at 1
+  function automatic void check_scored_clocks(gating_group group, longint offered);
+    longint from;
+    longint earliest;
+    longint opening;
+    longint preload_read;
+    longint first_read[$];
+    longint last_read[$];
+    longint window_first[$];
+    longint window_last[$];
+    longint pass_read;
+    bit ok;
+    int states;
+    from = group.last_feature_cycle + 2;
+
+    // First read of each word, from lane 0, which is live in every word
+    earliest = from + 1;
+    foreach (group.states[w]) begin
+      opening = draytonite_gating::gate_record(0).next_edge(earliest - 1);
+      if (opening < 0 || opening >= offered) begin
+        fail($sformatf("lane 0 clock never opens for word %0d of %0d", w, group.states.size()));
+        return;
+      end
+      first_read.push_back(opening + 1);
+      last_read.push_back(opening + 2 * PASSES + 32 * PASSES * group.frames);
+      earliest = last_read[w] + 1 + WORD_DRAIN + group.states[w];
+    end
+
+    // LANES
+    for (int gate = 0; gate < LANES; gate++) begin
+      window_first.delete();
+      window_last.delete();
+      ok = 1;
+      foreach (group.states[w]) begin
+        states = group.states[w];
+        for (int k = 0; k < PASSES; k++)
+          if (gate + k * LANES < states) begin
+            preload_read = first_read[w] + 2 * k;
+            ok &= expect_running(gate, preload_read - 1, preload_read + 1 + PRELOAD_TAIL,
+                                 $sformatf("in the preload of pass %0d of word %0d", k, w));
+            window_first.push_back(preload_read - 1);
+            window_last.push_back(preload_read + 1 + B_TAKEN);
+          end
+        for (int t = 0; t < group.frames && ok; t++)
+          for (int k = 0; k < PASSES && ok; k++)
+            if (gate + k * LANES < states) begin
+              pass_read = first_read[w] + 2 * PASSES + 32 * (PASSES * t + k);
+              ok &= expect_running(gate, pass_read - 1, pass_read + 31 + READ_TAIL,
+                                   $sformatf("while pass %0d of frame %0d of word %0d is in flight", k, t, w));
+              window_first.push_back(pass_read - 1);
+              window_last.push_back(pass_read + 31 + B_TAKEN);
+            end
+      end
+      if (ok)
+        expect_only_within(gate, window_first, window_last, from, offered - 1, "outside every live pass");
+    end
+
+    // ENGINE
+    window_first.delete();
+    window_last.delete();
+    ok = 1;
+    foreach (group.states[w]) begin
+      ok &= expect_running(draytonite_gating::ENGINE, first_read[w], last_read[w] + B_TAKEN + group.states[w],
+                           $sformatf("while word %0d is scored", w));
+      window_first.push_back(first_read[w] - ENGINE_LEAD);
+      window_last.push_back(last_read[w] + WORD_DRAIN + group.states[w]);
+    end
+    earliest = group.states.size() > 0 ? first_read[0] - ENGINE_LEAD : offered;
+    if (draytonite_gating::gate_record(draytonite_gating::ENGINE).edges(from, earliest - 1) > 1)
+      fail($sformatf("engine clock has %0d edges between feat_last and the first preload, where only the sorter clear may be",
+                     draytonite_gating::gate_record(draytonite_gating::ENGINE).edges(from, earliest - 1)));
+    if (ok)
+      expect_only_within(draytonite_gating::ENGINE, window_first, window_last, earliest, offered - 1,
+                         "while no word is scored");
+  endfunction
+
+  function automatic void gated_clocks_at_results();
+    gating_group group;
+    if (gating_groups.size() == 0)
+      return;
+    group = gating_groups.pop_front();
+    if (!gates_found())
+      return;
+    if (group.gating) begin
+      check_scored_clocks(group, draytonite_gating::cycle);
+      gated_groups_on++;
+    end else
+      for (int gate = 0; gate < draytonite_gating::GATES; gate++)
+        void'(expect_running(gate, group.last_feature_cycle + 2, draytonite_gating::cycle - 1,
+                             "while CTRL.GATE is 0"));
+    gated_groups_checked++;
+    gating_idle_open = 1'b1;
+    gating_idle_on = group.gating;
+    gating_idle_from = draytonite_gating::cycle;
+    for (int gate = 0; gate < draytonite_gating::GATES; gate++)
+      draytonite_gating::gate_record(gate).forget(gating_idle_from);
+  endfunction
+
+  // Monitors run just ahead of the edge, so a stretch that ends at feat_last ends one edge
+  // earlier. The edge that takes feat_last and the one after it, which latches CTRL.GATE, are
+  // left out.
+  function automatic void check_idle_clocks(longint to);
+    if (!gating_idle_open)
+      return;
+    gating_idle_open = 1'b0;
+    for (int gate = 0; gate < draytonite_gating::GATES; gate++)
+      if (gating_idle_on)
+        void'(expect_stopped(gate, gating_idle_from, to, "while the engine is idle"));
+      else
+        void'(expect_running(gate, gating_idle_from, to, "while idle with CTRL.GATE at 0"));
+    gated_idle_checked++;
+  endfunction
+
+  // A dropped utterance leaves the engine idle. Whether it latches CTRL is not stated, so the
+  // idle check goes on only when CTRL.GATE still holds the latched value.
+  function automatic void gated_clocks_at_feat_last(bit scored);
+    bit was_open;
+    bit was_on;
+    was_open = gating_idle_open;
+    was_on = gating_idle_on;
+    check_idle_clocks(draytonite_gating::cycle - 1);
+    if (!scored && was_open && node.ctrl[0] == was_on) begin
+      gating_idle_open = 1'b1;
+      gating_idle_from = draytonite_gating::cycle + 2;
+    end
+  endfunction
+
   // CORE MONITOR
   longint core_cycle = 0;
   bit core_in_reset = 1'b1;
@@ -245,6 +460,7 @@ module draytonite_tb;
   int word_cycle_words = 0;
   logic [13:0] best_word = 14'h3FFF;
   real settings_changed_at = 0.0;
+  bit result_offered = 1'b0;
 
   function void forget_core_state();
     features.core_reset();
@@ -255,7 +471,11 @@ module draytonite_tb;
     utterance_last_cycle.delete();
     result_position = 0;
     result_held = 1'b0;
+    result_offered = 1'b0;
     feature_closed = 1'b0;
+    utterance_gating.delete();
+    gating_groups.delete();
+    gating_idle_open = 1'b0;
   endfunction
 
   // Utterances and vocabularies pair up in the order they complete.
@@ -263,6 +483,7 @@ module draytonite_tb;
     utterance speech;
     vocabulary words;
     result_beats_t beats;
+    gating_group group;
     while (features.complete.size() > 0 && models.complete.size() > 0) begin
       speech = features.complete.pop_front();
       words = models.complete.pop_front();
@@ -271,6 +492,13 @@ module draytonite_tb;
         expected_beats.push_back(beats[r]);
       group_words.push_back(words.words.size());
       group_last_cycle.push_back(utterance_last_cycle.pop_front());
+      group = new();
+      group.last_feature_cycle = group_last_cycle[group_last_cycle.size() - 1];
+      group.gating = utterance_gating.pop_front();
+      group.frames = speech.frames;
+      foreach (words.words[i])
+        group.states.push_back(words.words[i].states);
+      gating_groups.push_back(group);
     end
   endfunction
 
@@ -300,6 +528,7 @@ module draytonite_tb;
       group_last_cycle.delete(0);
       groups_received++;
       feature_closed = 1'b0;
+      result_offered = 1'b0;
     end
   endfunction
 
@@ -308,11 +537,13 @@ module draytonite_tb;
     forever begin
       @(core_sample);
       core_cycle++;
+      draytonite_gating::cycle = core_cycle;
 
       // CORE RESET
       if (core_rst_n !== 1'b1) begin
         if (!core_in_reset) begin
           core_in_reset = 1'b1;
+          check_idle_clocks(core_cycle - 1);
           forget_core_state();
         end
         if (feat_ready !== 1'b0 || model_tready !== 1'b0 || result_valid !== 1'b0)
@@ -345,9 +576,12 @@ module draytonite_tb;
         feature_taken++;
         completed = features.complete.size();
         features.take(feat_data, feat_first, feat_last);
+        if (feat_last)
+          gated_clocks_at_feat_last(features.complete.size() > completed);
         if (features.complete.size() > completed) begin
           features.complete[features.complete.size() - 1].threshold = node.threshold;
           utterance_last_cycle.push_back(core_cycle);
+          utterance_gating.push_back(node.ctrl[0]);
           utterances_taken++;
           feature_closed = 1'b1;
           if ($realtime - settings_changed_at < SETTINGS_WINDOW_NS)
@@ -367,6 +601,10 @@ module draytonite_tb;
         fail("result beat changed or was withdrawn before it was taken");
       result_held = result_valid === 1'b1 && result_ready !== 1'b1;
       result_held_data = result_data;
+      if (result_valid === 1'b1 && !result_offered) begin
+        result_offered = 1'b1;
+        gated_clocks_at_results();
+      end
       if (result_valid === 1'b1 && result_ready === 1'b1)
         take_result(result_data);
     end
@@ -441,8 +679,12 @@ module draytonite_tb;
   end
 
   task automatic finish_run();
+    if (core_rst_n === 1'b1)
+      check_idle_clocks(core_cycle);
     $display("checked %0d result groups, %0d ring data beats, %0d feature and %0d model beats taken",
              groups_received, ring_data_beats, feature_taken, model_taken);
+    $display("checked the gated clocks over %0d scored stretches, %0d of them with CTRL.GATE at 1, and %0d idle ones",
+             gated_groups_checked, gated_groups_on, gated_idle_checked);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -711,12 +953,14 @@ module draytonite_tb;
   endtask
 
   // TEST GATING
-  // Lanes idle in the second pass of N = 12, and in all but one lane for N = 1, so every gate
-  // opens and closes at pass and word boundaries.
+  // With 6 lanes every lane is idle in the third pass of N = 12, lanes 3 to 5 have a state in
+  // the first pass and none in the second at N = 9 (the case of DR-5), and only lane 0 is live at
+  // N = 1, so every gate opens and closes at pass and word boundaries. Round 0 is short enough
+  // that the engine waits for words, round 2 runs with CTRL.GATE at 0.
   task automatic run_gating();
     utterance speech;
     vocabulary words;
-    int sizes[5] = '{16, 12, 4, 1, 16};
+    int sizes[6] = '{16, 12, 9, 4, 1, 16};
     watchdog_ns = 600_000.0;
     start_up();
     ring_write(ADDR_CTRL, 16'h0001);
@@ -725,7 +969,7 @@ module draytonite_tb;
       speech = data.speech(round == 0 ? 4 : 9, 1'b0);
       words = new();
       foreach (sizes[i])
-        words.words.push_back(data.word(10 * round + i, sizes[i], i == 4, 1'b0));
+        words.words.push_back(data.word(10 * round + i, sizes[i], i == $size(sizes) - 1, 1'b0));
       send_vocabulary(words);
       send_utterance(speech);
       if (round == 1)
