@@ -160,3 +160,17 @@ the finding.
        revisions, which must agree.
      - ``make handoff``, ``make pin-table``, run record
        ``runs/011-handoff-views.rst``
+   * - R-1
+     - No run looked at the gated clocks. A lane gate or the engine gate held
+       open (seed 2 mutants 12, 28 and 108, seed 3 mutant 102) changes no
+       result, so those mutants survived as power only, and the seed-2 draw
+       stood at 25 of 30 against a bar of 26. A gate that closes before b is
+       stored (DR-5) was seen only through wrong scores.
+     - Medium
+     - A monitor bound into every clock gate cell records the edges of the
+       six lane clocks and the engine clock. The testbench checks them
+       against the schedule of reads: every cycle of a live pass until its b
+       is stored, no edge outside live passes, none while the engine is idle,
+       and every cycle with ``CTRL.GATE`` at 0. The gating run adds N = 9.
+     - Gated clock checks in every bench run on the RTL, run record
+       ``runs/010-gating-checks.rst``

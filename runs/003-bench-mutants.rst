@@ -102,8 +102,8 @@ Status request held for one cycle only       The source reloads the held data ev
 ``ring_node.out_data`` never reset           ``ring_out_data`` is not specified while
 (seed 2 0)                                   ``ring_out_valid`` is low, and the specification lists port
                                              data registers among those without a reset.
-Clock gate enables stuck open                Clock gating changes power only.
-(seed 2 12, 28, 108, seed 3 102)
+Clock gate enables stuck open                Clock gating changes power only. The gated clock checks
+(seed 2 12, 28, 108, seed 3 102)             of run 010 catch all four.
 ===========================================  =========================================================
 
 Seed 2 therefore stays one mutant under its bar (25 of 30 against 26). The
