@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, by working concrete cases through it. The
 floorplan was reviewed again when trial synthesis chose 6 lanes (items FR-1
-to FR-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
+to FR-4), and the first signed-off layouts, bench and notes once more
+(items R-1 to R-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -146,20 +147,6 @@ the finding.
      - The height is rounded to the rows first and the width derived from
        it.
      - ``scripts/outline.py``, aspect ratio in ``scripts/check_floorplan.tcl``
-   * - R-4
-     - The integration notes took their figures from the layouts of runs
-       002 C and 004, which both released revisions replace. Their mean slow
-       ``core_clk`` insertion was 2.317 ns, against 2.396 ns on the final
-       views. They gave the pin order only as name order with a span per
-       group, so no pin position could be checked against the layout.
-     - Medium
-     - The notes take outline, keep-out, power feed, clocks, port budgets
-       and the differences between the revisions from the released layouts
-       and their hand-off views. ``doc/pins.rst`` lists every pin with its
-       edge, layer and centre, generated from the final DEF of both
-       revisions, which must agree.
-     - ``make handoff``, ``make pin-table``, run record
-       ``runs/011-handoff-views.rst``
    * - R-1
      - No run looked at the gated clocks. A lane gate or the engine gate held
        open (seed 2 mutants 12, 28 and 108, seed 3 mutant 102) changes no
@@ -174,3 +161,36 @@ the finding.
        and every cycle with ``CTRL.GATE`` at 0. The gating run adds N = 9.
      - Gated clock checks in every bench run on the RTL, run record
        ``runs/010-gating-checks.rst``
+   * - R-2
+     - Sign-off's rtl check leaves 470 of 19,377 compare points, the lanes'
+       square stage, to 20,000 random cycles, and the project's own proof ran
+       only on the synthesized and the placed netlists, so no proof covered
+       the square stage of a final netlist.
+     - Medium
+     - ``make equiv-final`` proves the routed netlists of both revisions equal
+       to the RTL at every output and macro pin, and is a step of
+       ``make signoff``. Neither proof leaves a compare point undecided.
+     - ``make equiv-final``, run record ``runs/012-final-equivalence.rst``
+   * - R-3
+     - The kit's extra DRC rules had never finished on this layout. Whole
+       runs leave them out above 10,000 cells, as a release does, and two of
+       their decks had run for 75 minutes in run 004 without an end.
+     - Low
+     - The drc check alone, with the extra rules and a raised patience, on
+       the final GDS of each revision (``signoff/draytonite_extra.toml``,
+       ``signoff/draytonite_eco_extra.toml``).
+     - Run record ``runs/009-extra-drc.rst``
+   * - R-4
+     - The integration notes took their figures from the layouts of runs
+       002 C and 004, which both released revisions replace. Their mean slow
+       ``core_clk`` insertion was 2.317 ns, against 2.396 ns on the final
+       views. They gave the pin order only as name order with a span per
+       group, so no pin position could be checked against the layout.
+     - Medium
+     - The notes take outline, keep-out, power feed, clocks, port budgets
+       and the differences between the revisions from the released layouts
+       and their hand-off views. ``doc/pins.rst`` lists every pin with its
+       edge, layer and centre, generated from the final DEF of both
+       revisions, which must agree.
+     - ``make handoff``, ``make pin-table``, run record
+       ``runs/011-handoff-views.rst``
