@@ -27,7 +27,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale
 BENCH_EXE := $(BENCH_DIR)/verilator/draytonite_tb
 MODEL_CHECK_EXE := $(BENCH_DIR)/model_check/model_check
 
-.PHONY: bench model-check
+.PHONY: bench bench-gated model-check
 
 # REFERENCE MODEL
 model-check: $(MODEL_CHECK_EXE)
@@ -47,20 +47,40 @@ $(BENCH_EXE): $(BENCH_SOURCES) tb/cell_models.v rtl/files.f $(BENCH_RTL)
 		-Mdir $(BENCH_DIR)/verilator/obj_dir -o $@ \
 		$(SRAM_MODELS) tb/cell_models.v $(BENCH_RTL) $(BENCH_SOURCES)
 
+# The gated clock checks bind a monitor into the clock gate cells, so they run
+# in a build of their own, on the RTL alone.
+BENCH_GATED_EXE := $(BENCH_DIR)/gated/draytonite_tb
+
+$(BENCH_GATED_EXE): $(BENCH_SOURCES) tb/gating_bind.sv tb/cell_models.v rtl/files.f $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/gated/obj_dir
+	$(VERILATOR) $(VERILATOR_FLAGS) +define+FUNCTIONAL --top-module draytonite_tb \
+		-Mdir $(BENCH_DIR)/gated/obj_dir -o $@ \
+		$(SRAM_MODELS) tb/cell_models.v $(BENCH_RTL) $(filter-out tb/draytonite_tb.sv,$(BENCH_SOURCES)) \
+		tb/gating_bind.sv tb/draytonite_tb.sv
+
+bench: BENCH_RUN_EXE = $(BENCH_EXE)
+bench: BENCH_RUN_LOGS = $(BENCH_DIR)/logs
+bench-gated: BENCH_RUN_EXE = $(BENCH_GATED_EXE)
+bench-gated: BENCH_RUN_LOGS = $(BENCH_DIR)/gated/logs
+bench-gated: BENCH_RUN_ARGS = +gated_clocks
+
 bench: $(BENCH_EXE)
-	@mkdir -p $(BENCH_DIR)/logs
-	@rm -f $(BENCH_DIR)/logs/*.log
+bench-gated: $(BENCH_GATED_EXE)
+
+bench bench-gated:
+	@mkdir -p $(BENCH_RUN_LOGS)
+	@rm -f $(BENCH_RUN_LOGS)/*.log
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/logs/$$(echo $$run | tr -d +).log; \
-		$(BENCH_EXE) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		log=$(BENCH_RUN_LOGS)/$$(echo $$run | tr -d +).log; \
+		$(BENCH_RUN_EXE) $$(echo $$run | tr ',' ' ') $(BENCH_RUN_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 			echo "pass  $$run"; \
 		else \
 			echo "FAIL  $$run  ($$log)"; failed=1; \
 		fi; \
 	done; \
-	grep -h '^FIGURE' $(BENCH_DIR)/logs/*.log || true; \
+	grep -h '^FIGURE' $(BENCH_RUN_LOGS)/*.log || true; \
 	exit $$failed
 
 endif

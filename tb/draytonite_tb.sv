@@ -255,7 +255,8 @@ module draytonite_tb;
     return gate == draytonite_gating::ENGINE ? "engine clock" : $sformatf("lane %0d clock", gate);
   endfunction
 
-  // Gate-level simulation flattens the gate cells away, so there the checks stay off.
+  // The monitors are bound only in the RTL runs given +gated_clocks, which must
+  // then find every gate. Gate-level netlists have no gate cells to bind to.
   function automatic bit gates_found();
     int found;
     if (gating_present >= 0)
@@ -264,6 +265,11 @@ module draytonite_tb;
     for (int gate = 0; gate < draytonite_gating::GATES; gate++)
       if (draytonite_gating::gate_record(gate).monitors > 0)
         found++;
+    if (found == 0 && $test$plusargs("gated_clocks")) begin
+      fail("no clock gate cell found, so the gated clocks cannot be checked");
+      gating_present = 0;
+      return 0;
+    end
     if (found == 0) begin
       $display("gated clock checks off: no clock gate cell found");
       gating_present = 0;
@@ -681,6 +687,7 @@ module draytonite_tb;
   task automatic finish_run();
     if (core_rst_n === 1'b1)
       check_idle_clocks(core_cycle);
+    void'(gates_found());
     $display("checked %0d result groups, %0d ring data beats, %0d feature and %0d model beats taken",
              groups_received, ring_data_beats, feature_taken, model_taken);
     $display("checked the gated clocks over %0d scored stretches, %0d of them with CTRL.GATE at 1, and %0d idle ones",

@@ -131,5 +131,3 @@ module gating_monitor (
       record.note(draytonite_gating::cycle);
 
 endmodule
-
-bind sg13g2_slgcp_1 gating_monitor u_gating_monitor (.gated_clock(GCLK));
