@@ -60,6 +60,15 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# GATED CLOCKS
+# The gated clock checks watch the clock gate cells through a monitor bound into
+# them, which the main bench may not do, since it also runs on the netlists. This
+# second build of the same bench binds the monitor and runs on the RTL alone.
+[[extra_bench]]
+top = "draytonite_tb"
+files = ["model/draytonite_model.sv", "tb/draytonite_stimulus.sv", "tb/gating_monitor.sv", "tb/gating_bind.sv", "tb/draytonite_tb.sv"]
+plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
