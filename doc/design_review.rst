@@ -159,8 +159,9 @@ the finding.
        against the schedule of reads: every cycle of a live pass until its b
        is stored, no edge outside live passes, none while the engine is idle,
        and every cycle with ``CTRL.GATE`` at 0. The gating run adds N = 9.
-     - Gated clock checks in every bench run on the RTL, run record
-       ``runs/010-gating-checks.rst``
+     - The extra bench of both sign-off configurations and
+       ``make bench-gated`` (every run on the RTL, with the monitor bound),
+       run record ``runs/010-gating-checks.rst``
    * - R-2
      - Sign-off's rtl check leaves 470 of 19,377 compare points, the lanes'
        square stage, to 20,000 random cycles, and the project's own proof ran

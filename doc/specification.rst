@@ -511,9 +511,15 @@ Run                    Content
 Gated clocks
 ............
 
-A monitor bound into every sg13g2_slgcp_1 cell (``tb/gating_monitor.sv``)
-records each edge of the six lane clocks and the engine clock, and the
-testbench checks them in every run against the schedule of reads. The first
+A monitor (``tb/gating_monitor.sv``) bound into every sg13g2_slgcp_1 cell
+(``tb/gating_bind.sv``) records each edge of the six lane clocks and the
+engine clock, and the testbench checks them against the schedule of reads.
+The bind reaches inside the design, which the main bench must not do, so it
+is loaded only by a second build of the same bench that runs every run with
+``+gated_clocks`` on the RTL (``make bench-gated``, and an extra bench of
+both sign-off configurations, which counts for the mutant and coverage
+checks but not at a release). Given ``+gated_clocks``, a run without the
+monitors fails. The first
 read A of each word is taken from lane 0, which is live in every word. The
 preload then reads at A to A + 2P - 1, two entries for each pass, and pass k
 of frame t reads from A + 2P + 32(Pt + k). With ``CTRL.GATE`` latched at 1:
@@ -539,7 +545,7 @@ the one that latches ``CTRL`` are not checked, and nor is the time from a
 core reset to the next ``feat_last``, because the latched ``CTRL.GATE`` has
 no stated reset value.
 
-The checks act on the RTL only. Sign-off's gate-level simulation flattens
-the gate cells into the netlist, so no monitor is bound there, and each run
-prints that the checks are off. At gate level a gate that closes too early
-still shows as wrong scores, but a gate held open shows nowhere.
+The checks act on the RTL only. The main bench, which sign-off also runs on
+the netlists, has no monitor, and each of its runs prints that the checks
+are off. At gate level a gate that closes too early still shows as wrong
+scores, but a gate held open shows nowhere.

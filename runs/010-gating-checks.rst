@@ -19,9 +19,10 @@ engine, from its own instance path and keeps the edges of its gated clock in
 a package as runs of consecutive core cycles. The bench itself names nothing
 inside ``dut``. The bind goes into the cell rather than the wrapper, because
 the mutant check simulates a flattened copy of the RTL in which ``clock_gate``
-no longer exists while the cell and its instance name do. Sign-off's bench
-check accepted the bind, and the mutated benches report their gated clock
-checks in every run.
+no longer exists while the cell and its instance name do. The mutated
+benches report their gated clock checks in every run. The bind now stands in
+a file of its own, which only an extra bench loads (see "Design check"
+below).
 
 The testbench checks each scored utterance when its first result beat is
 offered, and the idle stretch after it when the next ``feat_last`` is taken,
@@ -115,6 +116,42 @@ the gating run:
 The mutant runs above show the same checks failing on sign-off's own
 mutants, and each can be repeated with its ``mutants/runs/NUMBER.log.cmd``.
 
+Design check
+------------
+
+The runs above left out sign-off's design check, which refuses a bench that
+reaches inside the design. The whole clean run that followed failed there::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/gating_monitor.sv:135 bind sg13g2_slgcp_1
+
+The main bench must stay at the ports, because sign-off also runs it on the
+netlists. We moved the bind into ``tb/gating_bind.sv`` and load that file
+only in a second build of the same bench, an ``[[extra_bench]]`` of both
+sign-off configurations, which runs the ten runs with ``+gated_clocks`` on
+the RTL (``make bench-gated`` builds the same). Extra benches count for the
+mutant and coverage checks, but not at a release. Given ``+gated_clocks``, a
+run whose monitors are missing fails: the main bench's executable run with
+``+test=gating +gated_clocks`` stops with::
+
+    BENCH FAIL: 1 errors, first: no clock gate cell found, so the gated clocks cannot be checked
+
+The design, bench and coverage checks and the three draws were run again
+on this arrangement (``--only design,bench,coverage,mutants`` for the
+default draw, ``--only mutants`` with seeds 2 and 3):
+
+=========  ====================  ======================  =====================
+Draw       All, with the extra   All, main bench alone   Control, with / alone
+=========  ====================  ======================  =====================
+default    30 of 30              30 of 30                19 / 19 of 20
+seed 2     27 of 30              25 of 30                19 / 18 of 20
+seed 3     29 of 30              28 of 30                17 / 15 of 20
+=========  ====================  ======================  =====================
+
+The main bench alone is what binds at a release, so there seed 2 stands at
+25 of 30 against the bar of 26, as before this record. A release runs the
+default draw, which passes both bars with the main bench alone.
+
 Remaining survivors
 -------------------
 
@@ -143,8 +180,9 @@ Unchecked
   gate cell found``. At gate level a gate that closes too early still shows
   as wrong scores, while a gate held open shows nowhere.
 - The checks find each gate by the instance names ``g_lane[N]`` and
-  ``u_engine_gate`` around the cell. Renaming them would leave the checks
-  off in the same way.
+  ``u_engine_gate`` around the cell. Renaming them would leave the main
+  bench's runs passing with the checks off. The extra bench's runs, given
+  ``+gated_clocks``, fail without their monitors.
 - A fault that keeps lane 0's gate open also moves the first read that the
   other lanes' checks are placed from, so the later lines of such a run can
   name other lanes. The first line names the right one.
