@@ -15,7 +15,10 @@ they were::
     make -j4 handoff -o $PWD/build/flow/objects/ihp-sg13g2/draytonite/lanes6/vars.tcl \
       -o $PWD/build/eco/production/draytonite.def -o $PWD/build/eco/production/draytonite.gds
 
-``make pin-table`` took the same ``-o`` for the ECO's DEF. In a clean build
+``make pin-table`` took the same ``-o`` for the ECO's DEF. Since then make
+gives every file whose content is unchanged its earlier date back
+(``scripts/restamp.py``), so a new checkout no longer needs the ``-o``
+options. In a clean build
 the production views wait for the ECO's DEF and GDS targets, so
 ``make handoff`` runs the ECO and its stream first.
 
