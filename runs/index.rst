@@ -116,3 +116,48 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 687,589
+   * - `010 <010-gating-checks.rst>`_ (gated clock checks, three draws)
+     - ``e5c8b8e``
+     - Bench, mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `011 <011-handoff-views.rst>`_ (hand-off views of both revisions)
+     - ``38e61bc``
+     - Hand-off views
+     - +0.430
+     - 0
+     - +0.054
+     - -
+     - -
+     - -
+   * - `012 <012-final-equivalence.rst>`_ (equivalence of both final netlists)
+     - ``4196ef3``
+     - Equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `013 <013-restated-limits-signoff.rst>`_ (clean rebuild, restated limits)
+     - ``4196ef3``
+     - Sign-off, both revisions
+     - +0.435
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 687,589
+   * - `014 <014-release.rst>`_ (release 1.0, clean checkout)
+     - ``e5c8b8e``
+     - Sign-off and release, both revisions
+     - +0.435
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 687,589
