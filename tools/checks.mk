@@ -40,9 +40,9 @@ xcheck-routed: | $(XCHECK_DIR)/
 	@test -f $(ROUTED_NETLIST) || { echo "xcheck: no routed netlist at $(ROUTED_NETLIST)"; exit 1; }
 	$(call check_sim,$(XCHECK_ROUTED_LOG),XCHECK,--top xcheck_tb $(XCHECK_BENCH) $(ROUTED_NETLIST) $(CHECK_MODELS))
 
-# Each patch in tests/faults takes a reset off a control flop in a copy of the RTL.
+# Each patch in tests/cases takes a reset off a control flop in a copy of the RTL.
 xcheck-faults: | $(XCHECK_DIR)/
-	for fault in tests/faults/*.patch; do \
+	for fault in tests/cases/*.patch; do \
 	  name=$$(basename $$fault .patch); copy=$(XCHECK_DIR)/$$name; \
 	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$fault || exit 1; \
 	  cd $$copy && { $(call check_sim_fails,$(XCHECK_DIR)/$$name.log,XCHECK,--top xcheck_tb $(XCHECK_BENCH) \
