@@ -34,7 +34,8 @@ the finding.
      - High
      - The count that decides is sign-off's logic cells (buffers and ties
        aside). The throughput limit follows the lane count, and 70 ms is
-       stated for 8 lanes only.
+       stated for 8 lanes only. With 6 lanes the goal stands at 96T + 80 =
+       12,368 cycles a word.
      - First-synthesis run record in ``runs/``, goal ``bench_word_cycles``
    * - DR-3
      - A core reset after beat 300 of a 545-beat word, with the source
