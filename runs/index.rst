@@ -116,6 +116,15 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 687,589
+   * - `009 <009-extra-drc.rst>`_ (extra DRC rules on both final GDS)
+     - ``260bfbc``
+     - DRC, extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
    * - `010 <010-gating-checks.rst>`_ (gated clock checks, three draws)
      - ``e5c8b8e``
      - Bench, mutants, coverage
