@@ -65,3 +65,7 @@ max = 12368
 [[goal]]
 figure = "die_area_um2"
 max = 3192934
+
+[[goal]]
+figure = "power_mw"
+max = 47.5
