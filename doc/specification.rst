@@ -6,7 +6,7 @@ chip. It buffers an utterance of up to 128 cepstral vectors, scores every word
 of a vocabulary of left-right continuous-HMM models against the whole
 utterance, and reports the best four words. It is one flat block in IHP
 SG13G2, clocked at 122.88 MHz (8.138 ns, 2,560 times the chip's 48 kHz audio
-rate), with ten SRAM macros and about 31,000 standard cells. The scoring
+rate), with eight SRAM macros and 31,735 logic cells in its 6-lane build. The scoring
 method follows "A Low-Power LSI Design of Japanese Word Recognition System",
 sections 3 and 4, equations (1) to (4), written as costs (negated log
 probabilities), so a lower score is better.
@@ -321,8 +321,7 @@ Clock gating
 
 Clock gates (``clock_gate``, the scan-enabled sg13g2_slgcp_1, test input
 ``scan_en``) stop the scoring engine while it is idle and each lane while it
-has no live state. The loader, the port registers and the ring node run on
-free clocks.
+has no live state. The ring node runs on a free clock.
 
 A lane's enable comes from a valid bit carried down its pipeline beside the
 data. The gate opens one cycle before the first read of a live pass (or of
@@ -331,10 +330,103 @@ freezes dimensions still in flight at a pass or word boundary. The engine gate
 covers the feature read request and select pipeline, the broadcast
 register, the Viterbi unit and the sorter. It is open in the cycle that
 clears the sorter and from the first preload cycle until the sorter has
-taken the word's score. The feature memories and their read registers run
-on the free clock, because the port writes them while the engine is idle.
-Each model memory's read port and read register run on its lane's gated
-clock. ``CTRL.GATE`` = 0 holds every gate open.
+taken the word's score. The feature memories run on the free clock, because
+the port writes them while the engine is idle. Each model memory's read port
+and read register run on its lane's gated clock. ``CTRL.GATE`` = 0 holds the
+engine gate and the lane gates open.
+
+Register banks that hold their value in most cycles have a gate of their
+own, one for each group of registers that loads together. A bank gate's
+enable is the bank's existing load condition, or the OR of its groups'
+conditions, computed in the same cycle as before, so the gated clock has an
+edge in every cycle in which any register of the bank loads. The registers
+keep their load condition in the RTL, so a bank gate only removes edges in
+which nothing loads. Its test input is ``scan_en``, so that shift clocks
+every flop, and a register with a reset keeps it, so a core reset acts with
+the bank's clock stopped. ``CTRL.GATE`` does not act on bank gates. No bank
+gate stands inside a lane, whose clock is already gated by pass.
+
+======================  ====================  ======  ===============================================
+Bank                    Clock                 Flops   Enable
+======================  ====================  ======  ===============================================
+Viterbi state s (16)    engine                88      stay and advance load, b load or path write
+                                                      of state s
+Viterbi fetch           engine                125     update running (``busy``)
+Viterbi add             engine                93      fetch stage valid
+Viterbi minimum         engine                64      add or minimum stage valid, or a frame end
+Sorter entries          engine                184     clear or insert
+Feature port register   core                  76      beat taken
+Feature read register   core (one per bank)   64      read data pending from that bank
+Model port register     core                  35      beat taken
+Loader framing          core                  41      header or body beat at the input register
+Loader write register   core                  40      body beat written
+Loader pair mouth (3)   core                  40      write to either lane of the pair
+Loader word slots       core                  42      word staged
+Control settings        core                  24      utterance starts
+Control word            core                  21      word taken from a slot
+Result register         core                  62      result beat loaded or results start
+Settings copy           core                  18      settings transfer captured
+Status hold             core                  35      status transfer loaded
+Ring side hold, copy    ring                  18, 35  settings transfer loaded, status captured
+======================  ====================  ======  ===============================================
+
+Pipeline registers that had no load condition (the Viterbi add and minimum
+stages) load only with their stage's valid bit. Every value that a later
+stage uses is loaded in the cycle that its valid bit marks, so the block's
+outputs do not change.
+
+A bank gate's enable is timed as a clock gating check at every corner, and
+it must settle before the rising edge at the gate, which comes earlier than
+at its registers by the gate's own subtree. The enables come from registers
+through at most a 4-bit decode and a few gates, except the two port
+registers, whose enable includes ``feat_valid`` or ``model_tvalid``. Their
+budget of 3.3 and 4.1 ns leaves about 3 ns at slow after the gate's setup
+and a 0.8 ns subtree.
+
+Clock tree
+..........
+
+The tree is built for power once timing holds. Every gate and every bank
+gate starts a subtree of its own, so a bank's leaf buffers switch only in
+cycles in which the bank loads. Each gate is placed at the centre of its
+registers, and the subtree below it takes at most eight sinks a leaf, as
+Liberty's fanout limit requires. The targets are:
+
+- clock transition at most 0.3 ns at slow (limit 0.5 ns, release 1.0 had 117 ps),
+- skew within the hold margin: hold met at fast and slow with the uncertainty
+  of each revision, and the fewest hold buffers,
+- the smallest buffers that meet the transition target, above the leaves as
+  well as at them, and no delay buffers added only to match a free branch to
+  a gated one where hold and setup are met without them.
+
+Power budget
+............
+
+The workload (bench run ``test=workload``, typical corner, activity of every
+pin of the final netlist, func mode) is the figure that counts. The limit is
+47.5 mW in both revisions. Release 1.0 measured 59.3 mW. The budget below
+derives from the per-instance power of release 1.0 (sign-off's power check on
+its routed base) and the share of cycles in which each bank loads.
+
+=====================  ===========  ===========  ============================================
+Class                  Release 1.0  Budget       Basis
+=====================  ===========  ===========  ============================================
+Flops                  29.2 mW      19.6 mW      About 4.3 uW a holding flop, nearly all at
+                                                 its clock pin. The 2,518 gated flops load in
+                                                 under 20% of cycles and keep about 0.5 uW
+Macros                 14.0 mW      14.0 mW      Set by the reads of the algorithm
+Clock tree             8.8 mW       6.6 mW       About 315 leaf buffers behind bank gates,
+                                                 6.3 uW each, less the 37 gates' own power,
+                                                 and 0.4 mW from lighter buffers
+Other logic            7.3 mW       7.3 mW       Unchanged
+Total                  59.3 mW      47.5 mW
+=====================  ===========  ===========  ============================================
+
+The flop budget counts on the Viterbi unit (1,703 flops, 7.3 mW in release
+1.0), which stands still except for one state update of about 19 cycles
+in each frame of 96 cycles, and on the loader and ports, which take a beat
+in under 5% of cycles of the workload. The budget has no margin beyond the
+lighter tree, so the tree's figure decides the result.
 
 Floorplan
 ---------
