@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, by working concrete cases through it. The
 floorplan was reviewed again when trial synthesis chose 6 lanes (items FR-1
 to FR-4), and the first signed-off layouts, bench and notes once more
-(items R-1 to R-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
+(items R-1 to R-5). The release 1.1 plan for bank clock gates, the clock
+tree and the power budget was reviewed against the specification alone
+before its RTL was committed (items P-1 to P-12). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -196,3 +198,120 @@ the finding.
        revisions, which must agree.
      - ``make handoff``, ``make pin-table``, run record
        ``runs/011-handoff-views.rst``
+   * - R-5
+     - The specification's opening gave ten SRAM macros and about 31,000
+       standard cells, where the released block has eight macros and 31,735
+       logic cells with 6 lanes.
+     - Low
+     - The opening states eight macros and 31,735 logic cells in the 6-lane
+       build.
+     - ``doc/specification.rst``, first paragraph
+   * - P-1
+     - T = 1, three 16-state words at full rate: the engine frees slot 0
+       while the third word is still arriving. With the word slot bank gated
+       by "word staged" alone, the slot's full bit would stay set and the
+       engine would take a stale descriptor. A dropped last word (N = 0)
+       would leave no end marker.
+     - High
+     - Full bits, claims, head and tail stay on the loader's clock. The slot
+       bank holds the descriptors alone, whose enable is a word or an end
+       marker staged. The bank table lists each bank's registers, and the
+       rule that valid, full and busy bits never sit in a bank.
+     - ``make bench-banks`` (shadow copy of every bank register), bench runs
+       ``test=short`` and ``test=errors``
+   * - P-2
+     - N = 16: with the fetch and add stage valid bits inside banks gated by
+       ``busy`` and by fetch valid, neither bit could clear after the last
+       state, and state 0 would be written again in every later cycle.
+     - High
+     - The valid bits of the fetch, add and minimum stages and ``busy`` run
+       on the engine clock. The banks hold the stage data alone.
+     - ``make bench-banks``, bench runs ``test=gating`` and ``test=random``
+   * - P-3
+     - A header taken, then one idle cycle at the source: with the port
+       register's valid bit inside a bank gated by "beat taken", the header
+       would be seen twice and the word dropped.
+     - High
+     - The ports' valid and ready bits stay on the free clock. The port banks
+       hold the beat data and its flags.
+     - ``make bench-banks``, bench runs ``test=random`` (gaps and back
+       pressure on every port)
+   * - P-4
+     - The budget reached 47.5 mW with no margin, and the production ECO
+       can only add cells.
+     - Medium
+     - The budget is derived bank by bank from measured load shares and
+       carries a margin for the ECO's cells. The production revision is
+       measured on its own routed database.
+     - Sign-off's power check in both configurations, run records of release
+       1.1
+   * - P-5
+     - 2,518 x (4.3 - 0.5) uW gives 19.63 mW of flops, so the stated figures
+       summed to 47.53 mW. The basis "under 20% of cycles" would leave
+       0.86 uW a flop, and the enable logic and hold buffers were not
+       counted.
+     - Medium
+     - The budget is restated from the per-bank load shares of the workload
+       (``make bench-banks`` prints them) and the power of the routed
+       layout by class.
+     - ``make power-breakdown``, run records of release 1.1
+   * - P-6
+     - The gated clock monitor records only the lane and engine clocks, so
+       no run would see a bank gate that closes too early, and the text
+       still said that every gated clock runs with ``CTRL.GATE`` at 0.
+     - Medium
+     - Each bank register is compared in every cycle with a shadow copy on
+       the free clock under the table's condition, and every bank clock must
+       run while ``scan_en`` is high. The ``CTRL.GATE`` sentence names the
+       engine and lane clocks.
+     - ``make bench-banks`` and its faulted copies (``make
+       bench-banks-faults``), extra bench of both sign-off configurations
+   * - P-7
+     - No register can hold the bank gates open, so a wrong enable in
+       silicon could not be switched off by software.
+     - Medium
+     - Not adopted. Every bank register keeps its own load condition, so an
+       enable that is a superset of it changes nothing, and the shadow
+       checks show any enable that misses a load. A control bit would add a
+       term from the settings crossing to every bank enable and change
+       ``CTRL`` and the ID, which release 1.1 keeps.
+     - ``make bench-banks``
+   * - P-8
+     - The gating check figure for the model port left out the setup
+       uncertainty and the gate's own setup (2.6 ns, not 3 ns), the result
+       data enable also depends on ``result_ready``, and hold was not
+       mentioned.
+     - Low
+     - The three port-derived enables are named with their figures, and
+       the gating check is timed for setup and hold at every corner.
+     - Sign-off's slack check (clock gating checks in every mode and corner)
+   * - P-9
+     - The timing section said every macro is clocked from its read
+       registers' tree, which no longer holds for the feature memories.
+     - Low
+     - A feature memory's clock joins the leaf that drives its read
+       register's gate, on the same free branch.
+     - Sign-off's slack check, slow setup of the feature read registers
+   * - P-10
+     - The latched ``CTRL.GATE`` had no stated reset value.
+     - Low
+     - The latched copy resets to 1, the ``CTRL`` default, as the RTL
+       already did. The locked gated clock checks still skip the time from
+       a core reset to the next ``feat_last``.
+     - Four-state bench runs (``make bench-sim``), bench run
+       ``test=core_reset``
+   * - P-11
+     - "Utterance starts" could be read as the first feature beat, which
+       would miss a ``THRESHOLD`` write during capture.
+     - Low
+     - The control settings bank loads in the cycle after ``feat_last`` is
+       taken, when the engine leaves idle.
+     - ``make bench-banks``, bench run ``test=ring``
+   * - P-12
+     - The freeze section still described release 1.0 alone.
+     - Low
+     - Release 1.1 keeps the die, keep-out, pins, macros and grid of 1.0
+       (``OUTLINE_DIE``), and the section gives 1.1's area and utilization.
+       The production ECO runs again on the new base.
+     - ``make outline``, ``make check-floorplan``, sign-off's frozen check
+       of the production configuration

@@ -336,52 +336,76 @@ and read register run on its lane's gated clock. ``CTRL.GATE`` = 0 holds the
 engine gate and the lane gates open.
 
 Register banks that hold their value in most cycles have a gate of their
-own, one for each group of registers that loads together. A bank gate's
-enable is the bank's existing load condition, or the OR of its groups'
-conditions, computed in the same cycle as before, so the gated clock has an
-edge in every cycle in which any register of the bank loads. The registers
-keep their load condition in the RTL, so a bank gate only removes edges in
-which nothing loads. Its test input is ``scan_en``, so that shift clocks
-every flop, and a register with a reset keeps it, so a core reset acts with
-the bank's clock stopped. ``CTRL.GATE`` does not act on bank gates. No bank
-gate stands inside a lane, whose clock is already gated by pass.
+own, one for each group of registers that loads together. Valid, full and
+busy bits, state and error counts stay on their unit's clock, so every cycle
+that clears or counts still has its edge. A bank holds data, descriptors,
+and counters and flags that change only under the bank's condition. A bank
+gate's enable is the bank's existing load
+condition, or the OR of its groups' conditions, computed in the same cycle
+as before, so the gated clock has an edge in every cycle in which any
+register of the bank loads. The registers keep their load condition in the
+RTL, so a bank gate only removes edges in which nothing loads. Its test
+input is ``scan_en``, so that shift clocks every flop. A register with a
+reset keeps it, so a core reset acts with the bank's clock stopped. The gate
+of a bank with a reset is also open while the reset is asserted, so that its
+registers still see clock edges in reset, and a simulation that starts with
+the reset already low applies it as before. ``CTRL.GATE`` does not act on
+bank gates. No bank gate stands inside a lane, whose clock is already gated
+by pass.
 
-======================  ====================  ======  ===============================================
-Bank                    Clock                 Flops   Enable
-======================  ====================  ======  ===============================================
-Viterbi state s (16)    engine                88      stay and advance load, b load or path write
-                                                      of state s
-Viterbi fetch           engine                125     update running (``busy``)
-Viterbi add             engine                93      fetch stage valid
-Viterbi minimum         engine                64      add or minimum stage valid, or a frame end
-Sorter entries          engine                184     clear or insert
-Feature port register   core                  76      beat taken
-Feature read register   core (one per bank)   64      read data pending from that bank
-Model port register     core                  35      beat taken
-Loader framing          core                  41      header or body beat at the input register
-Loader write register   core                  40      body beat written
-Loader pair mouth (3)   core                  40      write to either lane of the pair
-Loader word slots       core                  42      word staged
-Control settings        core                  24      utterance starts
-Control word            core                  21      word taken from a slot
-Result register         core                  62      result beat loaded or results start
-Settings copy           core                  18      settings transfer captured
-Status hold             core                  35      status transfer loaded
-Ring side hold, copy    ring                  18, 35  settings transfer loaded, status captured
-======================  ====================  ======  ===============================================
+======================  ======  ======  ==========================================  ==============================
+Bank                    Clock   Flops   Registers                                   Enable
+======================  ======  ======  ==========================================  ==============================
+Viterbi state s (16)    engine  88      stay, advance, b and delta of state s       transition, b or path write
+                                                                                    of state s
+Viterbi fetch           engine  125     both path costs, stay, advance, b, state    update running (``busy``)
+                                        and last-state flag of the fetch stage
+Viterbi add             engine  93      both candidates, b, state and last-state    fetch stage valid
+                                        flag of the add stage
+Viterbi minimum         engine  64      latest path cost and the word's minimum     add or minimum stage valid,
+                                                                                    or a frame end
+Sorter entries          engine  184     score and word of the four ranks            clear or insert
+Feature port data       core    76      beat data, frame, beat, write and last      beat taken at the pin
+                                        flags of the input register
+Feature read (2)        core    64      read register of one feature memory         read data due from it
+Model port data         core    35      beat data and its header, discard and       beat taken at the pin
+                                        last flags
+Loader framing          core    41      word, N, last flag, error flags, entry      header or body beat at the
+                                        and lane counters of the word in flight     input register
+Loader write            core    40      address and data of the write pipeline      body beat written
+Loader pair mouth (3)   core    40      address and data at a lane pair's mouth     write to either lane of it
+Loader slot descriptor  core    42      word, N, last and end flags of both slots   word or end marker staged
+Control settings        core    24      frame count, latched ``CTRL.GATE`` and      cycle after ``feat_last`` is
+                                        ``THRESHOLD``                               taken (engine leaves idle)
+Control word            core    21      word, N, last flag and slot                 word taken from a slot
+Result data             core    62      output register data and ``BEST``'s word    result beat loaded, or results
+                                                                                    start
+Settings copy           core    18      core copy of the settings transfer          transfer captured
+Status hold             core    35      held status of a transfer                   transfer loaded
+Settings hold           ring    18      held settings of a transfer                 transfer loaded
+Status copy             ring    35      ring copy of the status transfer            transfer captured
+======================  ======  ======  ==========================================  ==============================
+
+The loader's claims, slot full bits, head and tail, the ports' valid and
+ready bits, the control's phase, frame, pass and dimension counters, and the
+valid bits of the Viterbi fetch, add and minimum stages with ``busy`` all
+run on their unit's clock.
 
 Pipeline registers that had no load condition (the Viterbi add and minimum
 stages) load only with their stage's valid bit. Every value that a later
 stage uses is loaded in the cycle that its valid bit marks, so the block's
 outputs do not change.
 
-A bank gate's enable is timed as a clock gating check at every corner, and
-it must settle before the rising edge at the gate, which comes earlier than
-at its registers by the gate's own subtree. The enables come from registers
-through at most a 4-bit decode and a few gates, except the two port
-registers, whose enable includes ``feat_valid`` or ``model_tvalid``. Their
-budget of 3.3 and 4.1 ns leaves about 3 ns at slow after the gate's setup
-and a 0.8 ns subtree.
+A bank gate's enable is timed as a clock gating check, setup and hold, at
+every corner. It must settle before the rising edge at the gate, which comes
+earlier than at its registers by the gate's own subtree. The enables come
+from registers through a 4-bit decode and a few gates, except three that
+include an input port: the feature and model port data (``feat_valid``,
+``model_tvalid``) and the result data (``result_ready``). Their input delays
+of 3.3, 4.1 and 3.7 ns leave 3.4, 2.6 and 3.0 ns at slow after the setup
+uncertainty, a 0.8 ns subtree and the gate's own setup. An enable from a
+register on the free clock into a gate behind the engine gate (the Viterbi
+state gates) has the engine gate's delay as hold margin.
 
 Clock tree
 ..........
@@ -488,7 +512,13 @@ RTL freeze
 
 The RTL is frozen at commit ``8af6df9`` with 6 lanes. Later RTL changes need
 a reason from a report, a review or a failing test. At the freeze,
-``scripts/outline.py`` gives:
+``scripts/outline.py`` gives the figures below. Release 1.1 keeps this die,
+keep-out, pin order, macro placement and power grid, so that the chip's
+floorplan takes it unchanged: the outline is given to ``scripts/outline.py``
+(``OUTLINE_DIE`` in the Makefile), which then only reports the utilization.
+Its bank gates raise the synthesized standard-cell area to 540,353 um2
+(622,364 um2 after scan-flop substitution) and the starting utilization to
+50.19%.
 
 =======================================  ==========================
 Figure                                   Value
@@ -549,7 +579,10 @@ The binding paths are the SRAM reads (the two-port macro's slow-corner access
 time is about 5.3 ns and the 512x64's about 6.5 ns), held by placing each read
 register at the data pins and clocking each macro from the registers' tree,
 and the one-cycle broadcast, held by the spine and a buffer tree for each
-broadcast bit.
+broadcast bit. A feature memory's read register sits behind its bank gate,
+so the macro's clock joins the leaf that drives that gate, next to it on the
+same free branch. The macro is then clocked about one gate delay before its
+read register, which adds that delay to the read path's slack.
 
 Crossings between ``ring_clk`` and ``core_clk`` carry a ``set_max_delay`` of
 one core period with the hold check removed. Nothing else is an exception
@@ -629,8 +662,9 @@ of frame t reads from A + 2P + 32(Pt + k). With ``CTRL.GATE`` latched at 1:
 - No gated clock has an edge from the cycle in which the first result beat is
   offered until the next ``feat_last`` is taken.
 
-With ``CTRL.GATE`` latched at 0 every gated clock has an edge in every cycle
-of the same stretches. A word cannot start earlier than 2P + 32PT + 16 + N
+With ``CTRL.GATE`` latched at 0 the engine clock and every lane clock have
+an edge in every cycle of the same stretches. Bank gates are not part of
+these checks. A word cannot start earlier than 2P + 32PT + 16 + N
 cycles after the one before it, so a word that waits for its model is found
 by the first lane 0 edge after that. The edge that takes ``feat_last`` and
 the one that latches ``CTRL`` are not checked, and nor is the time from a
@@ -641,3 +675,14 @@ The checks act on the RTL only. The main bench, which sign-off also runs on
 the netlists, has no monitor, and each of its runs prints that the checks
 are off. At gate level a gate that closes too early still shows as wrong
 scores, but a gate held open shows nowhere.
+
+The bank gates have checks of their own in a third build of the bench
+(``tb/bank_gating_checks.sv``, bound by ``tb/bank_gating_bind.sv``, run by
+``make bench-banks`` and as an extra bench of both sign-off
+configurations). Each bank's registers are compared in every cycle with a
+shadow copy that is clocked by the unit's free clock and loaded under the
+condition in the bank table, and every bank clock must have an edge in every
+cycle with ``scan_en`` high. A bank gate that closes in a cycle in which one
+of its registers loads shows there at once, also where the bench's outputs
+would hide it, for example after a source gap that only the random runs
+make.
