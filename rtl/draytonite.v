@@ -87,6 +87,7 @@ module draytonite #(
         .ring_rst_n(ring_reset_n),
         .core_clk(core_clk),
         .core_rst_n(core_reset_n),
+        .test_enable(scan_en),
         .ring_in_valid(ring_in_valid),
         .ring_in_data(ring_in_data),
         .ring_out_valid(ring_out_valid),
@@ -128,6 +129,7 @@ module draytonite #(
         .clock(core_clk),
         .engine_clock(engine_clock),
         .reset_n(core_reset_n),
+        .test_enable(scan_en),
         .settings_loaded(settings_loaded),
         .errors_clear(errors_clear),
         .feat_valid(feat_valid),
@@ -164,6 +166,7 @@ module draytonite #(
     ) u_loader (
         .clock(core_clk),
         .reset_n(core_reset_n),
+        .test_enable(scan_en),
         .errors_clear(errors_clear),
         .model_tvalid(model_tvalid),
         .model_tready(model_tready),
@@ -209,6 +212,7 @@ module draytonite #(
     ) u_control (
         .clock(core_clk),
         .reset_n(core_reset_n),
+        .test_enable(scan_en),
         .gate_enable(gate_enable),
         .threshold(threshold),
         .gating_on(gating_on),
@@ -317,6 +321,7 @@ module draytonite #(
     ) u_viterbi (
         .clock(engine_clock),
         .reset_n(core_reset_n),
+        .test_enable(scan_en),
         .last_state(last_state),
         .transition_valid(transition_valid),
         .transition_pass(transition_pass),
@@ -333,6 +338,7 @@ module draytonite #(
 
     word_sorter u_sorter (
         .clock(engine_clock),
+        .test_enable(scan_en),
         .clear(sorter_clear),
         .insert(score_valid),
         .score(score),
@@ -346,6 +352,7 @@ module draytonite #(
     result_port u_results (
         .clock(core_clk),
         .reset_n(core_reset_n),
+        .test_enable(scan_en),
         .start(results_start),
         .scores(sorted_scores),
         .words(sorted_words),

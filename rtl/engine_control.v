@@ -6,6 +6,7 @@ module engine_control #(
 ) (
     input  wire                 clock,
     input  wire                 reset_n,
+    input  wire                 test_enable,
 
     input  wire                 gate_enable,
     input  wire [15:0]          threshold,
@@ -119,16 +120,9 @@ module engine_control #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             phase <= IDLE;
-            frames_last <= 7'd0;
             frame <= 7'd0;
             pass <= {PASS_BITS{1'b0}};
             dimension <= 5'd0;
-            word <= 14'd0;
-            states <= 5'd0;
-            word_last <= 1'b0;
-            slot <= 1'b0;
-            gating_on <= 1'b1;
-            score_threshold <= 16'hFFFF;
             head_release <= 1'b0;
             sorter_clear <= 1'b0;
             results_start <= 1'b0;
@@ -137,19 +131,6 @@ module engine_control #(
             head_release <= scoring_end | (take_word & head_end);
             sorter_clear <= start_utterance;
             results_start <= start_results;
-
-            if (start_utterance) begin
-                frames_last <= utterance_last_frame;
-                gating_on <= gate_enable;
-                score_threshold <= threshold;
-            end
-
-            if (take_word) begin
-                word <= head_word;
-                states <= head_states;
-                word_last <= head_last;
-                slot <= head_slot;
-            end
 
             if (phase == PRELOAD) begin
                 if (dimension == LAST_PRELOAD[4:0]) begin
@@ -172,6 +153,52 @@ module engine_control #(
             end else begin
                 dimension <= 5'd0;
             end
+        end
+    end
+
+    // UTTERANCE SETTINGS
+    wire settings_clock;
+
+    clock_gate u_settings_gate (
+        .clock(clock),
+        .enable(start_utterance | ~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(settings_clock)
+    );
+
+    always @(posedge settings_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            frames_last <= 7'd0;
+            gating_on <= 1'b1;
+            score_threshold <= 16'hFFFF;
+        end else if (start_utterance) begin
+            frames_last <= utterance_last_frame;
+            gating_on <= gate_enable;
+            score_threshold <= threshold;
+        end
+    end
+
+    // WORD DESCRIPTOR
+    wire word_clock;
+
+    clock_gate u_word_gate (
+        .clock(clock),
+        .enable(take_word | ~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(word_clock)
+    );
+
+    always @(posedge word_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            word <= 14'd0;
+            states <= 5'd0;
+            word_last <= 1'b0;
+            slot <= 1'b0;
+        end else if (take_word) begin
+            word <= head_word;
+            states <= head_states;
+            word_last <= head_last;
+            slot <= head_slot;
         end
     end
 

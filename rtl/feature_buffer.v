@@ -3,6 +3,7 @@ module feature_buffer (
     input  wire        clock,
     input  wire        engine_clock,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        settings_loaded,
     input  wire        errors_clear,
 
@@ -91,6 +92,7 @@ module feature_buffer (
     ) u_port (
         .clock(clock),
         .reset_n(reset_n),
+        .test_enable(test_enable),
         .accept_next(settings_loaded & ~closed_next),
         .in_valid(feat_valid),
         .in_ready(feat_ready),
@@ -141,6 +143,7 @@ module feature_buffer (
     feature_memory u_bank0 (
         .clock(clock),
         .reset_n(reset_n),
+        .test_enable(test_enable),
         .write_enable(stored_write & ~stored_bank),
         .read_enable(read_request & ~read_bank),
         .address(bank_address),
@@ -151,6 +154,7 @@ module feature_buffer (
     feature_memory u_bank1 (
         .clock(clock),
         .reset_n(reset_n),
+        .test_enable(test_enable),
         .write_enable(stored_write & stored_bank),
         .read_enable(read_request & read_bank),
         .address(bank_address),

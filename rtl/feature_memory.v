@@ -2,6 +2,7 @@
 module feature_memory (
     input  wire        clock,
     input  wire        reset_n,
+    input  wire        test_enable,
     input  wire        write_enable,
     input  wire        read_enable,
     input  wire [8:0]  address,
@@ -41,7 +42,16 @@ module feature_memory (
             read_pending <= read_enable;
     end
 
-    always @(posedge clock) begin
+    wire read_clock;
+
+    clock_gate u_read_gate (
+        .clock(clock),
+        .enable(read_pending),
+        .test_enable(test_enable),
+        .gated_clock(read_clock)
+    );
+
+    always @(posedge read_clock) begin
         if (read_pending)
             read_data <= macro_data;
     end

@@ -2,6 +2,7 @@
 module handshake_crossing #(
     parameter WIDTH = 16
 ) (
+    input  wire             test_enable,
     input  wire             source_clock,
     input  wire             source_reset_n,
     input  wire [WIDTH-1:0] source_data,
@@ -19,6 +20,8 @@ module handshake_crossing #(
     reg             acknowledge;
     wire            request_synced;
     wire            capture;
+    wire            hold_clock;
+    wire            capture_clock;
 
     // SOURCE SIDE
     bit_synchronizer u_acknowledge_synchronizer (
@@ -53,7 +56,14 @@ module handshake_crossing #(
 
     // Held data has no reset, so a source reset never changes a word that
     // the destination may be capturing.
-    always @(posedge source_clock) begin
+    clock_gate u_hold_gate (
+        .clock       (source_clock),
+        .enable      (source_load),
+        .test_enable (test_enable),
+        .gated_clock (hold_clock)
+    );
+
+    always @(posedge hold_clock) begin
         if (source_load) begin
             held_data <= source_data;
         end
@@ -79,7 +89,14 @@ module handshake_crossing #(
         end
     end
 
-    always @(posedge destination_clock or negedge destination_reset_n) begin
+    clock_gate u_capture_gate (
+        .clock       (destination_clock),
+        .enable      (capture | ~destination_reset_n),
+        .test_enable (test_enable),
+        .gated_clock (capture_clock)
+    );
+
+    always @(posedge capture_clock or negedge destination_reset_n) begin
         if (!destination_reset_n) begin
             destination_data <= {WIDTH{1'b0}};
         end else if (capture) begin

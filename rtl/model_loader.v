@@ -7,6 +7,7 @@ module model_loader #(
 ) (
     input  wire                clock,
     input  wire                reset_n,
+    input  wire                test_enable,
     input  wire                errors_clear,
 
     input  wire                model_tvalid,
@@ -69,6 +70,7 @@ module model_loader #(
     ) u_port (
         .clock(clock),
         .reset_n(reset_n),
+        .test_enable(test_enable),
         .accept_next(~(expect_header_next & claims_next[1])),
         .in_valid(model_tvalid),
         .in_ready(model_tready),
@@ -107,7 +109,16 @@ module model_loader #(
 
     assign drop_release = word_dropped & ~finish_last;
 
-    always @(posedge clock or negedge reset_n) begin
+    wire framing_clock;
+
+    clock_gate u_framing_gate (
+        .clock(clock),
+        .enable(beat_header | beat_body | ~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(framing_clock)
+    );
+
+    always @(posedge framing_clock or negedge reset_n) begin
         if (!reset_n) begin
             word <= 14'd0;
             states <= 5'd0;
@@ -184,7 +195,16 @@ module model_loader #(
         end
     end
 
-    always @(posedge clock) begin
+    wire staged_clock;
+
+    clock_gate u_staged_gate (
+        .clock(clock),
+        .enable(beat_write),
+        .test_enable(test_enable),
+        .gated_clock(staged_clock)
+    );
+
+    always @(posedge staged_clock) begin
         if (beat_write) begin
             staged_address <= {tail, offset};
             staged_data <= beat_data;
@@ -197,6 +217,7 @@ module model_loader #(
             reg [1:0]  mouth_enable;
             reg [7:0]  mouth_address;
             reg [31:0] mouth_data;
+            wire       mouth_clock;
 
             always @(posedge clock or negedge reset_n) begin
                 if (!reset_n)
@@ -205,7 +226,14 @@ module model_loader #(
                     mouth_enable <= staged_lanes[2*pair +: 2];
             end
 
-            always @(posedge clock) begin
+            clock_gate u_mouth_gate (
+                .clock(clock),
+                .enable(|staged_lanes[2*pair +: 2]),
+                .test_enable(test_enable),
+                .gated_clock(mouth_clock)
+            );
+
+            always @(posedge mouth_clock) begin
                 if (|staged_lanes[2*pair +: 2]) begin
                     mouth_address <= staged_address;
                     mouth_data <= staged_data;
@@ -232,28 +260,42 @@ module model_loader #(
             head_slot <= 1'b0;
             complete_valid <= 2'b00;
             complete_slot <= 2'b00;
-            slot_word[0] <= 14'd0;
-            slot_word[1] <= 14'd0;
-            slot_states[0] <= 5'd0;
-            slot_states[1] <= 5'd0;
-            slot_last <= 2'b00;
-            slot_end <= 2'b00;
         end else begin
             complete_valid <= {complete_valid[0], word_staged};
             complete_slot <= {complete_slot[0], tail};
-            if (word_staged) begin
+            if (word_staged)
                 tail <= ~tail;
-                slot_word[tail] <= word;
-                slot_states[tail] <= states;
-                slot_last[tail] <= finish_last;
-                slot_end[tail] <= ~finish_ok;
-            end
             if (complete_valid[1])
                 full[complete_slot[1]] <= 1'b1;
             if (head_release) begin
                 full[head_slot] <= 1'b0;
                 head_slot <= ~head_slot;
             end
+        end
+    end
+
+    wire slot_clock;
+
+    clock_gate u_slot_gate (
+        .clock(clock),
+        .enable(word_staged | ~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(slot_clock)
+    );
+
+    always @(posedge slot_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            slot_word[0] <= 14'd0;
+            slot_word[1] <= 14'd0;
+            slot_states[0] <= 5'd0;
+            slot_states[1] <= 5'd0;
+            slot_last <= 2'b00;
+            slot_end <= 2'b00;
+        end else if (word_staged) begin
+            slot_word[tail] <= word;
+            slot_states[tail] <= states;
+            slot_last[tail] <= finish_last;
+            slot_end[tail] <= ~finish_ok;
         end
     end
 

@@ -7,6 +7,7 @@ module register_ring #(
     input  wire        ring_rst_n,
     input  wire        core_clk,
     input  wire        core_rst_n,
+    input  wire        test_enable,
     input  wire        ring_in_valid,
     input  wire [15:0] ring_in_data,
     output wire        ring_out_valid,
@@ -128,6 +129,7 @@ module register_ring #(
     handshake_crossing #(
         .WIDTH (SETTINGS_WIDTH)
     ) u_settings_crossing (
+        .test_enable         (test_enable),
         .source_clock        (ring_clk),
         .source_reset_n      (ring_rst_n),
         .source_data         ({clear_pending, ~control[0], ~threshold_register}),
@@ -156,6 +158,7 @@ module register_ring #(
     handshake_crossing #(
         .WIDTH (STATUS_WIDTH)
     ) u_status_crossing (
+        .test_enable         (test_enable),
         .source_clock        (core_clk),
         .source_reset_n      (core_rst_n),
         .source_data         (status_core),

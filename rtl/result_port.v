@@ -2,6 +2,7 @@
 module result_port (
     input  wire         clock,
     input  wire         reset_n,
+    input  wire         test_enable,
     input  wire         start,
     input  wire [127:0] scores,
     input  wire [55:0]  words,
@@ -27,13 +28,11 @@ module result_port (
             final_beat <= 1'b0;
             result_valid <= 1'b0;
             done <= 1'b0;
-            best_word <= 14'h3FFF;
         end else begin
             done <= result_valid & result_ready & final_beat;
             if (start) begin
                 sending <= 1'b1;
                 rank <= 2'd0;
-                best_word <= words[13:0];
             end else if (load) begin
                 rank <= rank + 2'd1;
                 if (rank == 2'd3)
@@ -48,7 +47,24 @@ module result_port (
         end
     end
 
-    always @(posedge clock) begin
+    // OUTPUT REGISTER
+    wire data_clock;
+
+    clock_gate u_data_gate (
+        .clock(clock),
+        .enable(start | load | ~reset_n),
+        .test_enable(test_enable),
+        .gated_clock(data_clock)
+    );
+
+    always @(posedge data_clock or negedge reset_n) begin
+        if (!reset_n)
+            best_word <= 14'h3FFF;
+        else if (start)
+            best_word <= words[13:0];
+    end
+
+    always @(posedge data_clock) begin
         if (load)
             result_data <= {rank, words[14*rank +: 14], scores[32*rank +: 32]};
     end

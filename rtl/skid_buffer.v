@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
     input  wire             clock,
     input  wire             reset_n,
+    input  wire             test_enable,
     input  wire             accept_next,  // the port may take a beat in the next cycle
     input  wire             in_valid,
     output reg              in_ready,
@@ -24,7 +25,17 @@ module skid_buffer #(
         end
     end
 
-    always @(posedge clock) begin
+    // DATA REGISTER
+    wire data_clock;
+
+    clock_gate u_data_gate (
+        .clock(clock),
+        .enable(take),
+        .test_enable(test_enable),
+        .gated_clock(data_clock)
+    );
+
+    always @(posedge data_clock) begin
         if (take)
             out_data <= in_data;
     end

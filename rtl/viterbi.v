@@ -6,6 +6,7 @@ module viterbi #(
 ) (
     input  wire                       clock,
     input  wire                       reset_n,
+    input  wire                       test_enable,
     input  wire [3:0]                 last_state,
 
     input  wire [LANES-1:0]           transition_valid,
@@ -46,15 +47,27 @@ module viterbi #(
             reg [15:0] advance;
             reg [23:0] cost;
             reg [31:0] path;
+            wire       state_clock;
 
-            always @(posedge clock) begin
-                if (transition_valid[LANE] && transition_pass[PASS_BITS*LANE +: PASS_BITS] == PASS[PASS_BITS-1:0]) begin
+            wire transition_load = transition_valid[LANE] && transition_pass[PASS_BITS*LANE +: PASS_BITS] == PASS[PASS_BITS-1:0];
+            wire cost_load = pass_done && pass_index == PASS[PASS_BITS-1:0];
+            wire path_load = add_valid && add_state == INDEX[3:0];
+
+            clock_gate u_state_gate (
+                .clock(clock),
+                .enable(transition_load | cost_load | path_load),
+                .test_enable(test_enable),
+                .gated_clock(state_clock)
+            );
+
+            always @(posedge state_clock) begin
+                if (transition_load) begin
                     stay <= transition_data[32*LANE+16 +: 16];
                     advance <= transition_data[32*LANE +: 16];
                 end
-                if (pass_done && pass_index == PASS[PASS_BITS-1:0])
+                if (cost_load)
                     cost <= state_costs[24*LANE +: 24];
-                if (add_valid && add_state == INDEX[3:0])
+                if (path_load)
                     path <= path_next;
             end
 
@@ -110,6 +123,7 @@ module viterbi #(
     reg [15:0] fetch_stay;
     reg [15:0] fetch_advance;
     reg [23:0] fetch_cost;
+    wire       fetch_clock;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
@@ -118,7 +132,14 @@ module viterbi #(
             fetch_valid <= busy & ~head;
     end
 
-    always @(posedge clock) begin
+    clock_gate u_fetch_gate (
+        .clock(clock),
+        .enable(busy),
+        .test_enable(test_enable),
+        .gated_clock(fetch_clock)
+    );
+
+    always @(posedge fetch_clock) begin
         if (busy) begin
             fetch_own <= fetch_neighbor;
             fetch_neighbor <= path_costs[32*read_index +: 32];
@@ -138,6 +159,7 @@ module viterbi #(
     reg [31:0] add_stay;
     reg [31:0] add_advance;
     reg [23:0] add_cost;
+    wire       add_clock;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
@@ -146,12 +168,23 @@ module viterbi #(
             add_valid <= fetch_valid;
     end
 
-    always @(posedge clock) begin
-        add_zero <= fetch_zero;
-        add_state <= fetch_state;
-        add_stay <= stay_sum[32] ? MAX : stay_sum[31:0];
-        add_advance <= (fetch_zero | advance_sum[32]) ? MAX : advance_sum[31:0];
-        add_cost <= fetch_cost;
+    // The add stage loads only with a valid fetch, which is the only time its
+    // values are used.
+    clock_gate u_add_gate (
+        .clock(clock),
+        .enable(fetch_valid),
+        .test_enable(test_enable),
+        .gated_clock(add_clock)
+    );
+
+    always @(posedge add_clock) begin
+        if (fetch_valid) begin
+            add_zero <= fetch_zero;
+            add_state <= fetch_state;
+            add_stay <= stay_sum[32] ? MAX : stay_sum[31:0];
+            add_advance <= (fetch_zero | advance_sum[32]) ? MAX : advance_sum[31:0];
+            add_cost <= fetch_cost;
+        end
     end
 
     // COMPARE, SELECT AND WRITE
@@ -170,6 +203,7 @@ module viterbi #(
     reg        latest_valid;
     reg        latest_zero;
     reg [31:0] latest;
+    wire       minimum_clock;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -183,8 +217,16 @@ module viterbi #(
         end
     end
 
-    always @(posedge clock) begin
-        latest <= path_next;
+    clock_gate u_minimum_gate (
+        .clock(clock),
+        .enable(add_valid | latest_valid | frame_done),
+        .test_enable(test_enable),
+        .gated_clock(minimum_clock)
+    );
+
+    always @(posedge minimum_clock) begin
+        if (add_valid)
+            latest <= path_next;
         if (frame_done && last_frame)
             score <= MAX;
         else if (latest_valid && final_frame && latest < score)

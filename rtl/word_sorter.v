@@ -1,6 +1,7 @@
 // Best four words of an utterance, lowest score first.
 module word_sorter (
     input  wire         clock,
+    input  wire         test_enable,
     input  wire         clear,
     input  wire         insert,
     input  wire [31:0]  score,
@@ -19,6 +20,16 @@ module word_sorter (
     wire [127:0] previous_scores = {scores[95:0], 32'd0};
     wire [55:0]  previous_words = {words[41:0], 14'd0};
 
+    // ENTRY CLOCK
+    wire entry_clock;
+
+    clock_gate u_entry_gate (
+        .clock(clock),
+        .enable(clear | insert),
+        .test_enable(test_enable),
+        .gated_clock(entry_clock)
+    );
+
     genvar rank;
     generate
         for (rank = 0; rank < 4; rank = rank + 1) begin : g_rank
@@ -27,7 +38,7 @@ module word_sorter (
 
             assign below[rank] = (score < entry_score);
 
-            always @(posedge clock) begin
+            always @(posedge entry_clock) begin
                 if (clear) begin
                     entry_score <= 32'hFFFFFFFF;
                     entry_word <= 14'h3FFF;
