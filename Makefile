@@ -27,6 +27,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 OUTLINE := $(SYNTH_DIR)/outline.json
 EQUIV_DIR := $(BUILD)/equiv/$(LANES)
 OUTLINE_MARGIN ?= 10
+# The die stays that of the RTL freeze of release 1.0, so that the chip's
+# floorplan takes later releases unchanged.
+OUTLINE_DIE ?= 2188.32 1459.08
 
 .PHONY: all lint synth outline equiv equiv-layout
 all: synth
@@ -56,7 +59,7 @@ $(LINT_STUBS): scripts/liberty_stubs.py | $(BUILD)/lint/
 
 $(OUTLINE): $(SYNTH_NETLIST) scripts/outline.py
 	python3 scripts/outline.py --netlist $(SYNTH_NETLIST) --cells $(CELL_LIB) --macros $(MACRO_LIBS) \
-		--margin $(OUTLINE_MARGIN) --json $@ --mk $(SYNTH_DIR)/outline.mk
+		--margin $(OUTLINE_MARGIN) $(if $(OUTLINE_DIE),--die $(OUTLINE_DIE)) --json $@ --mk $(SYNTH_DIR)/outline.mk
 
 %/:
 	mkdir -p $@

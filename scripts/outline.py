@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.5)
     parser.add_argument("--margin", type=float, default=10.0, help="least core margin inside the die, um")
     parser.add_argument("--keepout-share", type=float, default=0.25, help="keep-out side over die height")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this die, um, and only report the utilization")
     parser.add_argument("--json", required=True)
     parser.add_argument("--mk")
     args = parser.parse_args()
@@ -164,6 +166,9 @@ def main():
 
     core_width = ceil_to(args.aspect * height - 2 * mx, SITE_WIDTH)
     core_height = ceil_to(height - 2 * my, ROW_HEIGHT)
+    if args.die:
+        core_width = round(args.die[0] - 2 * mx, 3)
+        core_height = round(args.die[1] - 2 * my, 3)
     die_width = round(core_width + 2 * mx, 3)
     die_height = round(core_height + 2 * my, 3)
     keepout_side = round(share * die_height, 3)
