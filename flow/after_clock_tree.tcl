@@ -52,10 +52,12 @@ foreach inst [$block getInsts] {
 # SRAM CLOCK PINS
 # Each pin joins the leaf net whose driver stands nearest to it on the same
 # branch of the tree, one SRAM to a leaf and within the fanout limit. The
-# tree is then evened out for the new loads.
+# tree is then evened out for the new loads. Leaves into clock gates count
+# too, because a feature memory's read register sits behind a gate that the
+# macro's writes must not wait for.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(sdf|df)} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_(sdf|df|slgcp)} [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

@@ -65,9 +65,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
 # The library allows a fanout of 8, on clock nets too, so the leaves take at
-# most 8 sinks and the trunk gets a buffer every 40 rows.
+# most 8 sinks. No buffer distance is given: with a buffer every 160 um the
+# tree behind the bank gates grew to 38 levels, and every free branch was
+# delayed to match.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
 export PRE_CTS_TCL = $(FLOW_DIR)/before_clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 # Timing is repaired in the hook, once the SDC counts port budgets from the
