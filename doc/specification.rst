@@ -427,30 +427,45 @@ Power budget
 ............
 
 The workload (bench run ``test=workload``, typical corner, activity of every
-pin of the final netlist, func mode) is the figure that counts. The limit is
-47.5 mW in both revisions. Release 1.0 measured 59.3 mW. The budget below
-derives from the per-instance power of release 1.0 (sign-off's power check on
-its routed base) and the share of cycles in which each bank loads.
+pin of the final netlist, func mode) is the figure that counts, and the
+limit is 47.5 mW in both revisions. The budget is derived bank by bank from
+release 1.0's per-instance power (sign-off's power check on its routed base)
+and the share of cycles in which each bank loads in the workload. A holding
+flop costs about 4.3 uW, nearly all at its clock pin, and a gated one keeps
+that share of it plus its data switching.
 
-=====================  ===========  ===========  ============================================
-Class                  Release 1.0  Budget       Basis
-=====================  ===========  ===========  ============================================
-Flops                  29.2 mW      19.6 mW      About 4.3 uW a holding flop, nearly all at
-                                                 its clock pin. The 2,518 gated flops load in
-                                                 under 20% of cycles and keep about 0.5 uW
-Macros                 14.0 mW      14.0 mW      Set by the reads of the algorithm
-Clock tree             8.8 mW       6.6 mW       About 315 leaf buffers behind bank gates,
-                                                 6.3 uW each, less the 37 gates' own power,
-                                                 and 0.4 mW from lighter buffers
-Other logic            7.3 mW       7.3 mW       Unchanged
-Total                  59.3 mW      47.5 mW
-=====================  ===========  ===========  ============================================
+=========================  ======  ==========  ======  ======
+Banks                      Flops   Load share  1.0     Budget
+=========================  ======  ==========  ======  ======
+Viterbi state (16)         1,408   2%          6.1 mW  0.3 mW
+Viterbi fetch, add and     282     18%         1.2 mW  0.3 mW
+minimum
+Sorter                     184     0%          0.8 mW  0.0 mW
+Port data, feature read    239     2 to 13%    1.0 mW  0.2 mW
+Loader, control, result    456     0 to 5%     1.9 mW  0.2 mW
+data, crossings
+=========================  ======  ==========  ======  ======
 
-The flop budget counts on the Viterbi unit (1,703 flops, 7.3 mW in release
-1.0), which stands still except for one state update of about 19 cycles
-in each frame of 96 cycles, and on the loader and ports, which take a beat
-in under 5% of cycles of the workload. The budget has no margin beyond the
-lighter tree, so the tree's figure decides the result.
+The gated banks thus save about 10.0 mW of flop power. The leaves behind the
+bank gates, about 320 of 775, switch only in their banks' load cycles, which
+saves about 1.9 mW of the tree, and a tree with fewer levels above the
+leaves saves more. The enable logic and the gates add about 0.3 mW.
+
+=====================  ===========  ===========
+Class                  Release 1.0  Budget
+=====================  ===========  ===========
+Flops                  29.2 mW      19.2 mW
+Macros                 14.0 mW      14.0 mW
+Clock tree             8.8 mW       6.4 mW
+Other logic            7.3 mW       7.6 mW
+Total                  59.3 mW      47.2 mW
+=====================  ===========  ===========
+
+The budget by banks leaves 0.3 mW to the limit, too little for the
+production ECO's cells, so the tree has to give about 1 mW more than its
+gated leaves. The lanes (35.3 mW with their macros, 60% of the
+total) keep one gate each, because each lane clock already stops outside
+its live passes, and the macros' power is set by the reads of the algorithm.
 
 Floorplan
 ---------
