@@ -40,6 +40,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tb/bench.mk
 -include tools/bench_sim.mk
+-include scripts/power.mk
 
 # TARGETS
 lint: $(LINT_STUBS)
