@@ -106,6 +106,17 @@ proc serpentine {entries} {
 set core_order [serpentine [dict get $flops core]]
 set ring_order [serpentine [dict get $flops ring]]
 
+# A lockup latch follows the last flop before each change of branch, and a
+# synchronizer's first stage may feed nothing but its second stage. The ring
+# run therefore ends on another flop, and the core flop ahead of it is no
+# first stage either.
+for {set index [expr {[llength $ring_order] - 1}]} {$index >= 0} {incr index -1} {
+  if {![first_stage [[lindex $ring_order $index 2] getName]]} {
+    set ring_order [concat [lreplace $ring_order $index $index] [list [lindex $ring_order $index]]]
+    break
+  }
+}
+
 set order $core_order
 if {[llength $ring_order] > 0} {
   set sum_x 0.0
@@ -126,6 +137,9 @@ if {[llength $ring_order] > 0} {
       set nearest $index
     }
     incr index
+  }
+  while {$nearest > 0 && [first_stage [[lindex $core_order $nearest 2] getName]]} {
+    incr nearest -1
   }
   set order [concat [lrange $core_order 0 $nearest] $ring_order [lrange $core_order [expr {$nearest + 1}] end]]
 }
