@@ -69,6 +69,15 @@ top = "draytonite_tb"
 files = ["model/draytonite_model.sv", "tb/draytonite_stimulus.sv", "tb/gating_monitor.sv", "tb/gating_bind.sv", "tb/draytonite_tb.sv"]
 plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks"]
 
+# BANK GATES
+# A third build binds the bank gate checks: every bank register against a
+# shadow copy on its unit's free clock, and every bank clock running while
+# scan_en is high, which +scan_shift raises after the first core reset.
+[[extra_bench]]
+top = "draytonite_tb"
+files = ["model/draytonite_model.sv", "tb/draytonite_stimulus.sv", "tb/gating_monitor.sv", "tb/bank_gating_checks.sv", "tb/bank_gating_bind.sv", "tb/draytonite_tb.sv"]
+plusargs = ["+test=workload +scan_shift", "+test=random +seed=1 +scan_shift", "+test=random +seed=2 +scan_shift", "+test=core_reset +scan_shift", "+test=ring_reset +scan_shift", "+test=errors +scan_shift", "+test=short +scan_shift", "+test=gating +scan_shift", "+test=ring +scan_shift", "+test=test_mode +scan_shift"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
