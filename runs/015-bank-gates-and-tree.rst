@@ -51,11 +51,22 @@ Levels                 31           38           10           18
 Latency at the tree    2.30-2.36    3.08-3.19    1.83-2.04    0.72-2.63
 Hold buffers           781          597          382          1,360
 Setup at the tree      met          met          +0.07 ns     +0.04 ns
+Own estimate, total    60.15 mW     46.82 mW     46.39 mW     45.75 mW
+Own estimate, tree     9.45 mW      6.41 mW      5.86 mW      5.06 mW
+Own estimate, other    7.50 mW      7.71 mW      7.89 mW      8.09 mW
 =====================  ===========  ===========  ===========  ===========
 
-Ignoring the gates' insertion delay left 1.9 ns of skew, which hold repair
-paid for in buffers. The builder's own distance gave the fewest levels and
-hold buffers, so ``flow/config.mk`` no longer sets ``CTS_BUF_DISTANCE``.
+The estimates are ``make power-estimate`` at ``4_cts`` (workload on the
+stage's netlist, placement-estimated wires), which read release 1.0 0.85 mW
+above sign-off's routed figure, mostly in the tree.
+
+Ignoring the gates' insertion delay gave the lightest tree, 0.6 mW below
+the builder's own distance, but left 1.9 ns of skew, which hold repair paid
+for with 1,360 buffers, and which the production ECO's 60 ps of hold
+uncertainty and the port budgets, counted from the mean arrival, would have
+to carry too. The builder's own distance gave the fewest levels and hold
+buffers with a tree 0.55 mW lighter than 160 um buffers, so
+``flow/config.mk`` no longer sets ``CTS_BUF_DISTANCE``.
 Two hook changes came with it: each gate moves to the centre of its
 registers before the tree is built, and a feature memory's clock pin may join
 the leaf that drives its read register's gate. Without the second, the
@@ -97,6 +108,5 @@ Not checked here
 ----------------
 
 - The whole sign-off runs of both revisions, in runs 016 and 017.
-- The power estimate after the tree (``make power-estimate``) came after this
-  choice, so the three trees were compared by cells, levels, hold buffers and
-  slack, and only the routed one by power.
+- The estimates of the three trees were made after the choice, with the
+  estimate that came in the meantime. They agree with it.
