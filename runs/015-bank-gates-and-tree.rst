@@ -1,5 +1,5 @@
 015 Bank clock gates and a tree built for power
-==============================================
+===============================================
 
 Release 1.0 measured 59.3 mW on the sign-off workload, against a new goal of
 47.5 mW. Sign-off's per-instance power of its routed base, broken down by
