@@ -595,9 +595,12 @@ time is about 5.3 ns and the 512x64's about 6.5 ns), held by placing each read
 register at the data pins and clocking each macro from the registers' tree,
 and the one-cycle broadcast, held by the spine and a buffer tree for each
 broadcast bit. A feature memory's read register sits behind its bank gate,
-so the macro's clock joins the leaf that drives that gate, next to it on the
-same free branch. The macro is then clocked about one gate delay before its
-read register, which adds that delay to the read path's slack.
+so an SRAM clock pin may also join a leaf that drives a clock gate, and the
+feature memory's pin joins the leaf of its read register's gate, on the same
+free branch. The macro is then clocked about one gate delay before its read
+register, which adds that delay to the read path's slack. A model memory's
+write clock can land on such a leaf too, early against its loader registers,
+which only eases hold on its inputs.
 
 Crossings between ``ring_clk`` and ``core_clk`` carry a ``set_max_delay`` of
 one core period with the hold check removed. Nothing else is an exception

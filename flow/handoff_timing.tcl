@@ -32,7 +32,7 @@ if {[llength [get_clocks -quiet ring_clk]] > 0} {
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
+    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
       continue
     }
     if {$clock eq "core_clk" && [get_full_name $pin] in $ring_pins} {
