@@ -31,7 +31,10 @@ The gate of every bank with a reset is now also open in reset, and all ten
 runs pass in two and four states, also with the gated clock monitor.
 Synthesis gave 31,939 logic cells and 1,726 buffers, with the flops
 unchanged at 5,629, and the die stays at release 1.0's outline (50.19%
-starting utilization). The synthesized netlist is equivalent to the RTL.
+starting utilization). (Correction from run 017: these figures came from a
+synthesis before commit ``cdb173b``; the committed RTL, which later commits
+did not change, gives 32,082 logic cells, 1,660 buffers, 539,629 um2 and
+50.17%.) The synthesized netlist is equivalent to the RTL.
 
 Clock tree
 ----------

@@ -170,3 +170,30 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 687,589
+   * - `015 <015-bank-gates-and-tree.rst>`_ (bank gates, tree for power)
+     - ``36c502e``
+     - GDS, power and slack checks
+     - +0.624
+     - 0
+     - +0.068
+     - 0
+     - -
+     - -
+   * - `016 <016-bank-checks-and-first-whole-run.rst>`_ (bank checks, first whole run)
+     - ``170285a``
+     - Sign-off, base
+     - +1.025
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 683,853
+   * - `017 <017-rebuild-1-1.rst>`_ (clean rebuild of 1.1, empty build folder)
+     - ``39cb7a3``
+     - Sign-off, both revisions
+     - +1.025
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 684,257
