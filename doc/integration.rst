@@ -9,6 +9,18 @@ pins, macros, power grid and clock tree, so the chip's floorplan takes either
 one. Each revision has its own timing views, and the chip must time each
 stepping with its own.
 
+Release 1.1 keeps release 1.0's outline, keep-out, pins and pin order,
+macro placement, rows, tracks and power grid, so a chip floorplan made for
+release 1.0 takes it unchanged. Run 017 rebuilt the base layout of both
+releases from their commits (``e5c8b8e`` and ``39cb7a3``) and compared the
+final DEF files: the DIEAREA, PINS, BLOCKAGES, ROW and TRACKS lines, the
+placement of the eight macros and all 44,879 supply wire segments of
+SPECIALNETS are identical, and ``make pin-table`` rewrites ``doc/pins.rst``
+unchanged. What changed is inside the block: clock gates in front of 37
+register banks and a clock tree with fewer levels, which lower the workload
+power (under Power) and the clock insertion delay (under Clocks and resets),
+and so the timing views.
+
 ``make handoff`` writes the views of each revision into a folder of its own,
 ``build/handoff/base`` and ``build/handoff/production``, and reads every view
 back (run record ``runs/011-handoff-views.rst``). The figures in this note
@@ -42,10 +54,9 @@ Note these limits of the views:
 - The kit has one set of extraction rules, so both SPEF files hold the same
   nominal extraction. Sign-off times slow at maximum RC and fast at minimum
   RC, so hold at fast on the views (under Revisions below) differs from
-  sign-off's, which was +0.077 ns on the base and +0.020 ns on the
-  production revision (``runs/007-second-signoff.rst``,
-  ``runs/008-production-signoff.rst``). The sign-off figures are the
-  block's hold margins.
+  sign-off's, which was +0.061 ns on the base and +0.041 ns on the
+  production revision (``runs/017-rebuild-1-1.rst``). The sign-off figures
+  are the block's hold margins.
 - The timing models cover the functional mode only. The chip times scan
   shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
 - The timing models leave out the path exceptions that have ``-through`` or
@@ -121,10 +132,30 @@ y = 100 + 100k um. The block is fed where a TopMetal2 strap crosses a
 TopMetal1 strap of its own net, which gives 408 points on VDD and 392 on VSS
 (``make power-sources``, written to ``signoff/draytonite.power.toml``).
 Sign-off computes the static drop from these points. The block may use 2.5%
-of the supply on each rail, and both revisions drop 0.072% on the worst rail
-(``runs/007-second-signoff.rst``, ``runs/008-production-signoff.rst``). The
+of the supply on each rail. Both revisions of release 1.1 drop 0.069% on the
+worst rail (``runs/017-rebuild-1-1.rst``), against 0.072% in release 1.0. The
 chip's grid above TopMetal1 takes its own share on top. A chip with another
 TopMetal2 pitch must rerun the drop analysis with its own points.
+
+The chip's power budget takes the block's power on the sign-off workload
+(bench run ``test=workload``, typical corner, func mode, activity of every
+net of the final netlist from a run without cell delays, so glitch power is
+left out), as sign-off's power check gives it:
+
+=============  ===========  ==========  ==========
+Class          Release 1.0  Base        Production
+=============  ===========  ==========  ==========
+Flops          29.16 mW     18.68 mW    18.68 mW
+Macros         13.98 mW     13.98 mW    13.98 mW
+Clock tree     8.84 mW      5.26 mW     5.26 mW
+Other logic    7.32 mW      7.57 mW     7.57 mW
+Total          59.30 mW     45.49 mW    45.49 mW
+=============  ===========  ==========  ==========
+
+The split is ``make power-breakdown`` on each revision's report; the limit
+is 47.5 mW in each revision. Leakage is 0.01 mW of it at the typical corner.
+A workload that keeps the engine busier than the bench's raises the flop and
+tree shares, since the gated banks then load more often.
 
 Clocks and resets
 -----------------
@@ -138,15 +169,18 @@ SRAM clock pins are left out, and the ring registers, which also see
 =========  ==========  =========  ===============================  ===============================
 Clock      Revision    Registers  Slow (mean, range)               Fast (mean, range)
 =========  ==========  =========  ===============================  ===============================
-core_clk   base        5,519      2.396 ns, 2.244 to 2.598 ns      1.031 ns, 0.953 to 1.097 ns
-core_clk   production  5,519      2.396 ns, 2.244 to 2.603 ns      1.031 ns, 0.953 to 1.099 ns
-ring_clk   base        124        1.144 ns, 1.113 to 1.170 ns      0.488 ns, 0.463 to 0.498 ns
-ring_clk   production  124        1.144 ns, 1.113 to 1.170 ns      0.488 ns, 0.463 to 0.498 ns
+core_clk   base        5,505      2.125 ns, 1.871 to 2.365 ns      0.906 ns, 0.822 to 0.986 ns
+core_clk   production  5,505      2.125 ns, 1.870 to 2.365 ns      0.906 ns, 0.821 to 0.986 ns
+ring_clk   base        124        1.047 ns, 0.847 to 1.094 ns      0.444 ns, 0.368 to 0.466 ns
+ring_clk   production  124        1.047 ns, 0.847 to 1.094 ns      0.444 ns, 0.368 to 0.466 ns
 =========  ==========  =========  ===============================  ===============================
 
-The ECO changed no clock cell or clock wire. The production revision's
-latest ``core_clk`` arrival is still 5 ps later, because nets rerouted beside
-one branch of the tree add 2 fF of coupling to it.
+Release 1.0's table gave 5,519 ``core_clk`` registers, because its filter
+counted the 14 SRAM clock pins among them; release 1.1 has 5,505 and
+``core_clk`` arrives 0.27 ns earlier on average at slow, over a wider range
+(0.49 ns against 0.35 ns). The ECO
+changed no clock cell or clock wire; the production revision's earliest
+arrivals differ by 1 ps through the coupling of rerouted nets.
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both resets are asserted
 asynchronously and released inside the block.
@@ -175,9 +209,10 @@ domain. Every port has a minimum delay of 0, is driven by an sg13g2_buf_4 and
 is loaded with 10 fF. The reset pins have no port delay, and their paths
 into the block are bounded to one core period.
 
-On the views the worst hold path of each mode lies at a port, at
-``feat_data`` in func and at ``ring_out_valid`` in shift, so the hold slacks
-under Revisions are also the margins at those pins.
+On the base's views the worst hold paths lie inside the block, from the
+loader's slot flags into the Viterbi state banks, and on the production
+views from the loader into a model memory's write pins; the hold slacks
+under Revisions are the block's own, not the margins at its pins.
 
 Revisions
 ---------
@@ -185,8 +220,8 @@ Revisions
 The production revision adopts the foundry's revised hold and slew guidance
 for extended-temperature parts. The ECO added buffers and resized cells, and
 left logic, macros, pins, power grid and clock tree as they were. Cell counts
-are from ``make eco-counts`` (``runs/008-production-signoff.rst``), the split
-of the added cells from the ECO's log, and slacks from ``make handoff``.
+are from ``make eco-counts`` (``runs/017-rebuild-1-1.rst``), the split of the
+added cells from the cell names of the ECO, and slacks from ``make handoff``.
 
 =====================================  ==============  ==============
 Item                                   Base            Production
@@ -194,15 +229,16 @@ Item                                   Base            Production
 Hold uncertainty                       40 ps           60 ps
 Transition limit on data nets          1.2 ns          0.7 ns
 Transition limit on clock nets         0.5 ns          0.5 ns
-Standard cells                         42,210          42,278
-Cells added (slew, hold buffers)       -               68 (39, 29)
-Cells resized                          -               38
-Cells moved                            -               7
-Cells added or moved                   -               75 (0.18%)
-Hold-buffer share of cell area         1.81%           1.85%
-Setup slack, func, slow                +0.430 ns       +0.430 ns
-Hold slack, func, fast                 +0.064 ns       +0.054 ns
-Hold slack, shift, fast                +0.061 ns       +0.041 ns
+Standard cells                         41,622          41,668
+Cells added (slew, hold buffers)       -               46 (39, 7)
+Cells resized                          -               16
+Cells moved                            -               2
+Cells added or moved                   -               48 (0.12%)
+Hold-buffer share of cell area         1.33%           1.34%
+Setup slack, func, slow                +1.030 ns       +1.030 ns
+Hold slack, func, slow                 +0.003 ns       +0.098 ns
+Hold slack, func, fast                 +0.020 ns       +0.064 ns
+Hold slack, shift, fast                +0.020 ns       +0.061 ns
 =====================================  ==============  ==============
 
 The chip must time the production stepping with the production SDC, whose

@@ -531,9 +531,9 @@ a reason from a report, a review or a failing test. At the freeze,
 keep-out, pin order, macro placement and power grid, so that the chip's
 floorplan takes it unchanged: the outline is given to ``scripts/outline.py``
 (``OUTLINE_DIE`` in the Makefile), which then only reports the utilization.
-Its bank gates raise the synthesized standard-cell area to 540,353 um2
-(622,364 um2 after scan-flop substitution) and the starting utilization to
-50.19%.
+Its bank gates raise the synthesized standard-cell area to 539,629 um2
+(621,648 um2 after scan-flop substitution) and the starting utilization to
+50.17%.
 
 =======================================  ==========================
 Figure                                   Value
