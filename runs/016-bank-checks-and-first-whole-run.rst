@@ -74,3 +74,26 @@ cell area. The rest of the whole run passed, among them mutants (30 of 30 and
 ``u_viterbi.add_valid``), coverage (100% of lines and 95.5% of branches by
 the main bench alone), gate simulation, rtl, power (45.72 mW), drop, DRC and
 LVS.
+
+Power before and after
+----------------------
+
+Sign-off's power check, split by ``make power-breakdown``: release 1.0's
+routed base (run 015), the first whole run's base (flow variant
+``lanes6_v1``, run 015's table) and the base with the new scan order. That
+last layout is bit for bit the one of run 017, whose report the column
+comes from.
+
+=============  ========  =========  ==========
+Class          1.0       lanes6_v1  Scan fixed
+=============  ========  =========  ==========
+Flops          29.16 mW  18.61 mW   18.68 mW
+Macros         13.98 mW  13.98 mW   13.98 mW
+Clock tree     8.84 mW   5.46 mW    5.26 mW
+Other logic    7.32 mW   7.67 mW    7.57 mW
+Total          59.30 mW  45.72 mW   45.49 mW
+=============  ========  =========  ==========
+
+The new scan order changed the placement from the first global placement
+on, and the tree of the new base is 0.20 mW lighter. No cause of that was
+traced beyond the placement change.
