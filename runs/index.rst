@@ -197,3 +197,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 684,257
+   * - `018 <018-release-1-1.rst>`_ (release 1.1, clean checkout)
+     - ``0db33fe``
+     - Sign-off and release, both revisions
+     - +1.025
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 684,257
