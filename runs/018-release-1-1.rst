@@ -61,12 +61,16 @@ Power by class is run 017's (the same layouts): flops 18.68 mW, macros
 Extra DRC rules
 ---------------
 
-The kit's extra rules run with the drc check alone
+The kit's extra rules ran with the drc check alone
 (``signoff/draytonite_extra.toml`` and ``signoff/draytonite_eco_extra.toml``,
-``--only drc``) on the final GDS files of run 017, whose layouts are these.
-They started at 22:08 UTC and had not finished when this record was
-written; release 1.0's took 3 hours 13 minutes (run 009). Until their result
-is added here, the extra rules are unchecked on release 1.1.
+``--only drc -j 2``) on the final GDS files of run 017, whose layouts are
+these, beside the release run. They started at 22:08 UTC. Neither had
+finished when they were stopped at 02:40 UTC, after 4 hours 32 minutes,
+at the end of the session: the main decks had ended, and the extra deck
+(``extra.log``, empty until it ends) was still running on one core each.
+Release 1.0's took 3 hours 13 minutes alone (run 009). The extra rules are
+therefore unchecked on release 1.1; a run of them alone, one at a time, is
+the next step.
 
 Not checked
 -----------
