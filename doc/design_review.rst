@@ -7,7 +7,10 @@ floorplan was reviewed again when trial synthesis chose 6 lanes (items FR-1
 to FR-4), and the first signed-off layouts, bench and notes once more
 (items R-1 to R-5). The release 1.1 plan for bank clock gates, the clock
 tree and the power budget was reviewed against the specification alone
-before its RTL was committed (items P-1 to P-12). Each finding below was shown with a failing case. The plan was fixed as stated, and
+before its RTL was committed (items P-1 to P-12), and the release 1.2 plan
+for spare cells, revision cells and the metal fix stepping against the
+specification and the plan alone before any layout change (items M-1 to
+M-15). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -270,12 +273,13 @@ the finding.
      - No register can hold the bank gates open, so a wrong enable in
        silicon could not be switched off by software.
      - Medium
-     - Not adopted. Every bank register keeps its own load condition, so an
-       enable that is a superset of it changes nothing, and the shadow
-       checks show any enable that misses a load. A control bit would add a
-       term from the settings crossing to every bank enable and change
-       ``CTRL`` and the ID, which release 1.1 keeps.
-     - ``make bench-banks``
+     - Not adopted in release 1.1, which keeps ``CTRL`` and the ID. Every
+       bank register keeps its own load condition, so an enable that is a
+       superset of it changes nothing, and the shadow checks show any
+       enable that misses a load. Adopted in release 1.2 as the metal fix
+       stepping: ``CTRL.GATE`` = 0 holds every bank gate open through the
+       gates' test input (M-1 to M-15).
+     - ``make bench-banks``, ``make bench-metal``
    * - P-8
      - The gating check figure for the model port left out the setup
        uncertainty and the gate's own setup (2.6 ns, not 3 ns), the result
@@ -315,3 +319,124 @@ the finding.
        The production ECO runs again on the new base.
      - ``make outline``, ``make check-floorplan``, sign-off's frozen check
        of the production configuration
+   * - M-1
+     - The plan put one repeater near the middle of any link over 800 um. The
+       link from the root to the feature memory 0 read gate is 1,700 to
+       1,900 um, so each half is 850 to 950 um before the spare's offset, and
+       a 950 um hop of sg13g2_buf_8 reads 0.59 ns of slew at slow, 1,040 um
+       0.70 ns.
+     - Medium
+     - Every link over 700 um is cut into hops of at most 700 um, each ending
+       on the free large spare nearest its end, and a hop that a spare does
+       not shorten stops the ECO.
+     - ``eco/metal.tcl`` log, sign-off's slew check of
+       ``signoff/draytonite_metal.toml``
+   * - M-2
+     - The root was the buffer nearest its loads' centre, so the MUX2
+       (sg13g2_mux2_1, 0.45 ns at about 320 um) could drive an 800 um link,
+       1.29 ns.
+     - Medium
+     - The root is a large buffer of the MUX2's own cluster, and the MUX2
+       drives it alone.
+     - Sign-off's slew and slack checks of the metal fix
+   * - M-3
+     - Groups of at most eight within 400 um could never join the lower west
+       and the east column, 873 um apart, into one root. The outcome stated
+       in the plan gave the root nine loads, over the fanout limit of 8.
+     - Medium
+     - The radius applies to the leaf groups alone. Leaf drivers are grouped
+       without it while more than eight are left, and the rest hang on the
+       root as a star. No gate hangs on the root.
+     - Sign-off's fanout check of the metal fix, ``eco/metal.tcl`` log
+   * - M-4
+     - After a core reset the core's copy reads ``GATE`` = 1 for up to 16
+       ``ring_clk`` cycles after the release (about 78 core cycles), while
+       the model port already takes beats, so the loader's banks gate
+       although ``CTRL.GATE`` = 0.
+     - Medium
+     - The core term is copy | ~``STATUS.SETTINGS`` (an inverter and a NAND2
+       of the same cluster), so the core's bank gates stay open from a core
+       reset until the core holds the settings.
+     - ``make bench-metal`` (core reset runs)
+   * - M-5
+     - Rerouting would leave stale metal fill near the new wires, and the mask
+       list allowed no fill datatype.
+     - Medium
+     - No change: the block carries no metal fill, which the chip adds. The
+       specification says so.
+     - ``make metal-checks`` (GDS layers against the production GDS)
+   * - M-6
+     - The frozen keep list has no key for the power grid or the macros,
+       whose Metal1 rails and Metal5 straps lie on layers that the fix may
+       change.
+     - Medium
+     - The project's own comparison of the DEF files fails on any change of
+       special nets, macros or other cells.
+     - ``make metal-checks`` (``scripts/net_changes.py --metal-only``)
+   * - M-7
+     - The layout flow's tie repair replaces each tie cell with new ones
+       beside its loads, so the four revision cells would not survive to the
+       layout.
+     - Medium
+     - The floorplan step marks the four cells and their nets ``dont_touch``
+       ahead of the tie repair, and the placement check fails unless each
+       drives its own net.
+     - ``make place`` (placement check), CI
+   * - M-8
+     - A patch that changed the cell kinds of bits 0 and 1 would not match
+       the layout, in which the named cells keep their kinds and swap nets.
+     - Low
+     - The RTL patch swaps the connections, as the layout does.
+     - Sign-off's equiv and rtl checks of the metal fix, ``make
+       metal-equiv``
+   * - M-9
+     - A spare flop needs a clock to be used, which changes the frozen clock
+       tree, and it would be unscanned.
+     - Low
+     - Stated: such a fix joins a leaf with fewer than eight sinks, lists the
+       flop under the frozen check's exceptions with its reason, and the
+       flop stays unscanned.
+     - Not exercised: the metal fix uses no spare flop
+   * - M-10
+     - The cluster area was given as 216.74 um2, where the LEF gives
+       217.74 um2.
+     - Low
+     - Corrected.
+     - ``make spare-report``
+   * - M-11
+     - The hold estimate's own figures gave 0 ns, not 0.1 ns, and the
+       fallback of a deeper tree level does not exist for a gate already on
+       a leaf.
+     - Low
+     - Recomputed (about 0 ns worst bound, +0.15 ns typical), no gate on the
+       root, and a free small spare as delay in front of a gate that
+       misses.
+     - Sign-off's hold check at fast with 60 ps of uncertainty, metal fix
+   * - M-12
+     - The interface gave ``ID`` = 16'hD716 as the default in every
+       revision, left out the ring reset's effect on bank gates, and
+       counted the reset caveat from the release only.
+     - Low
+     - The default refers to the revision table, the ring reset is stated,
+       and the caveat is gone with M-4.
+     - ``make bench-metal`` (``ID`` reads 16'hD726)
+   * - M-13
+     - In capture the term comes from scan-loaded registers, so the
+       production capture patterns do not fit the metal fix.
+     - Low
+     - Stated in the specification and the integration notes: the capture
+       patterns are generated again for the metal fix.
+     - Not covered: the project makes no capture patterns
+   * - M-14
+     - The strip between the east feature memory and the keep-out lay in no
+       region, and its north end is over 250 um from every cluster.
+     - Low
+     - The east column gets a ninth cluster in that strip (42 clusters).
+     - ``make spare-report``
+   * - M-15
+     - The 250 um distance from any cell to a cluster holds only as a
+       straight line in the spine, 304 um as x plus y.
+     - Low
+     - The claim is about 300 um as x plus y, measured over every cell of the
+       routed base.
+     - Run record of the first layout with spare cells

@@ -218,9 +218,10 @@ Registers
 =======  ==============  ======  =========  ================================================
 Addr     Name            Access  Default    Content
 =======  ==============  ======  =========  ================================================
-8'h00    ``ID``          RO      16'hD716   {8'hD7, revision 4'h1, lane count 4'h6}
-8'h01    ``CTRL``        RW      16'h0001   [0] GATE: 1 lets the lane and engine clock gates
-                                            close when idle, 0 holds them open.
+8'h00    ``ID``          RO      see below  {8'hD7, revision, lane count 4'h6}, with the
+                                            revision of the table below
+8'h01    ``CTRL``        RW      16'h0001   [0] GATE: 1 lets the clock gates close when
+                                            idle, 0 holds them open (see below).
                                             [15:1] read as written, no effect
 8'h02    ``THRESHOLD``   RW      16'hFFFF   Upper half of the highest score that may
                                             enter the best four
@@ -233,6 +234,31 @@ Addr     Name            Access  Default    Content
                                             and words. A write of any value clears both
 8'h05    ``BEST``        RO      16'h3FFF   [13:0] word of rank 0 of the last utterance
 =======  ==============  ======  =========  ================================================
+
+The metal fix revision changes two things. ``ID`` reads its revision, and
+``CTRL.GATE`` = 0 also holds every register-bank gate open.
+
+==================  ========  ============  ==========================================================
+Revision            ``ID``    ID revision   ``CTRL.GATE`` = 0 holds open
+==================  ========  ============  ==========================================================
+Base                16'hD716  4'h1          The engine gate and the lane gates
+Production          16'hD716  4'h1          The engine gate and the lane gates
+Metal fix           16'hD726  4'h2          The engine gate, the lane gates and the 37 register-bank
+                                            gates
+==================  ========  ============  ==========================================================
+
+The engine and lane gates follow the ``CTRL.GATE`` that the core latched at
+the utterance's ``feat_last``. In the metal fix revision the register-bank
+gates follow the current value. The 35 bank gates on ``core_clk`` follow the
+core's copy of ``CTRL``, which changes within 16 ``ring_clk`` cycles of a
+write, and the two on ``ring_clk`` (the held settings and the status copy)
+follow ``CTRL`` itself from the cycle after the write. A bank gate held open
+changes no register value and no port, so a write of ``CTRL.GATE`` at any
+time, also in the middle of a word, leaves the results unchanged. From a
+core reset until the core holds the settings (``STATUS.SETTINGS``) the
+core's bank gates are held open whatever ``CTRL.GATE`` is. A ring reset
+sets ``CTRL.GATE`` to 1, so the two ring bank gates gate again from the
+reset, and the core's from the arrival of the default.
 
 A read of any other address returns 0, and a write to it, or to a read-only
 register, changes nothing but is acknowledged. ``STATUS``, ``ERRORS`` and

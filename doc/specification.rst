@@ -6,7 +6,8 @@ chip. It buffers an utterance of up to 128 cepstral vectors, scores every word
 of a vocabulary of left-right continuous-HMM models against the whole
 utterance, and reports the best four words. It is one flat block in IHP
 SG13G2, clocked at 122.88 MHz (8.138 ns, 2,560 times the chip's 48 kHz audio
-rate), with eight SRAM macros and 31,735 logic cells in its 6-lane build. The scoring
+rate), with eight SRAM macros. Its 6-lane build had 31,735 logic cells in
+release 1.0 (run 001) and has 32,082 since release 1.1 (run 017). The scoring
 method follows "A Low-Power LSI Design of Japanese Word Recognition System",
 sections 3 and 4, equations (1) to (4), written as costs (negated log
 probabilities), so a lower score is better.
@@ -349,8 +350,9 @@ input is ``scan_en``, so that shift clocks every flop. A register with a
 reset keeps it, so a core reset acts with the bank's clock stopped. The gate
 of a bank with a reset is also open while the reset is asserted, so that its
 registers still see clock edges in reset, and a simulation that starts with
-the reset already low applies it as before. ``CTRL.GATE`` does not act on
-bank gates. No bank gate stands inside a lane, whose clock is already gated
+the reset already low applies it as before. In the base and production
+revisions ``CTRL.GATE`` does not act on bank gates. The metal fix revision
+holds them open too (see below). No bank gate stands inside a lane, whose clock is already gated
 by pass.
 
 ======================  ======  ======  ==========================================  ==============================
@@ -624,6 +626,267 @@ rounds on the extracted base, moving only new and resized cells, and
 reroutes the touched nets. ``signoff/draytonite_eco.toml`` signs it off with
 the same limits, a ``[frozen]`` table against the base and its own hold
 uncertainty.
+
+Spare cells and the metal fix stepping
+--------------------------------------
+
+A late functional change must be possible after the masks are made, so
+release 1.2 places spare cells in both revisions and delivers one such
+change as a third revision, the metal fix stepping. It is made on the
+routed production database and changes only Metal1 to Metal5 and their
+vias.
+
+==========  ===================================  ====================  ==============
+Revision    Made from                            Function              ``ID``
+==========  ===================================  ====================  ==============
+Base        The RTL, by the layout flow          Release 1.1           16'hD716
+Production  The routed base, by the production   Release 1.1           16'hD716
+            ECO (added buffers, resized cells)
+Metal fix   The routed production database, by   ``CTRL.GATE`` = 0     16'hD726
+            the metal ECO (rewired spare and     also holds the bank
+            tie cells)                           gates open
+==========  ===================================  ====================  ==============
+
+The change is review finding P-7. With ``CTRL.GATE`` = 0 every clock gate is
+held open, the 37 register-bank gates included, so that bring-up has one
+switch that takes every gating enable out of play. The register interface
+gives the outcome in each revision (``doc/interface.rst``).
+
+Spare cells
+...........
+
+Spare cells stand in clusters of 15 cells. The mix covers a repeater, an
+inversion, the two-input functions, a select and one register, which is
+what a late fix of a control term most often needs:
+
+==================  ==================  =====  =========  ===========================
+Kind                Cell                Count  Area um2   Use
+==================  ==================  =====  =========  ===========================
+Inverter            sg13g2_inv_2        1      7.26       Inversion, small repeater
+Small buffer        sg13g2_buf_2        1      9.07       Repeater up to 450 um
+Large buffer        sg13g2_buf_8        2      47.18      Repeater up to 800 um, tree
+NAND2               sg13g2_nand2_1      1      7.26       AND, OR of inverted inputs
+NOR2                sg13g2_nor2_1       1      7.26       OR, AND of inverted inputs
+And-or              sg13g2_a21o_1       1      12.70      (A1 & A2) | B1
+Or-and-invert       sg13g2_o21ai_1      1      9.07       ~((A1 | A2) & B1)
+MUX2                sg13g2_mux2_1       1      18.14      Select, OR with a tie input
+Scan flop           sg13g2_sdfrbpq_1    1      63.50      Register with reset
+Tie low (holding)   sg13g2_tielo        3      21.78      Hold the 22 spare inputs
+Tie high, tie low   sg13g2_tiehi,       2      14.52      Free constants for a fix
+                    sg13g2_tielo
+Cluster                                 15     217.74
+==================  ==================  =====  =========  ===========================
+
+Every spare input is tied to one of the cluster's three holding tie cells,
+at most eight inputs each, as the library's fanout limit of 8 requires.
+The outputs are open. The flop's D, scan input, scan enable and clock are
+tied low and so is its reset, so it holds 0 in every mode and its output
+is known in a four-state simulation from the first cycle. The spare flops
+stay out of the scan chains. A chain through them would take them into the
+shift path with a tied input, and a fix that used one would have to
+restitch a chain and change the scan patterns. A fix that uses a spare flop
+connects its clock to the nearest leaf net of the tree that has fewer than
+eight sinks, which the frozen check of its revision then lists as an
+exception with its reason, and the flop stays unscanned. The cells are named
+``spare_<region>_<cluster>_<kind><n>`` (for example
+``spare_east_3_buf_large1``), so that the ECO and the checks find them by
+name and place.
+
+The reach of a repeater sets the spacing. At slow with maximum RC (2.32
+ohm/um and 0.194 fF/um on a signal route) and the production limit of 0.7
+ns on data nets, kept to 0.45 ns as the flow keeps 35% of the slew limit
+in hand, an sg13g2_buf_8 (about 0.35 kohm of drive) reaches about 800 um
+of wire and an sg13g2_buf_2 (about 1.4 kohm) about 450 um. Each such stage
+adds about 0.35 ns at slow, and about 0.55 ns with a long wire. Clusters
+are therefore no more than 500 um apart along each region, so that every
+cell lies within about 300 um (x plus y) of a cluster, and a chain of spare
+buffers crosses the die in hops below their reach.
+
+The count in each region follows the logic placed there: one cluster per
+20,000 um2 of standard-cell area, and at least one per 500 um of the
+region's length. The east column gets one more cluster in its strip
+between the east feature memory and the keep-out, which no other cluster
+reaches. The areas are those of release 1.1's routed base (run 019),
+counted by cell centre:
+
+=========  ====================================  =========  ========  ========
+Region     Extent (um)                           Cells um2  Clusters  Logic
+=========  ====================================  =========  ========  ========
+West       West column, x 10 to 100              12,267     3         Model port
+Spine      x 843 to 973, full height             51,645     3         Broadcast
+East       x 1,716 to 2,178, below the keep-out  157,628    8 + 1     Viterbi,
+                                                                      sorter,
+                                                                      results,
+                                                                      ring
+Lower W    y 198 to 533 west of the spine        76,637     4         Lane 4,
+                                                                      loader
+Lower E    y 198 to 533 east of the spine        130,827    7         Lane 5,
+                                                                      Viterbi
+Pair W     Channel y 709 to 994, west            118,023    6         Lanes 0, 1
+Pair E     Channel y 709 to 994, east            112,232    6         Lanes 2, 3
+Band W     y 1,171 to 1,221, west                8,308      2         Feature
+                                                                      read 0
+Band E     y 1,171 to 1,221, east                16,286     2         Feature
+                                                                      read 1
+Total                                            683,853    42
+=========  ====================================  =========  ========  ========
+
+The 42 clusters hold 630 cells and 9,145 um2, about 1.5% of the
+standard-cell instances and 1.3% of their area. In a region the clusters
+stand at equal steps along its length on its centre line (the east column
+in two lines), and each is moved to the nearest rows that hold its 15
+cells in two abutted runs free of macros, halos, the keep-out and other
+fixed cells.
+
+``flow/spare_cells.tcl`` places them after global placement and scan
+stitching, so that neither the stitch nor the placer sees them, with
+placement status FIXED and ``set_dont_touch`` on each cell and on each tie
+net. Detailed placement then moves the logic off them, and no later step
+(timing and slew repair, the clock tree, hold repair, the production ECO)
+may resize, move or buffer them. The outline, pins, pin order, macro
+placement and power grid stay those of release 1.1.
+
+Revision cells
+..............
+
+The revision field of ``ID`` comes from four tie cells in their own module
+(``revision_code``), one cell a bit, whose nets reach the read
+multiplexer of the register ring. Synthesis keeps them with
+``set_dont_touch``, so the read logic decodes each revision bit as a
+signal rather than a constant. The layout flow's tie repair, which puts a
+new tie cell beside every load, would replace them, so the floorplan step
+marks them ``dont_touch`` first. A stepping changes the revision by
+reconnecting these nets on metal: revision 1 is tie high on bit 0 and tie
+low on bits 1 to 3, and revision 2 swaps the drivers of bits 0 and 1. The
+metal fix patch of the RTL makes the same swap of connections, so its cells
+keep their names and kinds. A value with more high bits lets one tie cell
+drive several of the nets. This is the only base RTL change of release 1.2.
+
+The metal fix ECO
+.................
+
+The bank gates take the term through their test input. Each
+sg13g2_slgcp_1 passes the clock while GATE or SCE is high, and every bank
+gate's SCE is ``scan_en`` today, so the fix gives the bank gates
+``scan_en | hold_open`` instead and leaves every enable as it is. Each term
+comes from a register of the gates' own clock:
+
+- The 35 bank gates on ``core_clk`` take ``hold_open`` from the core's copy
+  of ``CTRL.GATE`` (the settings crossing's destination register, which
+  holds the inverted setting, so it reads 1 for ``GATE`` = 0), or'ed with
+  the inverse of ``STATUS.SETTINGS``. The copy reads ``GATE`` = 1 from a
+  core reset until the first settings transfer, up to 16 ``ring_clk``
+  cycles after the release, while the model port already takes beats, so
+  the gates are held open until the core holds the settings.
+- The two on ``ring_clk`` (the settings crossing's hold gate and the
+  status crossing's capture gate) take it from the ring's ``CTRL.GATE``
+  register.
+
+The engine and lane gates are not changed; they already follow the
+``CTRL.GATE`` latched at ``feat_last``.
+
+The OR is one spare MUX2 for each term, with the free tie-high of its
+cluster on one input: for the core, X = open ? 1 : ``scan_en`` with open =
+NAND2(INV(copy), settings), and for the ring, X = ``GATE`` ? ``scan_en`` :
+1. The cells are taken from the cluster nearest the source register, and
+the MUX2's ``scan_en`` input joins the nearest net of the ``scan_en``
+buffer tree that has a free fanout. The 37 SCE pins leave the ``scan_en``
+tree.
+
+The core term reaches its 35 gates through a tree of spare buffers with at
+most eight loads a driver. The gates lie in four groups in release 1.1's
+layout: the east column (results, sorter, Viterbi minimum, control
+settings, both crossing gates on ``core_clk``, six gates), the Viterbi
+block (16 state gates, fetch and add, 18), the loader and the control word
+(eight, in the lower west region), and the feature port and read gates
+(three, near the band). ``eco/metal.tcl`` builds the tree by query on the
+routed layout:
+
+- gates are grouped by place, at most eight a group and no gate farther
+  than 400 um from its group's centre, and each group gets the free large
+  spare buffer nearest its centre as its leaf driver,
+- while more than eight leaf drivers are left, they are grouped again in
+  the same way without the radius,
+- the rest hang on a root, a large buffer of the MUX2's own cluster, so
+  that the MUX2 (sg13g2_mux2_1, about 2.8 kohm, 0.45 ns at about 300 um)
+  drives one short net,
+- a link longer than 700 um is cut into hops of at most 700 um, each
+  ending on the free large buffer nearest its end.
+
+No gate hangs on the root or on the MUX2. With release 1.1's places this
+gives five or six leaves and a star from the root with two or three
+repeaters on the links to the loader and the feature gates, about ten
+buffers and four to five stages from the MUX2 to the farthest gate, the
+feature memory 0 read gate about 2,350 um away.
+
+Timing at slow: the source register is clocked at up to 2.365 ns and its
+term reaches the farthest gate after about 0.45 ns clock-to-output, 0.47
+ns in the MUX2 and five stages of about 0.55 ns with their wire, near
+6.0 ns. The gate's clock arrives at about 1.5 ns, since a gate sits above
+its leaves, so the clock gating setup check keeps about 3 ns of slack with
+the 5% derate. Hold at fast, with 60 ps of uncertainty: the earliest
+launch is 0.82 ns (0.74 ns derated), then 0.14 ns clock-to-output, 0.09
+ns in the MUX2 and 0.05 ns in the root and a leaf each, against a gate
+clock of at most 0.99 ns. The worst bound is about 0 ns before the wire is
+counted, and about +0.15 ns with the source at its mean arrival and the
+gate 0.1 ns ahead of its leaves. No cell is added for hold. A gate that
+missed would get a free small spare buffer in front of it as delay. The
+ring term drives its two gates from the MUX2 alone, both within 100 um.
+
+In scan shift ``scan_en`` is 1, so the MUX2 outputs are 1 whatever the
+term. In capture and in the functional mode ``scan_en`` is 0 and the term
+alone decides, as the constraints' case analysis assumes. In capture the
+term comes from scan-loaded registers, so the capture patterns of the
+production revision do not apply to the metal fix and are generated again
+for it.
+
+Rewired long nets can break the antenna rules. A diode is a cell, which a
+metal change may not add, so the ECO routes with the router's own antenna
+repair off and mends each violation with metal bridges to a higher layer
+(``repair_antennas -jumper_only``), then routes again.
+
+The revision change swaps the drivers of the two revision nets: the tie
+high of bit 0 drives bit 1 and the tie low of bit 1 drives bit 0.
+
+With release 1.1's figures the fix takes about 17 spare cells: three
+MUX2, an inverter, a NAND2, two free tie-high cells and about ten large
+buffers.
+
+Every step is a script on the routed production database,
+``eco/metal.tcl``: it unsets ``dont_touch`` on the cells and nets that it
+rewires, moves pins between nets, takes the wires off every net whose pins
+changed, routes them again incrementally, repairs antennas with bridges
+and writes the database, DEF and netlist. It adds, moves and removes no
+cell, fill included. Timing is then checked as for the other revisions.
+
+Masks
+.....
+
+A metal-only change may alter these GDS layers of the block: Metal1,
+Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, with their pin
+and text datatypes. Every other layer must be identical to the production
+GDS: the wells, Activ, GatPoly, the implants, Cont and every other layer
+below Metal1, TopVia1 and TopMetal1 (the supply straps), and the macros.
+The block carries no metal fill, which the chip adds, so no fill datatype
+is involved. ``scripts/gds_layers.py`` lists the layers that differ between
+two GDS files, and fails if any layer outside the list above differs. The
+power grid also lies on Metal1 and Metal5, so the project's own check of
+the DEF files holds its special nets and the macros' places equal too.
+
+Sign-off of the metal fix
+.........................
+
+``signoff/draytonite_metal.toml`` includes the locked limits with the
+production figures (60 ps hold uncertainty, 0.7 ns on data nets). Its
+``[frozen]`` table starts from the production database and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``. Its synthesized netlist and RTL are those of the patched
+sources: ``eco/metal_rtl.patch`` and ``eco/metal_bench.patch``, which make
+applies to a copy. The bench patch changes only the expected revision and
+adds checks. The project's own checks of this revision are equivalence of
+its routed netlist to the patched RTL, the four-state reset and scan
+shift checks, the spare cells used and left by kind and region, the nets
+changed, and the GDS layers that differ from the production GDS.
 
 Verification
 ------------
