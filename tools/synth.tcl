@@ -77,6 +77,16 @@ if {[llength $clock_cells]} {
     set_dont_touch $clock_cells
 }
 
+# REVISION CELLS
+# The tie cells of the ID revision field stay as cells with their own nets, so
+# that a metal change can swap them and the read logic still decodes every bit.
+set revision_cells [get_cells -hierarchical -quiet *.u_revision.u_bit*]
+puts "revision cells kept: [llength $revision_cells]"
+if {[llength $revision_cells] != 4} {
+    error "synth.tcl: expected 4 revision tie cells, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
+
 # SYNTHESIS
 synthesize -stages $out/stages
 

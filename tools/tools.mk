@@ -43,6 +43,14 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_LIST) $(RTL_SOURCES) | $(SYN
 	grep -E "FLOW-04|PROOF-001" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cells.rpt
 
+# The metal fix revision's RTL, patched into a copy by eco/metal.mk
+$(METAL_SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(METAL_SOURCE)/patched
+	mkdir -p $(METAL_SYNTH_DIR)
+	$(SYNTH_EXE) --no-guess --allow GUESS-203 tools/synth.tcl -lanes $(LANES) -out $(METAL_SYNTH_DIR) -threads $(SYNTH_THREADS) \
+		-files $(METAL_SOURCE)/files.f -sdc $(SDC_FILE) > $(METAL_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(METAL_SYNTH_DIR)/cells.rpt
+
 # EQUIVALENCE
 # run_equiv: job folder, netlist, reference, stages folder or empty, scan (0 or 1), layout (0 or 1)
 define run_equiv
@@ -63,6 +71,17 @@ $(EQUIV_DIR)/reference_scan.v: $(RTL_LIST) $(RTL_SOURCES) | $(EQUIV_DIR)/
 $(EQUIV_DIR)/synth/passed: $(SYNTH_NETLIST) $(EQUIV_DIR)/reference.v tools/equiv_job.tcl
 	rm -f $@
 	$(call run_equiv,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(EQUIV_DIR)/reference.v,$(SYNTH_DIR)/stages,0,0)
+	touch $@
+
+# The metal fix netlist against its patched RTL, with the base synthesis's
+# register records, which its registers keep
+$(METAL_EQUIV_DIR)/reference_scan.v: $(METAL_SOURCE)/patched | $(METAL_EQUIV_DIR)/
+	$(SYNTH_EXE) ref --top draytonite --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) -G LANES=$(LANES) \
+		--remove-port scan_out --findings $(METAL_EQUIV_DIR)/reference_scan.findings -o $@ -f $(METAL_SOURCE)/files.f
+
+$(METAL_EQUIV_DIR)/layout/passed: $(METAL_NETLIST) $(METAL_EQUIV_DIR)/reference_scan.v tools/equiv_job.tcl
+	rm -f $@
+	$(call run_equiv,$(METAL_EQUIV_DIR)/layout,$(METAL_NETLIST),$(METAL_EQUIV_DIR)/reference_scan.v,$(SYNTH_DIR)/stages,1,1)
 	touch $@
 
 # A netlist of the layout flow, after scan stitching, in a job folder named after its stage
