@@ -10,6 +10,7 @@
     "rtl/model_memory.v",
     "rtl/handshake_crossing.v",
     "rtl/ring_node.v",
+    "rtl/revision_code.v",
     "rtl/register_ring.v",
     "rtl/gaussian_lane.v",
     "rtl/feature_buffer.v",

@@ -7,6 +7,7 @@ rtl/feature_memory.v
 rtl/model_memory.v
 rtl/handshake_crossing.v
 rtl/ring_node.v
+rtl/revision_code.v
 rtl/register_ring.v
 rtl/gaussian_lane.v
 rtl/feature_buffer.v

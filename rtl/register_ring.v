@@ -32,11 +32,11 @@ module register_ring #(
     localparam [7:0] ADDRESS_BEST = 8'h05;
 
     localparam [3:0]  LANE_COUNT = LANES[3:0];
-    localparam [15:0] ID_VALUE = {8'hD7, 4'h1, LANE_COUNT};
 
     localparam SETTINGS_WIDTH = 18;   // {clear, ~GATE, ~THRESHOLD}
     localparam STATUS_WIDTH = 35;     // {~best, model errors, feat errors, engine, seeks, settings}
 
+    wire [3:0]  revision;
     wire        write_enable;
     wire [7:0]  address;
     wire [15:0] write_data;
@@ -110,10 +110,15 @@ module register_ring #(
         end
     end
 
+    // REVISION
+    revision_code u_revision (
+        .revision (revision)
+    );
+
     // READ MULTIPLEXER
     always @(*) begin
         case (address)
-            ADDRESS_ID:        read_data = ID_VALUE;
+            ADDRESS_ID:        read_data = {8'hD7, revision, LANE_COUNT};
             ADDRESS_CTRL:      read_data = control;
             ADDRESS_THRESHOLD: read_data = threshold_register;
             ADDRESS_STATUS:    read_data = {11'b0, ring_engine_state, ring_model_seek, ring_feat_seek, ring_settings_loaded};

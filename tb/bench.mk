@@ -40,7 +40,7 @@ $(MODEL_CHECK_EXE): $(MODEL_SOURCES)
 		-Mdir $(BENCH_DIR)/model_check/obj_dir -o $@ $(MODEL_SOURCES)
 
 # TESTBENCH ON THE RTL
-# The kit's SRAM models need FUNCTIONAL, and tb/cell_models.v stands in for the two kit cells.
+# The kit's SRAM models need FUNCTIONAL, and tb/cell_models.v stands in for the kit cells.
 $(BENCH_EXE): $(BENCH_SOURCES) tb/cell_models.v rtl/files.f $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/verilator/obj_dir
 	$(VERILATOR) $(VERILATOR_FLAGS) +define+FUNCTIONAL --top-module draytonite_tb \

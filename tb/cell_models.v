@@ -1,4 +1,4 @@
-// Behavioral models of the two kit cells that the RTL instantiates, for simulation of the RTL.
+// Behavioral models of the kit cells that the RTL instantiates, for simulation of the RTL.
 module sg13g2_slgcp_1 (
     output wire GCLK,
     input  wire GATE,
@@ -24,5 +24,21 @@ module sg13g2_mux2_2 (
 );
 
     assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_tiehi (
+    output wire L_HI
+);
+
+    assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+    output wire L_LO
+);
+
+    assign L_LO = 1'b0;
 
 endmodule
