@@ -45,6 +45,7 @@ export CORE_AREA = $(CORE_INSET_X) $(CORE_INSET_Y) \
   $(shell awk "BEGIN { print $(OUTLINE_HEIGHT) - $(CORE_INSET_Y) }")
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/before_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

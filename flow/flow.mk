@@ -51,9 +51,9 @@ $(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
 # HOOKS
 # The flow does not follow its hook scripts, so a changed hook removes the
 # first database of its stage, and the flow restarts there.
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl before_floorplan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
   pins.tcl macros.tcl rows.tcl pdn.tcl)
-PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl port_buffers.tcl place_check.tcl fastroute.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl place_check.tcl fastroute.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
 ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl after_global_route.tcl)
 
@@ -145,7 +145,7 @@ check-floorplan-faults: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
 
 # The check at the end of global placement must fail a lookup that matches nothing, an
 # unclocked register, overlapping macros and an open SRAM supply pin.
-PLACE_CHECK_CASES = lookup endpoint macro supply
+PLACE_CHECK_CASES = lookup endpoint macro supply revision
 
 place-check-faults: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OBJECTS)/vars.tcl | flow-tool
 	mkdir -p $(FLOW_RESULTS)/faults

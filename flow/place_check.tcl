@@ -147,6 +147,31 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# REVISION CELLS
+# Each bit of the ID revision field keeps its own tie cell and net, which a
+# metal change reconnects.
+set revision_nets {}
+foreach bit {0 1 2 3} {
+  set inst [$block findInst u_ring.u_revision.u_bit$bit]
+  if {$inst eq "NULL" || ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend ::place_faults "revision tie cell u_ring.u_revision.u_bit$bit is missing"
+    continue
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    lappend ::place_faults "revision tie cell u_ring.u_revision.u_bit$bit drives nothing"
+  } elseif {[$net getName] in $revision_nets} {
+    lappend ::place_faults "revision bits share the net [$net getName]"
+  } else {
+    lappend revision_nets [$net getName]
+  }
+}
+
 # VERDICT
 if {[llength $::place_faults] > 0} {
   foreach fault $::place_faults {

@@ -66,6 +66,10 @@ switch $case {
     }
     set expected {is not on a supply net}
   }
+  revision {
+    [[$block findInst u_ring.u_revision.u_bit0] findITerm L_HI] disconnect
+    set expected {u_ring.u_revision.u_bit0 drives nothing}
+  }
 }
 
 # CHECK
