@@ -26,6 +26,13 @@ SYNTH_DIR := $(BUILD)/synth/$(LANES)
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 OUTLINE := $(SYNTH_DIR)/outline.json
 EQUIV_DIR := $(BUILD)/equiv/$(LANES)
+METAL_DIR := $(BUILD)/eco/metal
+METAL_SOURCE := $(METAL_DIR)/source
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/synth.v
+METAL_EQUIV_DIR := $(METAL_DIR)/equiv
+METAL_RESULTS := $(METAL_DIR)/layout
+METAL_NETLIST := $(METAL_RESULTS)/draytonite.v
 OUTLINE_MARGIN ?= 10
 # The die stays that of the RTL freeze of release 1.0, so that the chip's
 # floorplan takes later releases unchanged.
@@ -37,8 +44,11 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include scripts/checks.mk
+-include scripts/metal_checks.mk
 -include tb/bench.mk
+-include tb/metal.mk
 -include tools/bench_sim.mk
 -include scripts/power.mk
 
