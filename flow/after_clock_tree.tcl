@@ -77,18 +77,32 @@ foreach entry $::sram_clock_pins {
   set y [$box yCenter]
   set best {}
   set best_distance Inf
-  dict for {leaf place} $leaves {
-    lassign $place source leaf_x leaf_y
-    if {$source ne $net_name || $leaf in $taken} {
-      continue
+
+  # A feature memory joins the leaf that clocks its read register's gate, so
+  # that the macro is clocked a gate delay ahead of its read register.
+  set gate [$block findInst [regsub {u_macro$} $inst_name u_read_gate.u_cell]]
+  if {$gate ne "NULL"} {
+    set leaf [[$gate findITerm CLK] getNet]
+    if {[[tree_source $leaf] getName] eq $net_name && [llength [$leaf getITerms]] <= $fanout_limit} {
+      set best [$leaf getName]
+      set box [[[driver_of $leaf] getInst] getBBox]
+      set best_distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
     }
-    if {[llength [[$block findNet $leaf] getITerms]] > $fanout_limit} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  }
+  if {$best eq {}} {
+    dict for {leaf place} $leaves {
+      lassign $place source leaf_x leaf_y
+      if {$source ne $net_name || $leaf in $taken} {
+        continue
+      }
+      if {[llength [[$block findNet $leaf] getITerms]] > $fanout_limit} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
   }
   if {$best eq {}} {
