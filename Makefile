@@ -89,7 +89,8 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.def scripts/power_sources.py
 CI_DIR := $(BUILD)/ci
 PLACED_STAGE := 3_3_place_gp
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
-CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults
+CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
+  ci-metal
 
 ci:
 	@passed=0; failed=0; \
@@ -125,23 +126,27 @@ ci-early: $(FLOW_RESULTS)/$(PLACED_STAGE).def
 
 ci-xcheck: xcheck-rtl xcheck-synth
 
-ci-faults: check-floorplan-faults place-check-faults xcheck-faults
+ci-faults: check-floorplan-faults place-check-faults xcheck-faults metal-check-faults
+
+# The metal fix revision's patched bench on its patched RTL, beside the main one
+ci-metal: bench-metal
 
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the base layout to GDS, the production ECO
-# and its GDS, the hand-off views of both, both whole sign-off runs, then the
-# project's own checks on both final netlists. Every step runs, and the summary
-# counts them.
+# and its GDS, the metal fix ECO and its GDS, the hand-off views of all three,
+# the three whole sign-off runs, then the project's own checks on the three
+# final netlists. Every step runs, and the summary counts them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 8
+SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
-OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks
+OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks
 
-signoff: synth equiv gds eco eco-gds handoff
+signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds handoff
 	@passed=0; failed=0; \
-	for config in signoff/draytonite.toml signoff/draytonite_eco.toml; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff run $$config"; \
 	  if signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$config FAILED"; fi; \
@@ -167,7 +172,16 @@ production-checks: $(PRODUCTION_NETLIST)
 	$(MAKE) --no-print-directory xcheck-routed ROUTED_NETLIST=$(PRODUCTION_NETLIST) \
 	  XCHECK_ROUTED_LOG=$(CHECKS_DIR)/xcheck/production.log
 
-.PHONY: signoff equiv-final production-checks
+# Spare cells by kind and region in both released layouts; the production
+# ECO must leave every one of them as the base placed it.
+spares: $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/draytonite.def | $(CHECKS_DIR)/
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(ECO_RESULTS)/draytonite.def \
+	  SPARE_START_DEF=$(FLOW_RESULTS)/6_final.def > $(CHECKS_DIR)/spares_production.log; \
+	  status=$$?; tail -4 $(CHECKS_DIR)/spares_production.log; test $$status -eq 0
+	grep -q "^spare-cells: 0 spare cells changed" $(CHECKS_DIR)/spares_production.log
+
+.PHONY: signoff equiv-final production-checks spares
 
 # README PICTURE
 # A small routed view of the final layout, committed with the figures it shows.

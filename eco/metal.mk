@@ -11,7 +11,8 @@ metal-source: $(METAL_SOURCE)/patched
 
 # The copy holds rtl/, tb/, model/ and design.json, patched. Its files.f
 # names the patched sources by full path, and its design.json names them
-# from the project's root, as sign-off reads it.
+# from the project's root, as sign-off reads it, with the bench patch's run
+# that writes CTRL.GATE while words score.
 $(METAL_SOURCE)/patched: $(METAL_RTL_PATCH) $(wildcard $(METAL_BENCH_PATCH)) $(RTL_LIST) $(RTL_SOURCES) \
   $(wildcard tb/*) $(wildcard model/*) design.json eco/metal.mk
 	rm -rf $(METAL_SOURCE)
@@ -25,6 +26,7 @@ $(METAL_SOURCE)/patched: $(METAL_RTL_PATCH) $(wildcard $(METAL_BENCH_PATCH)) $(R
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
+	  design["bench"]["plusargs"].append("+test=gate_writes"); \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	  design.json $(patsubst $(CURDIR)/%,%,$(METAL_SOURCE))/ $(METAL_DIR)/design.json
 	touch $@
@@ -105,3 +107,12 @@ metal-nets: $(METAL_RESULTS)/draytonite.def
 metal-layers: $(METAL_RESULTS)/draytonite.gds
 	$(MAKE) --no-print-directory gds-layers START_GDS=$(ECO_RESULTS)/draytonite.gds \
 	  END_GDS=$(METAL_RESULTS)/draytonite.gds
+
+# PICTURE
+# Spare clusters, clock gates and the nets of the fix, for the run records.
+PYTHON_EXE ?= python3
+
+metal-picture: $(METAL_RESULTS)/draytonite.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $< $(SPARE_LEFS) -o runs/spares.png
+
+.PHONY: metal-picture

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each revision gets a folder of its own under HANDOFF_ROOT, for the chip's integration.
 HANDOFF_ROOT ?= $(PROJECT_DIR)/build/handoff
-HANDOFF_REVISIONS ?= base production
+HANDOFF_REVISIONS ?= base production metal
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = draytonite.gds draytonite.odb draytonite.lef draytonite.v \
@@ -20,6 +20,10 @@ HANDOFF_production_ODB = $(ECO_RESULTS)/draytonite.odb
 HANDOFF_production_DEPS = $(ECO_RESULTS)/draytonite.def
 HANDOFF_production_GDS = $(ECO_RESULTS)/draytonite.gds
 HANDOFF_production_SDC = $(ECO_SDC)
+HANDOFF_metal_ODB = $(METAL_RESULTS)/draytonite.odb
+HANDOFF_metal_DEPS = $(METAL_RESULTS)/draytonite.def
+HANDOFF_metal_GDS = $(METAL_RESULTS)/draytonite.gds
+HANDOFF_metal_SDC = $(ECO_SDC)
 
 .PHONY: handoff handoff-check
 

@@ -69,16 +69,17 @@ load_ff = 10
 [[extra_bench]]
 top = "draytonite_tb"
 files = ["build/eco/metal/source/model/draytonite_model.sv", "build/eco/metal/source/tb/draytonite_stimulus.sv", "build/eco/metal/source/tb/gating_monitor.sv", "build/eco/metal/source/tb/gating_bind.sv", "build/eco/metal/source/tb/draytonite_tb.sv"]
-plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks"]
+plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks", "+test=gate_writes +gated_clocks"]
 
 # BANK GATES
-# A third build binds the bank gate checks: every bank register against a
-# shadow copy on its unit's free clock, and every bank clock running while
-# scan_en is high, which +scan_shift raises after the first core reset.
+# A third build binds the bank gate checks and the metal fix's own: every
+# bank register against a shadow copy on its unit's free clock, every bank
+# clock running while scan_en is high, and every gate passing an edge exactly
+# when its enable, scan_en or its hold-open term asks for one.
 [[extra_bench]]
 top = "draytonite_tb"
-files = ["build/eco/metal/source/model/draytonite_model.sv", "build/eco/metal/source/tb/draytonite_stimulus.sv", "build/eco/metal/source/tb/gating_monitor.sv", "build/eco/metal/source/tb/bank_gating_checks.sv", "build/eco/metal/source/tb/bank_gating_bind.sv", "build/eco/metal/source/tb/draytonite_tb.sv"]
-plusargs = ["+test=workload +scan_shift", "+test=random +seed=1 +scan_shift", "+test=random +seed=2 +scan_shift", "+test=core_reset +scan_shift", "+test=ring_reset +scan_shift", "+test=errors +scan_shift", "+test=short +scan_shift", "+test=gating +scan_shift", "+test=ring +scan_shift", "+test=test_mode +scan_shift"]
+files = ["build/eco/metal/source/model/draytonite_model.sv", "build/eco/metal/source/tb/draytonite_stimulus.sv", "build/eco/metal/source/tb/gating_monitor.sv", "build/eco/metal/source/tb/bank_gating_checks.sv", "build/eco/metal/source/tb/bank_gating_bind.sv", "build/eco/metal/source/tb/metal_checks.sv", "build/eco/metal/source/tb/metal_bind.sv", "build/eco/metal/source/tb/draytonite_tb.sv"]
+plusargs = ["+test=workload +scan_shift", "+test=random +seed=1 +scan_shift", "+test=random +seed=2 +scan_shift", "+test=core_reset +scan_shift", "+test=ring_reset +scan_shift", "+test=errors +scan_shift", "+test=short +scan_shift", "+test=gating +scan_shift", "+test=ring +scan_shift", "+test=test_mode +scan_shift", "+test=gate_writes +scan_shift"]
 
 # CROSSINGS
 [[crossing]]
