@@ -21,6 +21,12 @@ OPENROAD_EXE ?= $(PNR_EXE)
 # those that miss, which would add ten times the buffers that the ECO needs.
 ECO_HOLD_ARGS ?= -hold_missed_only
 
+# METAL FIX ECO
+# The layout tool's router mends antenna violations on its own unless told
+# not to, and may add cells for it. The metal ECO mends them with metal
+# bridges alone, so the router's own repair stays off.
+METAL_ROUTE_ARGS ?= -skip_antennas
+
 # SIMULATION
 SIM_RUN = $(SIM_EXE) sim
 SIM_VERILATE = $(SIM_EXE) verilate
