@@ -326,9 +326,9 @@ the finding.
        a 950 um hop of sg13g2_buf_8 reads 0.59 ns of slew at slow, 1,040 um
        0.70 ns.
      - Medium
-     - Every link over 700 um is cut into hops of at most 700 um, each ending
-       on the free large spare nearest its end, and a hop that a spare does
-       not shorten stops the ECO.
+     - Every link over 700 um is cut into hops, each ending on the free
+       large spare within 700 um of its driver that lies nearest the load,
+       and a hop that no spare shortens by 100 um stops the ECO.
      - ``eco/metal.tcl`` log, sign-off's slew check of
        ``signoff/draytonite_metal.toml``
    * - M-2

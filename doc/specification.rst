@@ -803,21 +803,20 @@ block (16 state gates, fetch and add, 18), the loader and the control word
 routed layout:
 
 - gates are grouped by place, at most eight a group and no gate farther
-  than 400 um from its group's centre, and each group gets the free large
+  than 600 um from its group's centre, and each group gets the free large
   spare buffer nearest its centre as its leaf driver,
 - while more than eight leaf drivers are left, they are grouped again in
   the same way without the radius,
 - the rest hang on a root, a large buffer of the MUX2's own cluster, so
   that the MUX2 (sg13g2_mux2_1, about 2.8 kohm, 0.45 ns at about 300 um)
   drives one short net,
-- a link longer than 700 um is cut into hops of at most 700 um, each
-  ending on the free large buffer nearest its end.
+- a link longer than 700 um is cut into hops, each ending on the free
+  large buffer within 700 um of its driver that lies nearest the load.
 
-No gate hangs on the root or on the MUX2. With release 1.1's places this
-gives five or six leaves and a star from the root with two or three
-repeaters on the links to the loader and the feature gates, about ten
-buffers and four to five stages from the MUX2 to the farthest gate, the
-feature memory 0 read gate about 2,350 um away.
+No gate hangs on the root or on the MUX2. On the layout of run 020 this
+gives seven leaves and a star from the root with six repeaters, 14 large
+buffers and up to five stages from the MUX2 to the farthest gate, the
+feature port's gate about 1,970 um from the root.
 
 Timing at slow: the source register is clocked at up to 2.365 ns and its
 term reaches the farthest gate after about 0.45 ns clock-to-output, 0.47
@@ -848,9 +847,8 @@ repair off and mends each violation with metal bridges to a higher layer
 The revision change swaps the drivers of the two revision nets: the tie
 high of bit 0 drives bit 1 and the tie low of bit 1 drives bit 0.
 
-With release 1.1's figures the fix takes about 17 spare cells: three
-MUX2, an inverter, a NAND2, two free tie-high cells and about ten large
-buffers.
+On the layout of run 020 the fix takes 20 spare cells: two MUX2, an
+inverter, a NAND2, two free tie-high cells and 14 large buffers.
 
 Every step is a script on the routed production database,
 ``eco/metal.tcl``: it unsets ``dont_touch`` on the cells and nets that it

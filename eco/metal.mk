@@ -47,7 +47,7 @@ $(METAL_RESULTS)/draytonite.def: $(METAL_START_ODB) $(ECO_VARS) eco/metal.tcl $(
   $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/global_route.tcl $(SYNTH_DIR)/registers.tsv | flow-tool
 	mkdir -p $(METAL_RESULTS)
 	METAL_START_ODB=$(METAL_START_ODB) METAL_VARS=$(ECO_VARS) METAL_SDC=$(METAL_SDC) METAL_RESULTS=$(METAL_RESULTS) \
-	  METAL_REGISTERS=$(SYNTH_DIR)/registers.tsv \
+	  METAL_REGISTERS=$(SYNTH_DIR)/registers.tsv METAL_ROUTE_ARGS="$(METAL_ROUTE_ARGS)" \
 	  $(PNR_EXE) -exit -no_init eco/metal.tcl > $(METAL_RESULTS)/metal.log 2>&1 \
 	  || { tail -20 $(METAL_RESULTS)/metal.log; exit 1; }
 	grep '^metal:' $(METAL_RESULTS)/metal.log

@@ -408,8 +408,9 @@ lappend ::touched [$net0 getName] [$net1 getName]
 
 # ROUTING
 # Every net whose pins changed loses its wires, and the router lays them
-# again. Its own antenna repair would add diodes, which a metal change may
-# not, so violations are mended with bridges to higher layers.
+# again. A diode is a cell, which a metal change may not add, so antenna
+# violations are mended with bridges to higher layers, and the router's own
+# repair is kept off by its arguments.
 set touched [lsort -unique $::touched]
 set destroyed 0
 foreach name $touched {
@@ -427,10 +428,10 @@ puts "metal: [llength $touched] nets changed, wires taken off $destroyed"
 source $flow_dir/fastroute.tcl
 source $flow_dir/global_route.tcl
 global_route -end_incremental
-detailed_route -output_drc $results/route_drc.rpt -skip_antennas -verbose 1
+detailed_route -output_drc $results/route_drc.rpt -verbose 1 {*}$::env(METAL_ROUTE_ARGS)
 for {set try 1} {$try <= 3 && [check_antennas] > 0} {incr try} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $results/route_drc.rpt -skip_antennas -verbose 1
+  detailed_route -output_drc $results/route_drc.rpt -verbose 1 {*}$::env(METAL_ROUTE_ARGS)
 }
 check_antennas -report_file $results/antennas.rpt
 
