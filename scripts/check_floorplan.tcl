@@ -388,10 +388,18 @@ foreach entry $channels {
 }
 
 # SCAN
+# Spare flops stay out of the chains, with their scan pins tied.
 set scan_flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^sg13g2_sdf} $master_name]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[regexp {^sg13g2_df} $master_name]} {
     incr plain_flops
     if {$plain_flops <= 10} {
@@ -412,7 +420,7 @@ if {$plain_flops > 10} {
 if {$scan_flops == 0} {
   fault "no scan flops"
 }
-puts "scan flops $scan_flops"
+puts "scan flops $scan_flops, spare flops $spare_flops"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] to scan_out[i] through SCD pins, with
@@ -563,6 +571,11 @@ if {[llength $lengths] == $chain_count} {
   set longest [tcl::mathfunc::max {*}$lengths]
   if {$longest - $shortest > 1} {
     fault "scan chains hold $shortest to $longest flops, more than one apart"
+  }
+}
+foreach name [dict keys $chained] {
+  if {[string match spare_* $name]} {
+    fault "spare flop $name stands in scan chain [dict get $chained $name]"
   }
 }
 if {[dict size $chained] != $scan_flops} {

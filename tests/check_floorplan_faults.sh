@@ -28,8 +28,14 @@ awk '
 awk '$1 == "-" && $2 == "scan_in[3]" && $3 == "(" { gsub(/\( [^ ]+ A \) /, "") } { print }' \
   "$good" > "$work/broken.def"
 
+# SPARE FLOP IN A CHAIN
+# The flop that ends chain 2 renamed as a spare, everywhere in the layout.
+awk '$1 == "-" && $2 == "u_results.done$_DFF_PP0_" { $2 = "spare_east_1_flop9" }
+  { gsub(/\( u_results\.done\$_DFF_PP0_ /, "( spare_east_1_flop9 ") } { print }' \
+  "$good" > "$work/spare.def"
+
 status=0
-for case in flipped moved broken; do
+for case in flipped moved broken spare; do
   if cmp -s "$good" "$work/$case.def"; then
     echo "faults: the $case case changed nothing in $good"
     status=1
@@ -39,6 +45,7 @@ for case in flipped moved broken; do
     flipped) expected='model macro g_lane.*\[0.* is MX, not R0' ;;
     moved) expected='pin feat_valid .* lies along the keep-out' ;;
     broken) expected='scan chain 3 breaks off after 0 flops' ;;
+    spare) expected='spare flop spare_east_1_flop9 stands in scan chain' ;;
   esac
   if CHECK_DEF="$work/$case.def" CHECK_VARS="$vars" "$tool" -exit -no_init "$check" > "$work/$case.log" 2>&1; then
     echo "faults: the check passed the $case layout"
