@@ -103,8 +103,11 @@ def main():
     status, output = run("spare_cells.py", truncated(END_DEF, work / "truncated.def"))
     faults.expect("truncated layout", status, output, False, r"^SPARE CELLS FAIL$")
     if args.real_def:
-        status, output = run("spare_cells.py", args.real_def)
-        faults.expect("routed layout without spares", status, output, False, r"^spare-cells: .* has no spare cells$")
+        stripped = work / "real_no_spares.def"
+        stripped.write_text(Path(args.real_def).read_text().replace("spare_", "extra_"))
+        status, output = run("spare_cells.py", stripped)
+        faults.expect("routed layout with its spares renamed", status, output, False,
+                      r"^spare-cells: .* has no spare cells$")
 
     # NET CHANGES
     status, output = run("net_changes.py", START_DEF, END_DEF, "--metal-only")

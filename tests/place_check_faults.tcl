@@ -67,7 +67,11 @@ switch $case {
     set expected {is not on a supply net}
   }
   revision {
-    [[$block findInst u_ring.u_revision.u_bit0] findITerm L_HI] disconnect
+    set tie [$block findInst u_ring.u_revision.u_bit0]
+    set pin [$tie findITerm L_HI]
+    $tie setDoNotTouch 0
+    [$pin getNet] setDoNotTouch 0
+    $pin disconnect
     set expected {u_ring.u_revision.u_bit0 drives nothing}
   }
 }
