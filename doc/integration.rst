@@ -1,13 +1,16 @@
 Integration notes
 =================
 
-Draytonite-ASR is delivered as one hard block, ``draytonite``, in two
+Draytonite-ASR is delivered as one hard block, ``draytonite``, in three
 revisions. Engineering samples use the base revision, and the production
 stepping uses the production revision, which is an ECO on the routed base
-with tighter hold and slew guidance. Both revisions have the same outline,
-pins, macros, power grid and clock tree, so the chip's floorplan takes either
-one. Each revision has its own timing views, and the chip must time each
-stepping with its own.
+with tighter hold and slew guidance. The metal fix revision is a later
+stepping made on metal alone from the production revision: with
+``CTRL.GATE`` = 0 it also holds the register-bank clock gates open, and its
+``ID`` reads revision 2 (``doc/interface.rst``). All three have the same
+outline, pins, macros, power grid and clock tree, so the chip's floorplan
+takes any of them. Each revision has its own timing views, and the chip must
+time each stepping with its own.
 
 Release 1.1 keeps release 1.0's outline, keep-out, pins and pin order,
 macro placement, rows, tracks and power grid, so a chip floorplan made for
@@ -21,9 +24,16 @@ register banks and a clock tree with fewer levels, which lower the workload
 power (under Power) and the clock insertion delay (under Clocks and resets),
 and so the timing views.
 
+Release 1.2 keeps the same floorplan again: its base has the same DIEAREA,
+PINS, BLOCKAGES, ROW and TRACKS lines, macro places and 44,883 lines of
+supply wiring as release 1.1's (run 020). Inside the block it adds 42
+clusters of spare cells for later metal fixes (630 cells, 1.31% of the cell
+area), which use no pin and no supply of their own, and its clock tree
+arrives earlier (under Clocks and resets).
+
 ``make handoff`` writes the views of each revision into a folder of its own,
-``build/handoff/base`` and ``build/handoff/production``, and reads every view
-back (run record ``runs/011-handoff-views.rst``). The figures in this note
+``build/handoff/base``, ``build/handoff/production`` and
+``build/handoff/metal``, and reads every view back (run record ``runs/011-handoff-views.rst``). The figures in this note
 come from those views unless another run or make target is named.
 
 Hand-off views
@@ -169,18 +179,23 @@ SRAM clock pins are left out, and the ring registers, which also see
 =========  ==========  =========  ===============================  ===============================
 Clock      Revision    Registers  Slow (mean, range)               Fast (mean, range)
 =========  ==========  =========  ===============================  ===============================
-core_clk   base        5,505      2.125 ns, 1.871 to 2.365 ns      0.906 ns, 0.822 to 0.986 ns
-core_clk   production  5,505      2.125 ns, 1.870 to 2.365 ns      0.906 ns, 0.821 to 0.986 ns
-ring_clk   base        124        1.047 ns, 0.847 to 1.094 ns      0.444 ns, 0.368 to 0.466 ns
-ring_clk   production  124        1.047 ns, 0.847 to 1.094 ns      0.444 ns, 0.368 to 0.466 ns
+core_clk   base        5,505      1.953 ns, 1.761 to 2.066 ns      0.840 ns, 0.750 to 0.893 ns
+core_clk   production  5,505      1.952 ns, 1.761 to 2.068 ns      0.840 ns, 0.750 to 0.894 ns
+core_clk   metal fix   5,505      1.953 ns, 1.761 to 2.066 ns      0.841 ns, 0.750 to 0.893 ns
+ring_clk   base        124        0.996 ns, 0.846 to 1.050 ns      0.427 ns, 0.364 to 0.453 ns
+ring_clk   production  124        0.999 ns, 0.849 to 1.053 ns      0.428 ns, 0.365 to 0.454 ns
+ring_clk   metal fix   124        0.998 ns, 0.849 to 1.053 ns      0.428 ns, 0.365 to 0.454 ns
 =========  ==========  =========  ===============================  ===============================
 
 Release 1.0's table gave 5,519 ``core_clk`` registers, because its filter
-counted the 14 SRAM clock pins among them; release 1.1 has 5,505 and
-``core_clk`` arrives 0.27 ns earlier on average at slow, over a wider range
-(0.49 ns against 0.35 ns). The ECO
-changed no clock cell or clock wire; the production revision's earliest
-arrivals differ by 1 ps through the coupling of rerouted nets.
+counted the 14 SRAM clock pins among them. Release 1.1 had 5,505, with
+``core_clk`` at 2.125 ns on average at slow (1.871 to 2.365 ns) and 0.906 ns
+at fast. In release 1.2 ``core_clk`` arrives 0.17 ns earlier on average at
+slow, over a narrower range (0.31 ns against 0.49 ns), so a chip balanced to
+release 1.1's views must take the new ones. The 42 spare flops have their
+clock tied off and count nowhere. Neither ECO changed a clock cell or clock
+wire; the arrivals differ by a few picoseconds through the coupling of
+rerouted nets.
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both resets are asserted
 asynchronously and released inside the block.
@@ -218,32 +233,55 @@ Revisions
 ---------
 
 The production revision adopts the foundry's revised hold and slew guidance
-for extended-temperature parts. The ECO added buffers and resized cells, and
-left logic, macros, pins, power grid and clock tree as they were. Cell counts
-are from ``make eco-counts`` (``runs/017-rebuild-1-1.rst``), the split of the
-added cells from the cell names of the ECO, and slacks from ``make handoff``.
+for extended-temperature parts. Its ECO added buffers and resized cells, and
+left logic, macros, pins, power grid and clock tree as they were. The metal
+fix rewires spare and tie cells of the production layout on metal alone. Cell
+counts are from ``make eco-counts``, ``make spares`` and ``make
+metal-checks`` (run 020), and slacks from ``make handoff``.
 
-=====================================  ==============  ==============
-Item                                   Base            Production
-=====================================  ==============  ==============
-Hold uncertainty                       40 ps           60 ps
-Transition limit on data nets          1.2 ns          0.7 ns
-Transition limit on clock nets         0.5 ns          0.5 ns
-Standard cells                         41,622          41,668
-Cells added (slew, hold buffers)       -               46 (39, 7)
-Cells resized                          -               16
-Cells moved                            -               2
-Cells added or moved                   -               48 (0.12%)
-Hold-buffer share of cell area         1.33%           1.34%
-Setup slack, func, slow                +1.030 ns       +1.030 ns
-Hold slack, func, slow                 +0.003 ns       +0.098 ns
-Hold slack, func, fast                 +0.020 ns       +0.064 ns
-Hold slack, shift, fast                +0.020 ns       +0.061 ns
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Item                                   Base            Production      Metal fix
+=====================================  ==============  ==============  ==============
+Hold uncertainty                       40 ps           60 ps           60 ps
+Transition limit on data nets          1.2 ns          0.7 ns          0.7 ns
+Transition limit on clock nets         0.5 ns          0.5 ns          0.5 ns
+Standard cells, spares included        42,338          42,371          42,371
+Cells added, resized, moved            -               33, 17, 4       0, 0, 0
+Cells added or moved                   -               37 (0.09%)      0
+Spare cells used of 630                -               0               20
+Nets added, rewired                    -               -               20, 52
+Hold-buffer share of cell area         0.99%           1.00%           1.00%
+Setup slack, func, slow                +1.182 ns       +1.182 ns       +1.182 ns
+Hold slack, func, slow                 +0.185 ns       +0.178 ns       +0.171 ns
+Hold slack, func, fast                 +0.071 ns       +0.061 ns       +0.061 ns
+Hold slack, shift, fast                +0.071 ns       +0.060 ns       +0.061 ns
+=====================================  ==============  ==============  ==============
 
-The chip must time the production stepping with the production SDC, whose
-hold uncertainty and data transition limit apply to the chip's nets into the
-block as well.
+The chip must time the production and metal fix steppings with the
+production SDC, whose hold uncertainty and data transition limit apply to
+the chip's nets into the block as well.
+
+Mask sets
+.........
+
+The production revision shares no complete mask set with the base, since
+its ECO added and moved cells: Activ, GatPoly and Cont differ, and so does
+every metal. The metal fix shares every mask below Metal1, Cont, TopVia1,
+TopMetal1 and the macros with the production revision, and in this fix
+Metal1 as well: against the production GDS only Metal2 to Metal5 and Via1 to
+Via4 differ (``make metal-checks``, run 020). A metal fix stepping of
+production parts therefore needs new masks for those eight layers alone.
+
+Spare cells
+...........
+
+The block keeps 42 clusters of 15 spare cells (inverter, buffers of two
+strengths, NAND2, NOR2, and-or, or-and-invert, MUX2, a scan flop with reset
+and tie cells) in every region, so that a later fix can be made on metal:
+no standard cell lies more than 300 um (x plus y) from a cluster. Their
+inputs are tied low, their outputs are open and the flops are held in reset
+outside the scan chains. The metal fix uses 20 of them. ``make spares``
+lists them by kind and region in each layout.
 
 Scan shift
 ----------
@@ -252,4 +290,7 @@ In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ring domain runs on
 ``core_clk`` at 25 MHz, ``ring_clk`` must be held low, and the resets go
 straight to the registers. The eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, 703 or 704 flops each, and two lockup latches join the ring
-branch to the core tree.
+branch to the core tree. The chains are the same in all three revisions.
+In capture the metal fix's bank gates also follow the hold-open term, which
+comes from scan-loaded registers, so its capture patterns must be generated
+for it and not taken over from the production revision.

@@ -206,3 +206,21 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 684,257
+   * - `019 <019-extra-drc-1-1.rst>`_ (extra DRC rules, release 1.1)
+     - ``0db33fe``
+     - DRC with the extra rules, both revisions
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - `020 <020-spare-cells-and-metal-fix.rst>`_ (spare cells, metal fix)
+     - ``09fa873``
+     - Sign-off checks one by one, three revisions
+     - +1.159
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 695,804
