@@ -882,7 +882,7 @@ production figures (60 ps hold uncertainty, 0.7 ns on data nets). Its
 sources: ``eco/metal_rtl.patch`` and ``eco/metal_bench.patch``, which make
 applies to a copy. The bench patch changes only the expected revision and
 adds one run (``test=gate_writes``, which writes ``CTRL.GATE`` while words
-score and while ``scan_en`` is high), and the checks of
+score), and the checks of
 ``tb/metal_checks.sv`` are bound into the gates as the bank checks are. The project's own checks of this revision are equivalence of
 its routed netlist to the patched RTL, the four-state reset and scan
 shift checks, the spare cells used and left by kind and region, the nets

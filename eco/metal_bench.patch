@@ -38,14 +38,14 @@
      ring_write(ADDR_CTRL, 16'h0000);
      ring_write(ADDR_THRESHOLD, 16'h0123);
      expect_register(ADDR_CTRL, 16'h0000, "CTRL in test mode");
-@@ -1522,6 +1522,48 @@
+@@ -1522,6 +1522,34 @@
      end_test(1000);
    endtask
  
 +  // TEST GATE WRITES
 +  // CTRL.GATE is written while words score: held at 0 across a word boundary, then 0 and 1
-+  // back to back, which the core may or may not see. Between the two, scan_en is raised
-+  // across a write of each value while the engine is idle.
++  // back to back, which the core may or may not see. scan_en stays low, since on the
++  // netlists it also shifts the chains.
 +  task automatic run_gate_writes();
 +    vocabulary words;
 +    int taken;
@@ -65,20 +65,6 @@
 +      ring_write(ADDR_CTRL, 16'h0001);
 +      wait_idle(20_000, $sformatf("gate writes round %0d", round));
 +      ring_cycles(SETTLE_RING_CYCLES);
-+
-+      if (round == 0) begin
-+        @(negedge core_clk);
-+        #1.0;
-+        scan_en = 1'b1;
-+        ring_write(ADDR_CTRL, 16'h0000);
-+        ring_cycles(COPY_RING_CYCLES + 4);
-+        ring_write(ADDR_CTRL, 16'h0001);
-+        ring_cycles(COPY_RING_CYCLES + 4);
-+        @(negedge core_clk);
-+        #1.0;
-+        scan_en = 1'b0;
-+        ring_cycles(SETTLE_RING_CYCLES);
-+      end
 +    end
 +    expect_register(ADDR_CTRL, 16'h0001, "CTRL after the gate writes");
 +    end_test(1000);
@@ -87,7 +73,7 @@
    // RUN
    initial begin
      #1;
-@@ -1536,6 +1578,7 @@
+@@ -1536,6 +1564,7 @@
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "test_mode": run_test_mode();
