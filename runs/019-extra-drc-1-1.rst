@@ -20,24 +20,35 @@ release 1.2 plan, short layout runs at 4 threads and sign-off runs of
 single checks ran beside them. From 04:06 the whole sign-off runs of
 release 1.2's layouts ran beside them, one at a time at 6 threads.
 
-Progress
---------
+Result
+------
 
-The main decks and the extra decks 1, 2, 3 and 5 had ended in both runs by
-03:53 UTC with no marker. The extra decks 0 (194 rules) and 4 (LU.c and
-LU.c1, latch-up) were still running when this record was first written;
-their result is added below when they end.
+Both runs passed, with no marker from any deck::
 
-=======================  ==========================  ========  ========
-Deck                     Rules                       Base      Production
-=======================  ==========================  ========  ========
-Front end, back end,     main rules                  0         0
-wells
-Extra 1, 2, 3            LU.a, LU.d, LU.d1           0         0
-Extra 5                  93 rules                    0         0
-Extra 0                  194 rules                   running   running
-Extra 4                  LU.c, LU.c1                 running   running
-=======================  ==========================  ========  ========
+    PASS  drc          3 of 3 items passed, 11309 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  drc          3 of 3 items passed, 11462 s
+
+The base run took 3 hours 8 minutes and the production run 3 hours 11
+minutes, ending at 06:05 and 06:08 UTC. The decks kept release 1.0's times
+(run 009), so the runs beside them did not slow them measurably:
+
+=========================  ======================  =======  ==============  ============
+Deck                       Rules                   Markers  Ended           Time
+=========================  ======================  =======  ==============  ============
+Extra 1, 2, 3              LU.a, LU.d, LU.d1       0        03:21 to 03:38  19 to 36 min
+Extra 5                    93 rules                0        03:31 to 03:32  9 min
+Wells, front and back end  main rules              0        03:42 to 03:53  11 to 12 min
+Extra 0                    194 rules               0        05:14 to 05:15  2 h 12 min
+Extra 4                    LU.c, LU.c1 (latch-up)  0        06:05 to 06:08  3 h 03 min
+=========================  ======================  =======  ==============  ============
+
+The times of the extra decks count from 03:02, when the check had written
+the GDS it checks; each ran flat on one core. Release 1.1's GDS files are
+therefore clean under the kit's extra rules as well. Unchecked, as in run
+009: the density rules, which need fill that the block leaves to the chip,
+and the inside of the two SRAM macros, which the kit delivers.
 
 Logic by region
 ---------------
