@@ -64,8 +64,9 @@ Note these limits of the views:
 - The kit has one set of extraction rules, so both SPEF files hold the same
   nominal extraction. Sign-off times slow at maximum RC and fast at minimum
   RC, so hold at fast on the views (under Revisions below) differs from
-  sign-off's, which was +0.061 ns on the base and +0.041 ns on the
-  production revision (``runs/017-rebuild-1-1.rst``). The sign-off figures
+  sign-off's, which was +0.058 ns on the base, +0.042 ns on the production
+  and +0.038 ns on the metal fix revision (``runs/021-release-1-2-clean.rst``).
+  The sign-off figures
   are the block's hold margins.
 - The timing models cover the functional mode only. The chip times scan
   shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
@@ -142,8 +143,9 @@ y = 100 + 100k um. The block is fed where a TopMetal2 strap crosses a
 TopMetal1 strap of its own net, which gives 408 points on VDD and 392 on VSS
 (``make power-sources``, written to ``signoff/draytonite.power.toml``).
 Sign-off computes the static drop from these points. The block may use 2.5%
-of the supply on each rail. Both revisions of release 1.1 drop 0.069% on the
-worst rail (``runs/017-rebuild-1-1.rst``), against 0.072% in release 1.0. The
+of the supply on each rail. The three revisions of release 1.2 drop 0.069% on
+the worst rail (``runs/021-release-1-2-clean.rst``), as release 1.1 did,
+against 0.072% in release 1.0. The
 chip's grid above TopMetal1 takes its own share on top. A chip with another
 TopMetal2 pitch must rerun the drop analysis with its own points.
 
@@ -152,18 +154,21 @@ The chip's power budget takes the block's power on the sign-off workload
 net of the final netlist from a run without cell delays, so glitch power is
 left out), as sign-off's power check gives it:
 
-=============  ===========  ==========  ==========
-Class          Release 1.0  Base        Production
-=============  ===========  ==========  ==========
-Flops          29.16 mW     18.68 mW    18.68 mW
-Macros         13.98 mW     13.98 mW    13.98 mW
-Clock tree     8.84 mW      5.26 mW     5.26 mW
-Other logic    7.32 mW      7.57 mW     7.57 mW
-Total          59.30 mW     45.49 mW    45.49 mW
-=============  ===========  ==========  ==========
+=============  ===========  ===========  ===========
+Class          Release 1.0  Release 1.1  Release 1.2
+=============  ===========  ===========  ===========
+Flops          29.16 mW     18.68 mW     18.61 mW
+Macros         13.98 mW     13.98 mW     13.98 mW
+Clock tree     8.84 mW      5.26 mW      5.63 mW
+Other logic    7.32 mW      7.57 mW      7.57 mW
+Total          59.30 mW     45.49 mW     45.79 mW
+=============  ===========  ===========  ===========
 
-The split is ``make power-breakdown`` on each revision's report; the limit
-is 47.5 mW in each revision. Leakage is 0.01 mW of it at the typical corner.
+The split is ``make power-breakdown`` on the base's report. In release 1.2
+the production revision also reads 45.79 mW and the metal fix 45.79 mW
+(run 021), since with ``CTRL.GATE`` = 1, as the workload has it, the metal
+fix gates as the production revision does. The limit is 47.5 mW in each
+revision. Leakage is 0.01 mW of it at the typical corner.
 A workload that keeps the engine busier than the bench's raises the flop and
 tree shares, since the gated banks then load more often.
 

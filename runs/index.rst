@@ -224,3 +224,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 695,804
+   * - `021 <021-release-1-2-clean.rst>`_ (release 1.2, clean checkout)
+     - ``d656567``
+     - Sign-off, three revisions
+     - +1.159
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 695,804
