@@ -149,5 +149,6 @@ production DEF. Its bench check ran the patched main bench and both extra
 benches, with the new run ``test=gate_writes``, on the patched RTL (15 of
 15 items).
 
-Not yet run on these layouts: whole sign-off runs of the three revisions,
-power, drop, DRC and LVS, the gate-level bench, mutants and coverage.
+These runs left out the whole sign-off runs of the three revisions, power,
+drop, DRC and LVS, the gate-level bench, mutants and coverage. Run 021 made
+them on the same layouts, bit for bit, from a clean checkout.
