@@ -233,3 +233,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 695,804
+   * - `022 <022-release-1-2.rst>`_ (release 1.2)
+     - ``694e031``
+     - Release sign-off and extra DRC, three revisions
+     - +1.159
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 695,804
