@@ -34,9 +34,18 @@ METAL_EQUIV_DIR := $(METAL_DIR)/equiv
 METAL_RESULTS := $(METAL_DIR)/layout
 METAL_NETLIST := $(METAL_RESULTS)/draytonite.v
 OUTLINE_MARGIN ?= 10
-# The die stays that of the RTL freeze of release 1.0, so that the chip's
-# floorplan takes later releases unchanged.
+# The 6-lane die stays that of the RTL freeze of release 1.0, so that the
+# chip's floorplan takes later releases unchanged. The 8-lane derivative takes
+# the outline that its own synthesis gives (specification, chapter "8-lane
+# derivative").
+ifeq ($(LANES),6)
 OUTLINE_DIE ?= 2188.32 1459.08
+endif
+# The 8-lane derivative is built to the production figures from its first
+# layout, so its flow reads the production constraints.
+ifeq ($(LANES),8)
+FLOW_SDC ?= $(CURDIR)/eco/production.sdc
+endif
 
 .PHONY: all lint synth outline equiv equiv-layout
 all: synth
@@ -45,6 +54,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include derivative/derivative.mk
 -include scripts/checks.mk
 -include scripts/metal_checks.mk
 -include tb/bench.mk

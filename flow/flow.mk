@@ -37,9 +37,11 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
+# An SDC that sources a neighbour by its own path (the production constraints)
+# is read in place instead.
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+	if grep -q 'info script' $<; then echo "source $(abspath $<)" > $@; else cp $< $@; fi
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 # A new outline redoes the floorplan and all after it.

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each revision gets a folder of its own under HANDOFF_ROOT, for the chip's integration.
 HANDOFF_ROOT ?= $(PROJECT_DIR)/build/handoff
-HANDOFF_REVISIONS ?= base production metal
+HANDOFF_REVISIONS ?= base production metal draytonite8
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = draytonite.gds draytonite.odb draytonite.lef draytonite.v \
@@ -24,6 +24,14 @@ HANDOFF_metal_ODB = $(METAL_RESULTS)/draytonite.odb
 HANDOFF_metal_DEPS = $(METAL_RESULTS)/draytonite.def
 HANDOFF_metal_GDS = $(METAL_RESULTS)/draytonite.gds
 HANDOFF_metal_SDC = $(ECO_SDC)
+# The 8-lane derivative, built by the same flow in its own results folder
+DERIVATIVE_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/draytonite/lanes8
+HANDOFF_draytonite8_ODB = $(DERIVATIVE_RESULTS)/6_final.odb
+HANDOFF_draytonite8_DEPS = $(DERIVATIVE_RESULTS)/6_final.odb
+HANDOFF_draytonite8_GDS = $(DERIVATIVE_RESULTS)/6_final.gds
+HANDOFF_draytonite8_SDC = $(PROJECT_DIR)/eco/production.sdc
+HANDOFF_draytonite8_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8/vars.tcl
+handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
 
@@ -52,9 +60,9 @@ $(HANDOFF_ROOT)/$(1)/draytonite.lef $(HANDOFF_ROOT)/$(1)/draytonite.v &: $(HANDO
 	  || { tail $$(@D)/abstract.log; exit 1; }
 
 $(HANDOFF_ROOT)/$(1)/draytonite_%.lib $(HANDOFF_ROOT)/$(1)/draytonite_%.spef: $(HANDOFF_$(1)_DEPS) $(HANDOFF_$(1)_SDC) \
-  $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/handoff_model.tcl | flow-tool
+  $(call handoff_vars,$(1)) $(FLOW_DIR)/handoff_model.tcl | flow-tool
 	mkdir -p $$(@D)
-	HANDOFF_CORNER=$$* HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_ODB=$(HANDOFF_$(1)_ODB) HANDOFF_SDC=$(HANDOFF_$(1)_SDC) \
+	HANDOFF_CORNER=$$* HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_ODB=$(HANDOFF_$(1)_ODB) HANDOFF_SDC=$(HANDOFF_$(1)_SDC) \
 	  HANDOFF_SPEF=$$(@D)/draytonite_$$*.spef HANDOFF_LIB=$$(@D)/draytonite_$$*.lib \
 	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_model.tcl > $$(@D)/model_$$*.log 2>&1 \
 	  || { tail $$(@D)/model_$$*.log; exit 1; }
@@ -65,8 +73,8 @@ endef
 # handoff_timing_rules: revision, mode, corner, SDC to write or empty
 define handoff_timing_rules
 $(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).rpt $(4) &: $(HANDOFF_ROOT)/$(1)/draytonite_$(3).spef $(HANDOFF_$(1)_SDC) \
-  $(FLOW_OBJECTS)/vars.tcl $(FLOW_DIR)/handoff_timing.tcl | flow-tool
-	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_ODB=$(HANDOFF_$(1)_ODB) \
+  $(call handoff_vars,$(1)) $(FLOW_DIR)/handoff_timing.tcl | flow-tool
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_ODB=$(HANDOFF_$(1)_ODB) \
 	  HANDOFF_SDC=$(HANDOFF_$(1)_SDC) HANDOFF_SPEF=$$< HANDOFF_REPORT=$(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).rpt \
 	  HANDOFF_SDC_OUT=$(4) \
 	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_timing.tcl > $(HANDOFF_ROOT)/$(1)/timing_$(2)_$(3).log 2>&1 \
@@ -86,24 +94,24 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(foreac
 # mode's clocks. A missing or empty view fails first.
 HANDOFF_CHECK_EXE ?= openroad
 
-define check_handoff
-	for revision in $(HANDOFF_REVISIONS); do \
-	  directory=$(HANDOFF_ROOT)/$$revision; \
-	  echo "=== handoff $$revision"; \
-	  for view in $(HANDOFF_VIEWS); do \
-	    test -s $$directory/$$view || { echo "FAIL  $$directory/$$view is missing or empty"; exit 1; }; \
-	  done; \
-	  python3 $(PROJECT_DIR)/scripts/check_gds.py $$directory/draytonite.gds draytonite || exit 1; \
-	  HANDOFF_ODB=$$directory/draytonite.odb HANDOFF_NETLIST=$$directory/draytonite.v \
-	    $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
-	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_DIR=$$directory HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_MODE=$$mode \
-	      $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_sdc.tcl || exit 1; \
-	  done; \
-	  HANDOFF_DIR=$$directory HANDOFF_VARS=$(FLOW_OBJECTS)/vars.tcl HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	    $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff.tcl || exit 1; \
-	done
+define check_handoff_revision
+	directory=$(HANDOFF_ROOT)/$(1); \
+	echo "=== handoff $(1)"; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $$directory/$$view || { echo "FAIL  $$directory/$$view is missing or empty"; exit 1; }; \
+	done; \
+	python3 $(PROJECT_DIR)/scripts/check_gds.py $$directory/draytonite.gds draytonite || exit 1; \
+	HANDOFF_ODB=$$directory/draytonite.odb HANDOFF_NETLIST=$$directory/draytonite.v \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$$directory HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_MODE=$$mode \
+	    $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_sdc.tcl || exit 1; \
+	done; \
+	HANDOFF_DIR=$$directory HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff.tcl || exit 1;
 endef
+
+check_handoff = $(foreach revision,$(HANDOFF_REVISIONS),$(call check_handoff_revision,$(revision)))
 
 # READ-BACK FAULTS
 # A copy of the base folder without its LEF, and one whose slow SPEF ends after half its nets,

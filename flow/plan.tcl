@@ -177,3 +177,13 @@ if {$::plan(pairs_bottom) < $stack_bottom - $::plan(grid)} {
 if {$::plan(east_column_x0) + $::plan(halo) > [lindex $::plan(keepout) 0]} {
   error "plan: the east model macros reach the keep-out"
 }
+
+# SPARE CLUSTERS
+# By the specification's rule of one cluster per 20,000 um2 of placed cells
+# and one per 500 um of a region's length. The east column gets one more in
+# its strip beside the keep-out. The areas are those of the routed layouts.
+if {$lanes == 6} {
+  set ::plan(spares) {west 3 spine 3 east 8 pairs {6 6} lower {4 7}}
+} else {
+  set ::plan(spares) {west 4 spine 4 east 15 pairs {6 6 5 6}}
+}

@@ -85,6 +85,7 @@ proc first_stage {name} {
 # the sequence as one run, next to the core flop nearest their middle, so
 # that the chains change clock branch as seldom as possible.
 set flops {core {} ring {}}
+set ::scan_branch {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
     continue
@@ -98,7 +99,9 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set stripe [expr {int(floor($y / $::scan(stripe)))}]
   set key [expr {$stripe % 2 ? -$x : $x}]
-  dict lappend flops [clock_branch $clock] [list $stripe $key $inst $x $y]
+  set branch [clock_branch $clock]
+  dict set ::scan_branch [$inst getName] $branch
+  dict lappend flops $branch [list $stripe $key $inst $x $y]
 }
 proc serpentine {entries} {
   return [lsort -integer -index 0 [lsort -real -index 1 $entries]]
@@ -153,12 +156,15 @@ foreach branch {core ring} {
 # CHAINS
 # Consecutive runs of the order, balanced within one flop. Each chain must
 # end on a flop that has a reset and is not a synchronizer's first stage, or
-# scan_out is unknown after reset in functional mode. Where the last flop is
+# scan_out is unknown after reset in functional mode. It must also be a flop
+# of the core tree, because scan_out is timed on core_clk and a ring flop
+# there would be an unlisted crossing in functional mode. Where the last flop is
 # not such a flop, the one that stands nearest to it moves to the end. It may
 # come from another chain where that keeps the balance, and the flops left
 # behind keep their order.
 proc may_end {inst} {
-  return [expr {[has_reset $inst] && ![first_stage [$inst getName]]}]
+  set name [$inst getName]
+  return [expr {[has_reset $inst] && ![first_stage $name] && [dict get $::scan_branch $name] eq "core"}]
 }
 
 proc distance {first second} {

@@ -1,5 +1,6 @@
 # PATHS
-CHECKS_DIR := $(BUILD)/checks
+# The 8-lane derivative's checks write to a folder of their own.
+CHECKS_DIR := $(BUILD)/checks$(if $(filter-out 6,$(LANES)),/lanes$(LANES))
 
 CHECK_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 CHECK_LEF_ARGS = $(addprefix --lef ,$(CHECK_LEFS))

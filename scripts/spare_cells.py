@@ -7,7 +7,9 @@ import sys
 from def_cells import CheckError, master_of, read_components, read_lef
 from def_nets import PORT, read_nets, read_pin_directions
 
-REGIONS = ("west", "spine", "east", "lower_w", "lower_e", "pair_w", "pair_e", "band_w", "band_e")
+# Regions of the 6-lane floorplan, then the pair channels of the 8-lane derivative
+REGIONS = ("west", "spine", "east", "lower_w", "lower_e", "pair_w", "pair_e", "band_w", "band_e",
+           "pair0", "pair1", "pair2", "pair3")
 MASTERS = {
     "inv": "sg13g2_inv_2",
     "buf_small": "sg13g2_buf_2",
@@ -133,6 +135,8 @@ def summarise(label, groups, spares):
     print(f"{label:<10}{'cells':>7}{'area_um2':>11}{'used':>6}{'left':>6}")
     for group in groups:
         members = [spare for spare in spares.values() if getattr(spare, label) == group]
+        if label == "region" and not members:
+            continue
         used = sum(spare.used for spare in members)
         area = sum(spare.master.area for spare in members)
         print(f"{group:<10}{len(members):>7}{area:>11.2f}{used:>6}{len(members) - used:>6}")
