@@ -888,6 +888,227 @@ its routed netlist to the patched RTL, the four-state reset and scan
 shift checks, the spare cells used and left by kind and region, the nets
 changed, and the GDS layers that differ from the production GDS.
 
+8-lane derivative
+-----------------
+
+The released block has six lanes and takes 96T + 80 cycles a word, 100.7 ms
+for a thousand words at T = 128. A chip that needs the full rate takes the
+8-lane derivative (``draytonite8``): release 1.2's base RTL with ``LANES`` =
+8, ten SRAM macros, its own outline and floorplan. A 16-state word then takes
+at most 64T + 80 cycles, 8,272 at T = 128, and a thousand words take 67.3 ms.
+The derivative is a new tape-out after the foundry's revised hold and slew
+guidance, so it is built to the production figures (60 ps hold uncertainty,
+0.7 ns on data nets) from its first layout, with ``eco/production.sdc`` as
+its constraints, and has no separate production stepping. The 6-lane block
+keeps its three revisions unchanged.
+
+RTL
+...
+
+The derivative is revision 1 and reads ``ID`` = 16'hD718 (lanes field 8).
+Its RTL is the base RTL of release 1.2. Synthesis passes ``LANES`` = 8, and
+``derivative/rtl.patch`` sets the same default in a copy of the RTL, which
+sign-off and the bench read. No other RTL change is made, and the 6-lane
+netlists stay as they are. A later change needs a reason from a report and
+must leave the 6-lane netlists unchanged.
+
+The metal fix's change (``CTRL.GATE`` = 0 also holds the bank gates open) is
+not in the derivative. Its spare cells leave room to add it later by the same
+metal-only method as in the 6-lane block, with 38 bank gates instead of 37
+(one more loader pair mouth).
+
+Outline
+.......
+
+``scripts/outline.py`` sizes the derivative from its own synthesis at 50%
+starting utilization, so the die is not that of the 6-lane block. The die
+area goal of the derivative is this outline.
+
+=======================================  ==========================
+Figure                                   Value
+=======================================  ==========================
+Logic cells after synthesis              38,003
+Registers                                6,349
+Standard-cell area after synthesis       625,902 um2
+Standard-cell area after scan-flop       718,335 um2
+substitution
+Macro area (ten macros)                  1,070,338 um2
+Die                                      2,391.84 x 1,595.16 um
+Die area                                 3,815,368 um2
+Core inset                               10.08 um (x), 11.34 um (y)
+Keep-out side                            398.79 um
+Starting utilization                     49.98%
+=======================================  ==========================
+
+Floorplan
+.........
+
+The floorplan follows the data flow of the 6-lane block and
+``flow/plan.tcl`` derives every place from the outline and the macro sizes
+(model memory 702.83 x 136.97 um, feature memory 784.48 x 191.34 um):
+
+- The two feature memories sit along the north edge, pins facing south,
+  with the 70 um gap over the spine (x 872.32 to 942.72 um). The 68 feature
+  pins take 64.32 um of it on Metal4 at two tracks' pitch (x 875.52 to
+  939.84 um), about 1,050 um west of the keep-out.
+- The band below them holds the read registers, the dimension select, the
+  broadcast register and the engine control.
+- The eight model memories form four facing pairs in two tiers, pairs 0 and
+  2 west of the spine and pairs 1 and 3 east of it. Pair p holds the macros
+  of lanes 2p (R0, pins down) and 2p+1 (MX, pins up), and its channel holds
+  those two lanes, each against its macro's pins. The broadcast leaves the
+  band down the spine and enters each channel at its spine end.
+- The loader stands in the west column beside the model stream pins, which
+  lie on the west edge between the two tiers (y 664 to 693 um). It writes
+  each channel through the pipeline register at the channel's mouth. The
+  write buses to pairs 1 and 3 cross the spine in the 20 um between the
+  tiers and along the channels.
+- The Viterbi unit, the sorter and the result port stand in the east column
+  below the keep-out, beside the result pins, and the ring node at its south
+  end, beside the ring pins.
+
+The columns are the west column (120 um), a model memory (702.83 um), the
+spine (170 um), a model memory and the east column (686.29 um, x 1,695.47
+to 2,381.76 um). The keep-out covers x 1,993.05 to 2,391.84 um and y
+1,196.37 to 1,595.16 um.
+
+The vertical stack of the 1,572.48 um core:
+
+================================  ===========  ===========================
+Item                              Height um    y (um)
+================================  ===========  ===========================
+Top margin                        15           1,568.82 to 1,583.82
+Feature memories                  191.34       1,377.48 to 1,568.82
+Margin, band, margin              15, 60, 15   1,287.48 to 1,377.48
+Upper tier: lane 0 and 2 macros   136.97       1,150.51 to 1,287.48
+Upper channel                     325          825.51 to 1,150.51
+Lane 1 and 3 macros               136.97       688.54 to 825.51
+Gap between the tiers (a halo)    20           668.54 to 688.54
+Lower tier: lane 4 and 6 macros   136.97       531.57 to 668.54
+Lower channel                     325          206.57 to 531.57
+Lane 5 and 7 macros               136.97       69.60 to 206.57
+South margin                      58.26        11.34 to 69.60
+================================  ===========  ===========================
+
+The two tiers could share 2 x 339.1 um of channel. We keep the 6-lane
+channel of 325 um, because the lanes are the same and a wider channel only
+lengthens the paths from the macro pins to the channel's middle. The 28 um
+left go to the south margin. A lane is about 60,000 um2 after scan-flop
+substitution, as in the 6-lane block, so a pair needs about 120,000 um2 of
+the 200,307 um2 that a channel leaves clear of the 20 um halos (702.83 x
+285 um), 60% before the tree and repair. The placer spreads part of each
+pair into the spine and the channel's mouths, and the routed layout of run
+023 holds 109,303, 115,653, 90,395 and 108,298 um2 of cells in the channels
+of pairs 0 to 3 (55%, 58%, 45% and 54%).
+
+The farthest broadcast path runs from the band (y about 1,320 um) down the
+spine to the lower channel (y about 370 um) and along it to the far end of
+lanes 4 to 7, about 1,650 um of route. The broadcast register drives each
+bit through a buffer tree, with repeaters about every 400 um, as in the
+6-lane block. It must be met in one cycle at slow, with 5% OCV and 0.25 ns
+of setup uncertainty. An extra register stage is no fix, because the
+architecture fixes the broadcast to one cycle.
+
+Pins
+....
+
+The pins keep the 6-lane groups and edges, each group centred on its
+target and in bit order:
+
+=============================  ======  =======  ===========================
+Group                          Edge    Pins     Span (um)
+=============================  ======  =======  ===========================
+``feat_*``                     north   68       x 875.52 to 939.84, Metal4
+``model_*``                    west    36       y 664.02 to 693.42, Metal3
+``result_*``                   east    50       y 583.38 to 624.54, Metal3
+``ring_in_*``, ``ring_out_*``  south   34       x 2,022.72 to 2,054.40, Metal4
+Clocks, resets, test, scan     south   22       x 897.60 to 917.76, Metal4
+=============================  ======  =======  ===========================
+
+Power grid
+..........
+
+The grid is that of the 6-lane block: Metal1 rails, Metal5 straps east to
+west, TopMetal1 straps north to south as the block's supply pins, and Metal5
+straps across each of the ten SRAMs to their Metal4 supply pins. The feed
+points are where the chip's TopMetal2 straps cross the block's TopMetal1
+straps, 100 um apart along each strap: 514 points on 33 VDD straps and 465
+on 31 VSS straps (``signoff/draytonite8.power.toml``, generated from the
+floorplan DEF). The static drop limit stays 2.5% on each rail with the SRAMs
+at their characterized power.
+
+Clock tree and gates
+....................
+
+``core_clk`` reaches 6,349 registers less the ring's, 18 macro clock pins
+(the feature memories' A_CLK, the model memories' A_CLK and B_CLK), eight
+lane gates, the engine gate and 38 bank gates. The targets are those of the
+6-lane tree. Each model memory's read clock joins its lane's gated tree and
+its write clock the loader's, as in the 6-lane block.
+
+Scan
+....
+
+Eight chains of 792 to 796 flops take the 6,349 flops, with a lockup latch
+where a chain passes between the ring branch and the core tree. Each chain
+ends on a flop of the core tree that has a reset and is not a synchronizer's
+first stage, because ``scan_out`` is timed on ``core_clk``.
+
+Spare cells
+...........
+
+The clusters are those of the 6-lane block, counted by the same rule (one per
+20,000 um2 of cells placed in the region and at least one per 500 um of its
+length) on the derivative's routed layout (run 023), counted by cell centre
+with ``scripts/region_areas.py``. As in the 6-lane block, the east column's
+count covers its strip beside the keep-out, which gets one more cluster:
+
+==========  =====================================  =========  ========
+Region      Extent                                 Cells um2  Clusters
+==========  =====================================  =========  ========
+West        West column                            1,566      4
+Spine       x 843 to 973 um, full height           55,430     4
+East        East column below the keep-out         260,397    15
+East strip  Between the east feature memory and    28,312     1
+            the keep-out
+Pair 0      Upper west channel                     109,303    6
+Pair 1      Upper east channel                     115,653    6
+Pair 2      Lower west channel                     90,395     5
+Pair 3      Lower east channel                     108,298    6
+Band W      Under the west feature memory          8,911      2
+Band E      Under the east feature memory          11,280     2
+Total                                                         51
+==========  =====================================  =========  ========
+
+The west column and the spine are 1,572 um long, so the length rule gives
+them four clusters each. The 51 clusters hold 765 cells and 11,104 um2.
+
+Power and energy
+................
+
+The lanes do the same work for a word whatever their number (16 states, 32
+dimensions and T frames), and so do the model reads. With eight lanes the
+work takes two passes a frame instead of three, so the lanes' and macros'
+energy per word stays about that of the 6-lane block, and the part that
+runs with time (the free clock tree, the Viterbi unit and control, leakage)
+shrinks with the word's cycles, by 8,272 / 12,368. The 6-lane block draws
+45.79 mW (run 022) at 12,328 bench cycles a word, 4,594 nJ. We therefore
+expect the derivative at about 58 mW and below 4,000 nJ a word. The limit is
+on energy: ``word_energy_nj`` = ``power_mw`` x ``bench_word_cycles`` /
+122.88 at most 4,780 nJ, the 6-lane power goal of 47.5 mW at 12,368
+cycles. At 8,272 cycles that allows 71.0 mW.
+
+Hold and slew
+.............
+
+Hold is met at fast with 60 ps of uncertainty by the flow's own repair (a
+hold margin of 0.1 ns in repair), so the derivative's hold buffers are
+placed with the rest of the logic, not by an ECO. The hold-buffer share
+must stay under 8% of the standard-cell area, as in the production
+stepping. The binding hold paths are the broadcast and the macro read
+registers at fast, where the SRAM clock pins lead their read registers by a
+gate delay.
+
 Verification
 ------------
 
