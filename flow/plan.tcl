@@ -180,10 +180,10 @@ if {$::plan(east_column_x0) + $::plan(halo) > [lindex $::plan(keepout) 0]} {
 
 # SPARE CLUSTERS
 # By the specification's rule of one cluster per 20,000 um2 of placed cells
-# and one per 500 um of a region's length. The east column gets one more in
-# its strip beside the keep-out. The areas are those of the routed layouts.
+# and one per 500 um of a region's length, with at least one in the east
+# column's strip beside the keep-out. The areas are those of the routed layouts.
 if {$lanes == 6} {
-  set ::plan(spares) {west 3 spine 3 east 8 pairs {6 6} lower {4 7}}
+  set ::plan(spares) {west 3 spine 3 east 8 strip 1 pairs {6 6} lower {4 7}}
 } else {
-  set ::plan(spares) {west 4 spine 4 east 15 pairs {6 6 5 6}}
+  set ::plan(spares) {west 4 spine 4 east 14 strip 2 pairs {6 6 5 6}}
 }

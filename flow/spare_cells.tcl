@@ -20,7 +20,7 @@ set tie_fanout 8
 # Name, box (um), clusters, the lines that they stand in and the number of
 # the first. The counts are the specification's: one cluster per 20,000 um2
 # of cells placed in the region and at least one per 500 um of its length.
-# The east column has one more in its strip beside the keep-out.
+# The east column's strip beside the keep-out is a region of its own.
 set keepout_y0 [lindex $::plan(keepout) 1]
 set feature_y0 [expr {[lindex $::plan(core) 3] - $::plan(margin) - $::plan(feature_height)}]
 set west_x1 [expr {$::plan(west_x) + $::plan(model_width)}]
@@ -33,7 +33,8 @@ set regions [list \
   spine   [list [expr {$::plan(spine_x0) + $halo}] $core_y0 [expr {$::plan(spine_x1) - $halo}] $core_y1] \
     [dict get $::plan(spares) spine] 1 1 \
   east    [list [expr {$::plan(east_column_x0) + $halo}] $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_count 2 1 \
-  east    [list $strip_x0 [expr {$keepout_y0 - $halo}] [lindex $::plan(keepout) 0] $core_y1] 1 1 [expr {$east_count + 1}] \
+  east    [list $strip_x0 [expr {$keepout_y0 - $halo}] [lindex $::plan(keepout) 0] $core_y1] \
+    [dict get $::plan(spares) strip] 1 [expr {$east_count + 1}] \
 ]
 if {$::plan(lanes) == 6} {
   # Lanes 4 and 5 fill the regions above the south macros, and pairs 0 and 1
