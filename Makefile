@@ -100,7 +100,7 @@ CI_DIR := $(BUILD)/ci
 PLACED_STAGE := 3_3_place_gp
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
 CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
-  ci-metal
+  ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early
 
 ci:
 	@passed=0; failed=0; \
@@ -141,20 +141,34 @@ ci-faults: check-floorplan-faults place-check-faults xcheck-faults metal-check-f
 # The metal fix revision's patched bench on its patched RTL, beside the main one
 ci-metal: bench-metal
 
+# The 8-lane derivative: its patched bench on the RTL, its synthesis with the
+# proof against the RTL, and sign-off's early checks on its placed layout
+ci-derivative-bench: bench-derivative
+
+ci-derivative-synth:
+	$(MAKE) --no-print-directory LANES=8 synth equiv
+
+ci-derivative-early: derivative-source
+	$(MAKE) --no-print-directory LANES=8 place build/flow/results/ihp-sg13g2/draytonite/lanes8/$(PLACED_STAGE).def
+	signoff run signoff/draytonite8.toml --early build/flow/results/ihp-sg13g2/draytonite/lanes8/$(PLACED_STAGE).def \
+	  --out $(CI_DIR)/derivative-early
+
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the base layout to GDS, the production ECO
-# and its GDS, the metal fix ECO and its GDS, the hand-off views of all three,
-# the three whole sign-off runs, then the project's own checks on the three
-# final netlists. Every step runs, and the summary counts them.
+# and its GDS, the metal fix ECO and its GDS, the 8-lane derivative's
+# synthesis and layout, the hand-off views of all four, the four whole
+# sign-off runs, then the project's own checks on the four final netlists.
+# Every step runs, and the summary counts them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 8
-SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml
+SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml \
+  signoff/draytonite8.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
-OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks
+OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks
 
-signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds handoff
+signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout handoff
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff run $$config"; \

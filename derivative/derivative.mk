@@ -184,3 +184,14 @@ derivative-hold: hold-share
 
 derivative-spares:
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(FLOW_RESULTS)/6_final.def
+
+# PICTURES
+# The routed layout and the spare clusters of the derivative, committed in runs/
+.PHONY: derivative-pictures derivative-picture-files
+
+derivative-pictures:
+	$(DERIVATIVE_MAKE) derivative-picture-files
+
+derivative-picture-files: $(FLOW_RESULTS)/6_final_small.png $(FLOW_RESULTS)/6_final.def scripts/spare_picture.py
+	cp $(FLOW_RESULTS)/6_final_small.png runs/layout8.png
+	$(PYTHON_EXE) scripts/spare_picture.py $(FLOW_RESULTS)/6_final.def $(SPARE_LEFS) -o runs/spares8.png

@@ -35,7 +35,8 @@ handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
+# The derivative's layout comes from a make of its own (derivative/derivative.mk).
+handoff: derivative-layout $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
 	$(check_handoff)
 
 handoff-check:
