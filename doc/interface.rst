@@ -136,10 +136,21 @@ Normal operation
    fourth beat is taken, the engine is idle and ``feat_ready`` rises again two
    cycles later.
 
-A 16-state word over T frames takes at most 96T + 80 core cycles with the
-6 lanes built (64T + 80 with 8), counted while its model is staged. Below
-T = 6 the model stream, at one beat a cycle and 545 beats for 16 states,
-sets the word rate instead.
+A 16-state word over T frames takes at most 96T + 80 core cycles in the
+6-lane block and 64T + 80 in the 8-lane derivative, counted while its model
+is staged. Below T = 6 the model stream, at one beat a cycle and 545 beats
+for 16 states, sets the word rate instead.
+
+=================  =====  ==========  ==================  ===============  ==================
+Part               Lanes  ``ID``      Cycles, 16 states   At T = 128       1,000 words at
+                                      (design, bound)     (bound)          T = 128 (bound)
+=================  =====  ==========  ==================  ===============  ==================
+6-lane block       6      16'hD716    96T + 38, 96T + 80  12,368           100.7 ms
+8-lane derivative  8      16'hD718    64T + 36, 64T + 80  8,272            67.3 ms
+=================  =====  ==========  ==================  ===============  ==================
+
+Both parts have the same ports, registers and protocols. The metal fix
+revision of the 6-lane block reads 16'hD726 (see Registers).
 
 Errors
 ------
@@ -218,8 +229,9 @@ Registers
 =======  ==============  ======  =========  ================================================
 Addr     Name            Access  Default    Content
 =======  ==============  ======  =========  ================================================
-8'h00    ``ID``          RO      see below  {8'hD7, revision, lane count 4'h6}, with the
-                                            revision of the table below
+8'h00    ``ID``          RO      see below  {8'hD7, revision, lane count}, with the
+                                            revision of the table below and the
+                                            lane count 4'h6 or 4'h8
 8'h01    ``CTRL``        RW      16'h0001   [0] GATE: 1 lets the clock gates close when
                                             idle, 0 holds them open (see below).
                                             [15:1] read as written, no effect
@@ -235,7 +247,8 @@ Addr     Name            Access  Default    Content
 8'h05    ``BEST``        RO      16'h3FFF   [13:0] word of rank 0 of the last utterance
 =======  ==============  ======  =========  ================================================
 
-The metal fix revision changes two things. ``ID`` reads its revision, and
+The 8-lane derivative is revision 1, as the 6-lane base. The metal fix
+revision changes two things. ``ID`` reads its revision, and
 ``CTRL.GATE`` = 0 also holds every register-bank gate open.
 
 ==================  ========  ============  ==========================================================
@@ -245,6 +258,7 @@ Base                16'hD716  4'h1          The engine gate and the lane gates
 Production          16'hD716  4'h1          The engine gate and the lane gates
 Metal fix           16'hD726  4'h2          The engine gate, the lane gates and the 37 register-bank
                                             gates
+8-lane derivative   16'hD718  4'h1          The engine gate and the eight lane gates
 ==================  ========  ============  ==========================================================
 
 The engine and lane gates follow the ``CTRL.GATE`` that the core latched at

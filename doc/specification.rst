@@ -906,6 +906,10 @@ RTL
 ...
 
 The derivative is revision 1 and reads ``ID`` = 16'hD718 (lanes field 8).
+A 16-state word takes 64T + 36 cycles by the formula of the per-word preload
+when the next word is staged (8,228 at T = 128, 100 at T = 1). Below T = 8
+the model stream (545 beats for 16 states at a beat a cycle) sets the word
+rate instead, as below T = 6 in the 6-lane block.
 Its RTL is the base RTL of release 1.2. Synthesis passes ``LANES`` = 8, and
 ``derivative/rtl.patch`` sets the same default in a copy of the RTL, which
 sign-off and the bench read. No other RTL change is made, and the 6-lane
@@ -958,18 +962,24 @@ The floorplan follows the data flow of the 6-lane block and
   of lanes 2p (R0, pins down) and 2p+1 (MX, pins up), and its channel holds
   those two lanes, each against its macro's pins. The broadcast leaves the
   band down the spine and enters each channel at its spine end.
-- The loader stands in the west column beside the model stream pins, which
-  lie on the west edge between the two tiers (y 664 to 693 um). It writes
-  each channel through the pipeline register at the channel's mouth. The
-  write buses to pairs 1 and 3 cross the spine in the 20 um between the
-  tiers and along the channels.
+- The model stream pins lie on the west edge between the two tiers (y 664
+  to 693 um). Unlike the 6-lane block, the loader does not stand in the west
+  column. It writes eight lanes in four channels, so the placer puts it at
+  the spine end of the lower tier (x 590 to 1,590 um, y 410 to 510 um, run
+  023), between the four channel mouths, and its port register is reached
+  from the pins along the 20 um between the tiers. The 36 stream nets take
+  that gap, and the write buses of the four mouths stay short. The model
+  port keeps its 4.1 ns budget, because the path from the pins to the port
+  register is a wire and a few repeaters (about 600 um).
 - The Viterbi unit, the sorter and the result port stand in the east column
   below the keep-out, beside the result pins, and the ring node at its south
   end, beside the ring pins.
 
-The columns are the west column (120 um), a model memory (702.83 um), the
-spine (170 um), a model memory and the east column (686.29 um, x 1,695.47
-to 2,381.76 um). The keep-out covers x 1,993.05 to 2,391.84 um and y
+Measured from the die's west edge, the columns are the west column (x 0 to
+120 um), a model memory (to 822.83 um), the spine (170 um, 169.81 um once
+the east macros are put on the track grid at x 992.64 um), a model memory
+(to 1,695.47 um) and the east column (686.29 um to the core's east edge at
+2,381.76 um). The keep-out covers x 1,993.05 to 2,391.84 um and y
 1,196.37 to 1,595.16 um.
 
 The vertical stack of the 1,572.48 um core:
@@ -990,24 +1000,27 @@ Lane 5 and 7 macros               136.97       69.60 to 206.57
 South margin                      58.26        11.34 to 69.60
 ================================  ===========  ===========================
 
-The two tiers could share 2 x 339.1 um of channel. We keep the 6-lane
-channel of 325 um, because the lanes are the same and a wider channel only
-lengthens the paths from the macro pins to the channel's middle. The 28 um
-left go to the south margin. A lane is about 60,000 um2 after scan-flop
-substitution, as in the 6-lane block, so a pair needs about 120,000 um2 of
-the 200,307 um2 that a channel leaves clear of the 20 um halos (702.83 x
-285 um), 60% before the tree and repair. The placer spreads part of each
-pair into the spine and the channel's mouths, and the routed layout of run
-023 holds 109,303, 115,653, 90,395 and 108,298 um2 of cells in the channels
-of pairs 0 to 3 (55%, 58%, 45% and 54%).
+Above a planned south margin of 30 um the two tiers could share 2 x 339.1
+um of channel. We keep the 6-lane channel of 325 um, because the lanes are
+the same and a wider channel only lengthens the paths from the macro pins
+to the channel's middle, so the south margin grows to 58.26 um. The two
+lanes that the derivative adds raise the standard-cell area after scan-flop
+substitution from 621,648 to 718,335 um2, about 48,000 um2 a lane, so a pair
+needs about 97,000 um2 of the 200,307 um2 that a channel leaves clear of the
+20 um halos (702.83 x 285 um), 48% before the tree and repair. The routed
+layout of run 023 holds 108,989, 113,952, 90,310 and 107,605 um2 of cells
+in the channels of pairs 0 to 3 (54%, 57%, 45% and 54%), with the loader
+and the Viterbi unit's overflow in the lower tier's mouths.
 
-The farthest broadcast path runs from the band (y about 1,320 um) down the
+The farthest broadcast path runs from the band (y about 1,330 um) down the
 spine to the lower channel (y about 370 um) and along it to the far end of
-lanes 4 to 7, about 1,650 um of route. The broadcast register drives each
-bit through a buffer tree, with repeaters about every 400 um, as in the
-6-lane block. It must be met in one cycle at slow, with 5% OCV and 0.25 ns
-of setup uncertainty. An extra register stage is no fix, because the
-architecture fixes the broadcast to one cycle.
+lanes 6 and 7, about 1,800 um of route. The broadcast register drives each
+bit through a buffer tree to eight lane input registers, with repeaters
+every 200 to 500 um, as in the 6-lane block. It must be met in one cycle at
+slow, with 5% OCV and 0.25 ns of setup uncertainty. Five sg13g2_buf_8
+stages and the wire take about 1.6 ns derated, which leaves several
+nanoseconds. An extra register stage is no fix, because the architecture
+fixes the broadcast to one cycle.
 
 Pins
 ....
@@ -1040,17 +1053,21 @@ at their characterized power.
 Clock tree and gates
 ....................
 
-``core_clk`` reaches 6,349 registers less the ring's, 18 macro clock pins
-(the feature memories' A_CLK, the model memories' A_CLK and B_CLK), eight
-lane gates, the engine gate and 38 bank gates. The targets are those of the
+In the functional mode ``core_clk`` reaches 6,225 registers, 18 macro clock
+pins (the feature memories' A_CLK, the model memories' A_CLK and B_CLK),
+eight lane gates, the engine gate and 36 of the 38 bank gates. ``ring_clk``
+clocks the ring's 124 registers and the other two bank gates (settings hold
+and status copy), which see ``core_clk`` only in scan through the clock
+mux. The targets are those of the
 6-lane tree. Each model memory's read clock joins its lane's gated tree and
 its write clock the loader's, as in the 6-lane block.
 
 Scan
 ....
 
-Eight chains of 792 to 796 flops take the 6,349 flops, with a lockup latch
-where a chain passes between the ring branch and the core tree. Each chain
+Eight chains of 793 or 794 flops take the 6,349 flops, with a lockup latch
+where a chain passes between the ring branch and the core tree (two, both
+in chain 0). Each chain
 ends on a flop of the core tree that has a reset and is not a synchronizer's
 first stage, because ``scan_out`` is timed on ``core_clk``.
 
@@ -1060,28 +1077,31 @@ Spare cells
 The clusters are those of the 6-lane block, counted by the same rule (one per
 20,000 um2 of cells placed in the region and at least one per 500 um of its
 length) on the derivative's routed layout (run 023), counted by cell centre
-with ``scripts/region_areas.py``. As in the 6-lane block, the east column's
-count covers its strip beside the keep-out, which gets one more cluster:
+with ``scripts/region_areas.py``. The strip beside the keep-out is a region
+of its own:
 
 ==========  =====================================  =========  ========
 Region      Extent                                 Cells um2  Clusters
 ==========  =====================================  =========  ========
-West        West column                            1,566      4
-Spine       x 843 to 973 um, full height           55,430     4
-East        East column below the keep-out         260,397    15
-East strip  Between the east feature memory and    28,312     1
+West        West column                            1,595      4
+Spine       x 843 to 973 um, full height           56,123     4
+East        East column below the keep-out         259,350    14
+East strip  Between the east feature memory and    28,452     2
             the keep-out
-Pair 0      Upper west channel                     109,303    6
-Pair 1      Upper east channel                     115,653    6
-Pair 2      Lower west channel                     90,395     5
-Pair 3      Lower east channel                     108,298    6
-Band W      Under the west feature memory          8,911      2
-Band E      Under the east feature memory          11,280     2
+Pair 0      Upper west channel                     108,989    6
+Pair 1      Upper east channel                     113,952    6
+Pair 2      Lower west channel                     90,310     5
+Pair 3      Lower east channel                     107,605    6
+Band W      Under the west feature memory          8,800      2
+Band E      Under the east feature memory          11,496     2
 Total                                                         51
 ==========  =====================================  =========  ========
 
 The west column and the spine are 1,572 um long, so the length rule gives
-them four clusters each. The 51 clusters hold 765 cells and 11,104 um2.
+them four clusters each. The east column took 14 clusters from the 260,397
+um2 of the first layout of run 023, and holds 259,350 um2 once they are
+placed, so it keeps one cluster more than the rule asks. The 51 clusters
+hold 765 cells and 11,104 um2.
 
 Power and energy
 ................
@@ -1092,8 +1112,10 @@ work takes two passes a frame instead of three, so the lanes' and macros'
 energy per word stays about that of the 6-lane block, and the part that
 runs with time (the free clock tree, the Viterbi unit and control, leakage)
 shrinks with the word's cycles, by 8,272 / 12,368. The 6-lane block draws
-45.79 mW (run 022) at 12,328 bench cycles a word, 4,594 nJ. We therefore
-expect the derivative at about 58 mW and below 4,000 nJ a word. The limit is
+45.79 mW (run 022) at 12,328 bench cycles a word, 4,594 nJ. The lanes with
+their macros took 35.3 mW in release 1.0 and no bank gate stands inside a
+lane, so they are about 3,540 nJ of it and the rest about 1,050 nJ. We
+therefore expect the derivative at about 4,250 nJ a word, or 63 mW. The limit is
 on energy: ``word_energy_nj`` = ``power_mw`` x ``bench_word_cycles`` /
 122.88 at most 4,780 nJ, the 6-lane power goal of 47.5 mW at 12,368
 cycles. At 8,272 cycles that allows 71.0 mW.
@@ -1101,13 +1123,22 @@ cycles. At 8,272 cycles that allows 71.0 mW.
 Hold and slew
 .............
 
-Hold is met at fast with 60 ps of uncertainty by the flow's own repair (a
-hold margin of 0.1 ns in repair), so the derivative's hold buffers are
-placed with the rest of the logic, not by an ECO. The hold-buffer share
-must stay under 8% of the standard-cell area, as in the production
-stepping. The binding hold paths are the broadcast and the macro read
-registers at fast, where the SRAM clock pins lead their read registers by a
-gate delay.
+Hold is met at fast and at slow with 60 ps of uncertainty by the flow's own
+repair, which works on both corners with a hold margin of 0.1 ns, so the
+derivative's hold buffers are placed with the rest of the logic, not by an
+ECO. The hold-buffer share must stay under 8% of the standard-cell area, as
+in the production stepping. The binding hold ends are the SRAM input pins,
+whose Liberty hold times are long: about 0.34 ns at fast and 0.85 ns at
+slow on A_ADDR, and 0.36 and 0.98 ns on B_DIN. From a register clocked with
+the macro they need one or two delay cells (sg13g2_dlygate4sd3_1, about
+0.27 ns at fast and 0.58 ns at slow), where an early B_CLK does not give the
+time back. About 600 SRAM input pins toggle (10 A-side and 42 B-side pins
+on each model memory, 76 on each feature memory), which is 10,000 to
+21,000 um2 of delay cells, 1.3% to 2.7% of the standard-cell area. The read
+registers behind the SRAM outputs are not binding, because the SRAM's
+clock-to-data time at fast (1.9 ns or more) exceeds the lead of its clock
+pin. The broadcast's shortest path (about 0.27 ns derated) holds against up
+to 0.24 ns of lane clock lag behind the engine clock.
 
 Verification
 ------------
@@ -1139,7 +1170,8 @@ Gated clocks
 ............
 
 A monitor (``tb/gating_monitor.sv``) bound into every sg13g2_slgcp_1 cell
-(``tb/gating_bind.sv``) records each edge of the six lane clocks and the
+(``tb/gating_bind.sv``) records each edge of every lane clock (six, eight in
+the derivative) and the
 engine clock, and the testbench checks them against the schedule of reads.
 The bind reaches inside the design, which the main bench must not do, so it
 is loaded only by a second build of the same bench that runs every run with

@@ -15,6 +15,7 @@ CLUSTER = (2, 0xd02020, True)
 USED = (3, 0x20d020, True)
 GATE = (4, 0x20c0e0, True)
 LINK = (5, 0xe0e020, False)
+KEEPOUT = (6, 0xe07020, False)
 
 
 def die_area(path):
@@ -26,6 +27,22 @@ def die_area(path):
             if fields[:1] == ["COMPONENTS"]:
                 break
     raise CheckError(f"DEF {path} gives no DIEAREA")
+
+
+def hard_blockages(path):
+    """Boxes of the hard placement blockages, the keep-out among them."""
+    boxes = []
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            fields = line.replace("(", " ").replace(")", " ").split()
+            if fields[:1] == ["BLOCKAGES"]:
+                inside = True
+            elif fields[:2] == ["END", "BLOCKAGES"]:
+                break
+            elif inside and fields[:3] == ["-", "PLACEMENT", "RECT"]:
+                boxes.append([int(value) for value in fields[3:7]])
+    return boxes
 
 
 def main():
@@ -41,6 +58,7 @@ def main():
         components = read_components(args.layout)
         nets = read_nets(args.layout)
         x0, y0, x1, y1 = die_area(args.layout)
+        blockages = hard_blockages(args.layout)
     except CheckError as error:
         print(f"spare-picture: {error}")
         return 1
@@ -48,8 +66,17 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("spares")
-    layers = {kind: layout.layer(kind[0], 0) for kind in (MACRO, CLUSTER, USED, GATE, LINK)}
+    layers = {kind: layout.layer(kind[0], 0) for kind in (MACRO, CLUSTER, USED, GATE, LINK, KEEPOUT)}
     top.shapes(layers[LINK]).insert(db.Box(x0, y0, x1, y1))
+
+    # KEEP-OUT
+    # The hard placement blockage at the northeast corner of the die
+    keepouts = [box for box in blockages if box[2] == x1 and box[3] == y1]
+    if not keepouts:
+        print(f"spare-picture: {args.layout} has no hard placement blockage at the northeast corner")
+        return 1
+    for box in keepouts:
+        top.shapes(layers[KEEPOUT]).insert(db.Box(*box))
 
     # CELLS
     # Spares and gates are drawn larger than life, so that they show at this scale.
@@ -102,7 +129,7 @@ def main():
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     index = view.show_layout(layout, False)
-    for number, colour, filled in (MACRO, CLUSTER, LINK, GATE, USED):
+    for number, colour, filled in (MACRO, KEEPOUT, CLUSTER, LINK, GATE, USED):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@{index + 1}"
         properties.fill_color = colour
