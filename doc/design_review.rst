@@ -10,7 +10,9 @@ tree and the power budget was reviewed against the specification alone
 before its RTL was committed (items P-1 to P-12), and the release 1.2 plan
 for spare cells, revision cells and the metal fix stepping against the
 specification and the plan alone before any layout change (items M-1 to
-M-15). Each finding below was shown with a failing case. The plan was fixed as stated, and
+M-15). The 8-lane derivative's chapter of the specification was reviewed
+against the specification and its plan alone, after its first layout and
+before its sign-off (items D8-1 to D8-10). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -440,3 +442,103 @@ the finding.
      - The claim is about 300 um as x plus y, measured over every cell of the
        routed base.
      - Run record of the first layout with spare cells
+   * - D8-1
+     - The chapter named the broadcast and the macro read registers at fast
+       as the binding hold paths. The read register has about +1.5 ns,
+       because the SRAM's clock-to-data time at fast is 1.9 ns or more. The
+       SRAM input pins bind, at both corners: A_ADDR holds 0.34 ns at fast
+       and 0.85 ns at slow, so from a register clocked with the macro the
+       slack is -0.26 ns at fast and -0.62 ns at slow (B_DIN -0.75 ns).
+     - Medium
+     - The chapter names the SRAM inputs at both corners, states that the
+       flow's hold repair works on both, and budgets one or two delay cells
+       a pin, 1.3% to 2.7% of the cell area.
+     - Sign-off's slack check at slow and fast with 60 ps of uncertainty,
+       and ``make derivative-checks`` (hold share), run 023
+   * - D8-2
+     - The energy estimate took the lanes as 60% of run 022's power. No bank
+       gate stands inside a lane, so they are about 77% of it, and the
+       derivative comes to about 4,245 nJ (63.4 mW), not below 4,000 nJ
+       (58 mW).
+     - Low
+     - Restated as about 4,250 nJ and 63 mW, within the limit of 4,780 nJ.
+     - Sign-off's power check and the ``word_energy_nj`` goal, run 023
+   * - D8-3
+     - 6,349 flops in eight chains balanced within one flop are 793 or 794
+       a chain, not 792 to 796.
+     - Low
+     - Restated from the routed layout's chain list.
+     - ``make derivative-checks`` (scan shift on the routed netlist, chain
+       lengths in the floorplan check)
+   * - D8-4
+     - The chapter put the loader in the west column beside the model pins,
+       where its own region table shows 1,566 um2 of cells, less than the
+       35 flops of the model port register alone.
+     - Medium
+     - The chapter gives the loader's place in the routed layout, at the
+       spine end of the lower tier between the four channel mouths, with its
+       port register about 600 um from the pins. The 4.1 ns budget on
+       ``model_*`` keeps about 2.8 ns of slack by the reviewer's estimate.
+     - Sign-off's slack and constrained checks on the ``model_*`` budget,
+       run 023
+   * - D8-5
+     - With the loader in the west column, the write buses of pairs 1 and
+       3 (about 84 wires) would cross the spine in the 20 um between the
+       tiers, 47 tracks a horizontal layer, with Metal5 shared by the power
+       straps.
+     - Medium
+     - With the loader between the four mouths (D8-4), only the 36 model
+       stream nets take the gap, and the write buses stay short.
+     - Global route without overflow and sign-off's routing check, run 023
+   * - D8-6
+     - The strip beside the keep-out holds 28,312 um2, two clusters by the
+       rule, but the table gave it one and counted it into the east
+       column's 15 as well.
+     - Low
+     - The strip is a region of its own with two clusters, and the east
+       column below the keep-out has 14.
+     - ``make derivative-checks`` (spare cells by region), run 023
+   * - D8-7
+     - The columns added to 2,381.95 um against a core 2,371.68 um wide, so
+       the east column seemed to overlap the east macros by 10.27 um.
+     - Low
+     - The positions are restated from the die's west edge, where the core
+       ends at 2,381.76 um, and the spine is 169.81 um once the east macros
+       are on the track grid.
+     - ``make derivative-checks`` (floorplan check of macro places and
+       channels)
+   * - D8-8
+     - Two of the 38 bank gates (settings hold, status copy) are on
+       ``ring_clk``, so ``core_clk`` reaches 36 in the functional mode, not
+       38.
+     - Low
+     - Restated by clock.
+     - Bank gate checks at eight lanes (extra bench of
+       ``signoff/draytonite8.toml``)
+   * - D8-9
+     - The bound of 64T + 80 holds only with the next word staged. A word
+       needs 1 + 34N beats of model stream (545 for 16 states), so below
+       T = 8 the stream sets the word rate (545 cycles against 144 at
+       T = 1).
+     - Low
+     - The specification and the interface state the condition and the
+       stream-bound range.
+     - Bench run ``test=workload`` at eight lanes (``word_cycles``), and the
+       derivative bench's gating cases of N = 8, 9 and 16
+   * - D8-10
+     - The south margin read 28 um where the stack gives 58.26 um, the
+       gated clock checks spoke of six lane clocks, and a lane was taken as
+       60,000 um2 where the two outlines give about 48,000 um2.
+     - Low
+     - Corrected.
+     - Gated clock checks at eight lanes (extra bench of
+       ``signoff/draytonite8.toml``), run 023's region table
+
+The review also worked cases that hold. The broadcast from the band to the
+farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)
+takes about 1.6 ns derated, about +4.9 ns of slack at slow with the clock
+skew against it. The accumulate loop takes about 3.55 ns derated. The
+vertical stack adds to the core height, the 68 feature pins fit the 70.4 um
+gap, and the SRAM read setups keep +1.1 ns (512x64) and +2.0 ns (256x32).
+The static drop was not computed in the review, because the chapter gives
+no strap widths, so sign-off's ir check alone covers it.
