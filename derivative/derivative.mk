@@ -195,3 +195,12 @@ derivative-pictures:
 derivative-picture-files: $(FLOW_RESULTS)/6_final_small.png $(FLOW_RESULTS)/6_final.def scripts/spare_picture.py
 	cp $(FLOW_RESULTS)/6_final_small.png runs/layout8.png
 	$(PYTHON_EXE) scripts/spare_picture.py $(FLOW_RESULTS)/6_final.def $(SPARE_LEFS) -o runs/spares8.png
+
+# PIN TABLE
+# doc/pins8.rst is generated from the derivative's final DEF.
+.PHONY: derivative-pin-table
+
+derivative-pin-table:
+	$(DERIVATIVE_MAKE) $(FLOW_RESULTS)/6_final.def
+	python3 scripts/pin_table.py --base $(FLOW_WORK)/results/ihp-sg13g2/draytonite/lanes8/6_final.def \
+	  --part "8-lane derivative" --target derivative-pin-table -o doc/pins8.rst
