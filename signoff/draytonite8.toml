@@ -51,7 +51,7 @@ load_ff = 10
 [[extra_bench]]
 top = "draytonite_tb"
 files = ["build/derivative/source/model/draytonite_model.sv", "build/derivative/source/tb/draytonite_stimulus.sv", "build/derivative/source/tb/gating_monitor.sv", "build/derivative/source/tb/gating_bind.sv", "build/derivative/source/tb/draytonite_tb.sv"]
-plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks"]
+plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks", "+test=random +seed=2 +gated_clocks", "+test=core_reset +gated_clocks", "+test=ring_reset +gated_clocks", "+test=errors +gated_clocks", "+test=short +gated_clocks", "+test=gating +gated_clocks", "+test=lanes +gated_clocks", "+test=ring +gated_clocks", "+test=test_mode +gated_clocks"]
 
 # BANK GATES
 # A third build binds the bank gate checks at eight lanes: every bank
@@ -60,7 +60,7 @@ plusargs = ["+test=workload +gated_clocks", "+test=random +seed=1 +gated_clocks"
 [[extra_bench]]
 top = "draytonite_tb"
 files = ["build/derivative/source/model/draytonite_model.sv", "build/derivative/source/tb/draytonite_stimulus.sv", "build/derivative/source/tb/gating_monitor.sv", "build/derivative/source/tb/bank_gating_checks.sv", "build/derivative/source/tb/bank_gating_bind.sv", "build/derivative/source/tb/draytonite_tb.sv"]
-plusargs = ["+test=workload +scan_shift", "+test=random +seed=1 +scan_shift", "+test=random +seed=2 +scan_shift", "+test=core_reset +scan_shift", "+test=ring_reset +scan_shift", "+test=errors +scan_shift", "+test=short +scan_shift", "+test=gating +scan_shift", "+test=ring +scan_shift", "+test=test_mode +scan_shift"]
+plusargs = ["+test=workload +scan_shift", "+test=random +seed=1 +scan_shift", "+test=random +seed=2 +scan_shift", "+test=core_reset +scan_shift", "+test=ring_reset +scan_shift", "+test=errors +scan_shift", "+test=short +scan_shift", "+test=gating +scan_shift", "+test=lanes +scan_shift", "+test=ring +scan_shift", "+test=test_mode +scan_shift"]
 # CROSSINGS
 [[crossing]]
 scheme = "other"
