@@ -1220,3 +1220,35 @@ cycle with ``scan_en`` high. A bank gate that closes in a cycle in which one
 of its registers loads shows there at once, also where the bench's outputs
 would hide it, for example after a source gap that only the random runs
 make.
+
+Bench of the 8-lane derivative
+..............................
+
+The locked bench states six lanes and stays as it is. The derivative's
+bench is ``derivative/bench.patch``, which make applies to a copy with the
+RTL patch (``make derivative-source``). It sets the lane count to 8, which
+also sets two passes, the bound of 64T + 80 for ``test=workload``, the read
+schedule of the gated clock checks and the ``ID`` lanes field. The gate
+monitors record nine gated clocks, and a run fails if their count is not
+the lanes plus the engine or a lane gate lies beyond them. The bank table
+holds four pair mouths and a loader framing bank of 40 flops (the pass
+counter is one bit). It removes no run and no check, and adds these cases:
+
+- ``test=gating`` scores words of N = 16, 12, 9, 8, 7, 4, 1, 15 and 16.
+  N = 8 fills the first pass alone, N = 9 leaves lanes 1 to 7 idle in the
+  second pass, N = 15 lane 7 alone, and N = 7 gives lane 7 no state.
+- ``test=lanes`` scores four vocabularies of four words that take N = 1 to
+  16 once each, at T = 3, 9, 17 and 2, with stream gaps and result back
+  pressure in the later rounds, so that every word's score reaches the four
+  ranks.
+- ``test=core_reset`` starts its sweep of reset offsets at 76 cycles after
+  ``feat_last``, since the first update comes about 30 cycles earlier with
+  eight lanes, and still holds every offset of the 6-lane sweep.
+
+``make bench-derivative``, ``bench-derivative-gated`` and
+``bench-derivative-banks`` run the three builds on the RTL, and
+``signoff/draytonite8.toml`` runs the second and third as extra benches. Two
+faulted copies, which the 6-lane bench passes, must fail their runs
+(``make bench-derivative-faults``): a pass that steps its first state by
+six, which only the gated clock checks see, and a loader that wraps its
+lane counter after lane 5, which ``test=lanes`` sees in the scores.
