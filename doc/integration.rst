@@ -12,6 +12,12 @@ outline, pins, macros, power grid and clock tree, so the chip's floorplan
 takes any of them. Each revision has its own timing views, and the chip must
 time each stepping with its own.
 
+A second part, the 8-lane derivative (``draytonite8``), scores a word in
+64T + 80 cycles instead of 96T + 80, for a chip that needs the full word
+rate. It has the same ports, registers and pin groups, but its own outline,
+pin positions, feed points, clocks and power, given under 8-lane derivative
+at the end of this note.
+
 Release 1.1 keeps release 1.0's outline, keep-out, pins and pin order,
 macro placement, rows, tracks and power grid, so a chip floorplan made for
 release 1.0 takes it unchanged. Run 017 rebuilt the base layout of both
@@ -299,3 +305,58 @@ branch to the core tree. The chains are the same in all three revisions.
 In capture the metal fix's bank gates also follow the hold-open term, which
 comes from scan-loaded registers, so its capture patterns must be generated
 for it and not taken over from the production revision.
+
+8-lane derivative
+-----------------
+
+The derivative is release 1.2's base RTL with eight lanes and ten SRAM
+macros, built to the production figures (60 ps hold uncertainty, 0.7 ns on
+data nets) from its first layout. It has one revision, revision 1 (``ID`` =
+16'hD718), and is a separate tape-out: no mask is shared with the 6-lane
+block. The metal fix's change is not in it. ``make handoff`` writes its
+views to ``build/handoff/draytonite8`` with the same files as the other
+revisions, and ``doc/pins8.rst`` lists its pins. The figures below are from
+those views and from run 023.
+
+==============================  ==========================  ==========================
+Item                            6-lane block                8-lane derivative
+==============================  ==========================  ==========================
+Die                             2,188.32 x 1,459.08 um      2,391.84 x 1,595.16 um
+Core                            (10.08, 11.34) to           (10.08, 11.34) to
+                                (2,178.24, 1,447.74) um     (2,381.76, 1,583.82) um
+Keep-out, at the northeast      square of 364.77 um from    square of 398.79 um from
+corner                          (1,823.55, 1,094.31)        (1,993.05, 1,196.37)
+SRAM macros                     8                           10
+Pins                            210, same groups and edges  210, same groups, edges
+                                                            and order
+Feed points (TopMetal2          408 VDD, 392 VSS            514 VDD, 465 VSS
+crossings, 100 um apart)
+core_clk insertion, slow        1.953 ns (1.761 to 2.066)   1.774 ns (1.657 to 1.890)
+core_clk insertion, fast        0.840 ns (0.750 to 0.893)   0.783 ns (0.736 to 0.837)
+ring_clk insertion, slow        0.996 ns (0.846 to 1.050)   1.013 ns (0.875 to 1.062)
+ring_clk insertion, fast        0.427 ns (0.364 to 0.453)   0.438 ns (0.389 to 0.462)
+core_clk registers (func)       5,505                       6,225
+Scan chains                     8, 703 or 704 flops         8, 793 or 794 flops
+Workload power, typical         45.79 mW                    65.66 mW
+Cycles a word, T = 128          12,328 (bench)              8,230 (bench)
+Energy a word                   4,594 nJ                    4,398 nJ
+==============================  ==========================  ==========================
+
+The insertion delays of the 6-lane block are those of its base revision.
+The pin groups keep their edges and their order, but every group is centred
+on its own target in the larger outline, so the positions differ: the
+feature pins lie at x 875.52 to 939.84 um on the north edge, the model pins
+at y 664.02 to 693.42 um on the west edge, the result pins at y 583.38 to
+624.54 um on the east edge, and the ring and spine groups at x 2,022.72 to
+2,054.40 um and 897.60 to 917.76 um on the south edge. The TopMetal1 straps
+have the width, pitch and first positions of the 6-lane block and run over
+the taller core. The feed points assume the same TopMetal2 straps as for the
+6-lane block (``signoff/draytonite8.power.toml``).
+
+The derivative draws more power than the 6-lane block but spends less
+energy on a word, because it scores the word in two thirds of the cycles.
+The limit is on energy, 4,780 nJ a word (the 6-lane power limit of 47.5 mW
+at 12,368 cycles), so a chip that runs the derivative at the full word rate
+must budget about 66 mW for it. The chip times the derivative with the
+production SDC, at 60 ps of hold uncertainty, as it does the 6-lane
+production and metal fix revisions.
