@@ -242,3 +242,12 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 695,804
+   * - `023 <023-derivative-8-lanes.rst>`_ (8-lane derivative)
+     - ``9b70a66``
+     - Sign-off of ``draytonite8``
+     - +1.226
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 811,810

@@ -13,6 +13,21 @@ draytonite,setup_slack_ns,1.1589
 draytonite,synth_cells,33705
 draytonite,timed_endpoints,24968
 draytonite,wire_length_um,2.28787e+06
+draytonite8,bench_word_cycles,8230
+draytonite8,cell_area_um2,811810
+draytonite8,core_area_um2,3.72942e+06
+draytonite8,die_area_um2,3.81537e+06
+draytonite8,excepted_endpoints,1482
+draytonite8,exceptions,13
+draytonite8,hold_slack_ns,0.061385
+draytonite8,max_delays_ns,48.138
+draytonite8,period_ns,8.138
+draytonite8,power_mw,65.6642
+draytonite8,setup_slack_ns,1.22634
+draytonite8,synth_cells,39815
+draytonite8,timed_endpoints,28098
+draytonite8,wire_length_um,2.59828e+06
+draytonite8,word_energy_nj,4397.92
 draytonite_eco,bench_word_cycles,12328
 draytonite_eco,cell_area_um2,696104
 draytonite_eco,core_area_um2,3.11435e+06
