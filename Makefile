@@ -148,10 +148,11 @@ ci-derivative-bench: bench-derivative
 ci-derivative-synth:
 	$(MAKE) --no-print-directory LANES=8 synth equiv
 
+DERIVATIVE_PLACED_DEF = $(BUILD)/flow/results/ihp-sg13g2/draytonite/lanes8/$(PLACED_STAGE).def
+
 ci-derivative-early: derivative-source
-	$(MAKE) --no-print-directory LANES=8 place build/flow/results/ihp-sg13g2/draytonite/lanes8/$(PLACED_STAGE).def
-	signoff run signoff/draytonite8.toml --early build/flow/results/ihp-sg13g2/draytonite/lanes8/$(PLACED_STAGE).def \
-	  --out $(CI_DIR)/derivative-early
+	$(MAKE) --no-print-directory LANES=8 place $(DERIVATIVE_PLACED_DEF)
+	signoff run signoff/draytonite8.toml --early $(DERIVATIVE_PLACED_DEF) --out $(CI_DIR)/derivative-early
 
 .PHONY: ci $(CI_STEPS)
 
