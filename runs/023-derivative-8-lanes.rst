@@ -120,6 +120,13 @@ netlists, scan shift through the eight chains of the routed netlist (793 or
 The bench patch's own faults (``make bench-derivative-faults``) both failed
 their runs as they must.
 
+The clock tree's figures: sign-off reads 0.331 ns of skew and a worst clock
+transition of 105 ps. The hand-off views (``make handoff``) give the
+``core_clk`` insertion delay at its 6,225 registers as 1.774 ns on average
+at slow (1.657 to 1.890 ns) and 0.783 ns at fast (0.736 to 0.837 ns), and
+``ring_clk``'s at 1.013 ns and 0.438 ns. Release 1.2's 6-lane base has
+1.953 ns and 0.840 ns for ``core_clk``.
+
 The 6-lane layouts
 ------------------
 
