@@ -103,6 +103,19 @@ Cell area, utilization             -               811,810 um2, 50.47%
 Hold buffers (``hold*``)           under 8%        0.94% (696 cells)
 =================================  ==============  ==================
 
+The broadcast's worst path to the farthest lane, from the broadcast
+register to lane 7's input register, read on sign-off's slow parasitics
+with the production SDC (5% OCV, 0.25 ns uncertainty)::
+
+    0.371    2.247 ^ u_features.broadcast[10]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+    0.272    2.519 ^ rebuffer17338/X (sg13g2_buf_4)
+    0.279    2.798 v rebuffer11292/Y (sg13g2_inv_2)
+    0.256    3.054 ^ rebuffer11290/Y (sg13g2_inv_4)
+    0.321    3.375 v rebuffer11296/Y (sg13g2_inv_2)
+    0.319    3.694 ^ rebuffer11289/Y (sg13g2_inv_2)
+             3.708 ^ g_lane[7].u_lane.s0_feature[10]$_DFF_P_/D
+             5.556   slack (MET)
+
 A thousand 16-state words at T = 128 take 8,230,000 cycles, 67.0 ms. The
 625 compare points that the rtl check leaves to random cycles are the lane
 square stage's, as in the 6-lane block. The project's own proof of the
