@@ -1059,8 +1059,9 @@ eight lane gates, the engine gate and 36 of the 38 bank gates. ``ring_clk``
 clocks the ring's 124 registers and the other two bank gates (settings hold
 and status copy), which see ``core_clk`` only in scan through the clock
 mux. The targets are those of the
-6-lane tree. Each model memory's read clock joins its lane's gated tree and
-its write clock the loader's, as in the 6-lane block.
+6-lane tree. Each model memory's read clock (A_CLK) joins its lane's gated
+tree and its write clock (B_CLK) takes the free ``core_clk``, as in the
+6-lane block.
 
 Scan
 ....
