@@ -1017,9 +1017,10 @@ spine to the lower channel (y about 370 um) and along it to the far end of
 lanes 6 and 7, about 1,800 um of route. The broadcast register drives each
 bit through a buffer tree to eight lane input registers, with repeaters
 every 200 to 500 um, as in the 6-lane block. It must be met in one cycle at
-slow, with 5% OCV and 0.25 ns of setup uncertainty. Five sg13g2_buf_8
-stages and the wire take about 1.6 ns derated, which leaves several
-nanoseconds. An extra register stage is no fix, because the architecture
+slow, with 5% OCV and 0.25 ns of setup uncertainty. The review estimated
+five sg13g2_buf_8 stages and about 1.6 ns derated. In the routed layout of
+run 023 the worst such path, to lane 7, has five repeater stages and
+arrives 1.83 ns after the launch, with 5.56 ns of slack. An extra register stage is no fix, because the architecture
 fixes the broadcast to one cycle.
 
 Pins
