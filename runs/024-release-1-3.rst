@@ -95,4 +95,23 @@ in a folder of their own::
 
     signoff run signoff/draytonite8_extra.toml --only drc -j 6
 
-They started at 15:23 UTC on the final layout of run 023.
+They started at 15:23 UTC on the final layout of run 023 and passed with no
+marker after 6,692 seconds (1 h 52 min), with this release run beside them
+for most of that time::
+
+    PASS  drc          3 of 3 items passed, 6692 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every deck's report is empty (front, back, wells and extra decks 0 to 5).
+The run streamed its input (``checked.gds``) from the working checkout's GDS
+at its start. That GDS was written again from the same DEF at 15:39, while
+the run went on. To tie the result to the release, a second drc run on the
+present GDS was stopped once it had written its own ``checked.gds``, and
+``scripts/gds_equal.py`` found the two inputs equal in all 12,319,411
+records, the dates aside. The present GDS equals this build's in every
+record, the dates aside (above).
+
+The kit's extra rules therefore passed on all four GDS files of release 1.3:
+on the derivative's here, and on the three 6-lane files in run 022. Density
+rules and the SRAM macros' insides were not checked in any of them.

@@ -253,7 +253,7 @@ um2. A dash means the stage did not produce the figure.
      - 811,810
    * - `024 <024-release-1-3.rst>`_ (release 1.3)
      - ``7abccf6``
-     - Release sign-off, three revisions and the derivative
+     - Release sign-off, three revisions and the derivative, extra DRC on the derivative
      - +1.159, +1.226
      - 0
      - +0.038, +0.061
