@@ -131,7 +131,10 @@ proofs, the four-state reset check on the RTL, synthesized and routed
 netlists, scan shift through the eight chains of the routed netlist (793 or
 794 flops), the hold-buffer share and the spare cells by kind and region.
 The bench patch's own faults (``make bench-derivative-faults``) both failed
-their runs as they must.
+their runs as they must, and so did the floorplan check's faulted copies of
+the derivative's placed layout (``make check-floorplan-faults LANES=8``): a
+flipped model macro, a feature pin moved along the keep-out, a broken chain
+and a spare flop in a chain.
 
 The clock tree's figures: sign-off reads 0.331 ns of skew and a worst clock
 transition of 105 ps. The hand-off views (``make handoff``) give the

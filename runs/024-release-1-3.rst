@@ -30,7 +30,8 @@ Derivative ``6_final.def``           ``0a1691ca``
 
 A GDS file holds the date it was written, so two streams of one DEF differ
 in their bytes. ``scripts/gds_equal.py`` compares two GDS files record by
-record with the dates left out. The four GDS files of this build equal those
+record with the dates left out, and fails on two different layouts (the
+6-lane base against the derivative differ at record 84,005). The four GDS files of this build equal those
 of the working checkout in every record, the derivative's among them, which
 its extra DRC run read. Run 022's GDS files are no longer on this machine,
 but they were streamed by the same merge from DEF files with the MD5 sums
