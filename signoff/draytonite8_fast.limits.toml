@@ -1,0 +1,73 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[timing]
+max_slew_ns = 0.7
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.25]
+
+[[timing.clock]]
+name = "ring_clk*"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.25]
+
+[[timing.clock]]
+name = "*"
+period_ns = 6.781
+uncertainty_ns = [0.06, 0.25]
+
+[[timing.port]]
+name = "feat_*"
+modes = ["func"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+
+[[timing.port]]
+name = "model_*"
+modes = ["func"]
+input_ns = [0.0, 3.42]
+output_ns = [0.0, 3.42]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+input_ns = [0.0, 3.08]
+output_ns = [0.0, 3.08]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[goal]]
+figure = "bench_word_cycles"
+max = 8272
+
+[[goal]]
+figure = "die_area_um2"
+max = 3815368
+
+[[goal]]
+figure = "word_energy_nj"
+value = "power_mw * bench_word_cycles / 147.456"
+max = 4780
