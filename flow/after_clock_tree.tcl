@@ -68,6 +68,43 @@ foreach inst [$block getInsts] {
   set box [[$driver getInst] getBBox]
   dict set leaves [$net getName] [list [[tree_source $net] getName] [$box xCenter] [$box yCenter]]
 }
+
+# Net one buffer level above a net of the tree, or NULL at a gate or a port
+proc tree_parent {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Leaf net that clocks most of the registers named PREFIX[bit]
+proc read_register_leaf {prefix} {
+  set prefix "[string map {\\ {}} $prefix]\["
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    dict incr counts [[$clock getNet] getName]
+  }
+  if {[dict size $counts] == 0} {
+    error "clock tree: no register ${prefix}*\]"
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+set read_clock_lead 0
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  set read_clock_lead $::env(SRAM_CLOCK_LEAD)
+}
 set taken {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
@@ -107,6 +144,39 @@ foreach entry $::sram_clock_pins {
   }
   if {$best eq {}} {
     error "clock tree: no leaf of $net_name has room for $inst_name/$pin"
+  }
+
+  # EARLY READ CLOCKS
+  # Where the period is shorter than a macro's access time allows, its read
+  # clock moves up the tree by SRAM_CLOCK_LEAD buffer levels from the leaf
+  # of its read register (for a feature memory, the leaf of its read gate),
+  # so that the macro launches that much ahead of the register.
+  if {$read_clock_lead > 0 && $pin eq "A_CLK"} {
+    set start $best
+    if {$gate eq "NULL"} {
+      set start [read_register_leaf [regsub {u_macro$} $inst_name read_data]]
+    }
+    set chain [list $start]
+    while {[llength $chain] <= $read_clock_lead} {
+      set parent [tree_parent [$block findNet [lindex $chain end]]]
+      if {$parent eq "NULL"} {
+        break
+      }
+      lappend chain [$parent getName]
+    }
+    set best {}
+    foreach candidate [lreverse $chain] {
+      if {[llength [[$block findNet $candidate] getITerms]] <= $fanout_limit} {
+        set best $candidate
+        break
+      }
+    }
+    if {$best eq {}} {
+      error "clock tree: no net above [lindex $chain 0] has room for $inst_name/$pin"
+    }
+    set box [[[driver_of [$block findNet $best]] getInst] getBBox]
+    set best_distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    puts "clock tree: $inst_name/$pin leads by [lsearch $chain $best] levels from [lindex $chain 0]"
   }
   $iterm connect [$block findNet $best]
   lappend taken $best

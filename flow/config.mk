@@ -75,6 +75,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 # Timing is repaired in the hook, once the SDC counts port budgets from the
 # tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Buffer levels by which each SRAM's read clock leads its read register's leaf
+export SRAM_CLOCK_LEAD ?= 0
 # Hold into the SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -69,7 +69,13 @@ $(FLOW_RESULTS)/place.hooks: $(PLACE_HOOKS)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_RESULTS)/cts.hooks: $(CTS_HOOKS)
+# The clock tree's settings are kept in a file that changes only with them.
+CTS_SETTINGS = SRAM_CLOCK_LEAD=$(or $(SRAM_CLOCK_LEAD),0)
+CTS_SETTINGS_FILE = $(FLOW_RESULTS)/cts.settings
+$(shell mkdir -p $(FLOW_RESULTS) && test "$$(cat $(CTS_SETTINGS_FILE) 2>/dev/null)" = "$(CTS_SETTINGS)" \
+  || echo "$(CTS_SETTINGS)" > $(CTS_SETTINGS_FILE))
+
+$(FLOW_RESULTS)/cts.hooks: $(CTS_HOOKS) $(CTS_SETTINGS_FILE)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
