@@ -55,6 +55,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/metal.mk
 -include derivative/derivative.mk
+-include derivative/fast.mk
 -include scripts/checks.mk
 -include scripts/metal_checks.mk
 -include tb/bench.mk
@@ -100,7 +101,7 @@ CI_DIR := $(BUILD)/ci
 PLACED_STAGE := 3_3_place_gp
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
 CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
-  ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early
+  ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early ci-fast-bench ci-fast-early
 
 ci:
 	@passed=0; failed=0; \
@@ -154,22 +155,40 @@ ci-derivative-early: derivative-source
 	$(MAKE) --no-print-directory LANES=8 place $(DERIVATIVE_PLACED_DEF)
 	signoff run signoff/draytonite8.toml --early $(DERIVATIVE_PLACED_DEF) --out $(CI_DIR)/derivative-early
 
+# The 147.456 MHz grade: the derivative's bench at the grade's period, and
+# on its placed layout the floorplan comparison with the derivative's, that
+# comparison's faults and sign-off's early checks. Its RTL and synthesis are
+# the derivative's.
+ci-fast-bench: fast-source
+	signoff run signoff/draytonite8_fast.toml --only lock,design,bench --out $(CI_DIR)/fast-function
+
+FAST_PLACED_DEF = $(BUILD)/flow/results/ihp-sg13g2/draytonite/lanes8_fast/$(PLACED_STAGE).def
+
+ci-fast-early: derivative-source fast-source
+	$(MAKE) --no-print-directory LANES=8 place $(DERIVATIVE_PLACED_DEF)
+	$(FAST_MAKE) place $(FAST_PLACED_DEF)
+	python3 scripts/same_floorplan.py $(DERIVATIVE_PLACED_DEF) $(FAST_PLACED_DEF) $(SAME_FLOORPLAN_ARGS)
+	sh tests/same_floorplan_faults.sh $(DERIVATIVE_PLACED_DEF) $(CI_DIR)/same_floorplan
+	signoff run signoff/draytonite8_fast.toml --early $(FAST_PLACED_DEF) --out $(CI_DIR)/fast-early
+
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the base layout to GDS, the production ECO
 # and its GDS, the metal fix ECO and its GDS, the 8-lane derivative's
-# synthesis and layout, the hand-off views of all four, the four whole
-# sign-off runs, then the project's own checks on the four final netlists.
+# synthesis and layout, its 147.456 MHz grade's layout, the hand-off views of
+# all five, the five whole sign-off runs, then the project's own checks on the
+# five final netlists.
 # Every step runs, and the summary counts them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml \
-  signoff/draytonite8.toml
+  signoff/draytonite8.toml signoff/draytonite8_fast.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
-OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks
+OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks \
+  fast-checks fast-faults
 
-signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout handoff
+signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout fast-layout handoff
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff run $$config"; \

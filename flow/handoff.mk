@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each revision gets a folder of its own under HANDOFF_ROOT, for the chip's integration.
 HANDOFF_ROOT ?= $(PROJECT_DIR)/build/handoff
-HANDOFF_REVISIONS ?= base production metal draytonite8
+HANDOFF_REVISIONS ?= base production metal draytonite8 draytonite8_fast
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = draytonite.gds draytonite.odb draytonite.lef draytonite.v \
@@ -31,12 +31,19 @@ HANDOFF_draytonite8_DEPS = $(DERIVATIVE_RESULTS)/6_final.odb
 HANDOFF_draytonite8_GDS = $(DERIVATIVE_RESULTS)/6_final.gds
 HANDOFF_draytonite8_SDC = $(PROJECT_DIR)/eco/production.sdc
 HANDOFF_draytonite8_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8/vars.tcl
+# The 147.456 MHz grade, in a flow variant of its own
+FAST_GRADE_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/draytonite/lanes8_fast
+HANDOFF_draytonite8_fast_ODB = $(FAST_GRADE_RESULTS)/6_final.odb
+HANDOFF_draytonite8_fast_DEPS = $(FAST_GRADE_RESULTS)/6_final.odb
+HANDOFF_draytonite8_fast_GDS = $(FAST_GRADE_RESULTS)/6_final.gds
+HANDOFF_draytonite8_fast_SDC = $(PROJECT_DIR)/constraints/draytonite8_fast.sdc
+HANDOFF_draytonite8_fast_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8_fast/vars.tcl
 handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
 
-# The derivative's layout comes from a make of its own (derivative/derivative.mk).
-handoff: derivative-layout $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
+# The derivative's layout and the grade's come from makes of their own (derivative/).
+handoff: derivative-layout fast-layout $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
 	$(check_handoff)
 
 handoff-check:

@@ -1,0 +1,121 @@
+# 147.456 MHZ GRADE
+# The 8-lane derivative's synthesis, outline and flow scripts at a core period
+# of 6.781 ns, in a flow variant of its own. Only the constraints and the
+# read clocks' lead differ (specification, chapter "The 147.456 MHz grade").
+FAST_VARIANT := lanes8_fast
+FAST_SDC := $(CURDIR)/constraints/draytonite8_fast.sdc
+FAST_PERIOD := 6.781
+FAST_CLOCK_LEAD := 2
+FAST_DIR := $(BUILD)/derivative/fast
+FAST_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/draytonite/$(FAST_VARIANT)
+# The grade's global placement leaves a few cells across the keep-out's edge,
+# which legalization moves out, so its floorplan check reads the legalized
+# placement.
+FAST_MAKE = $(MAKE) --no-print-directory LANES=8 FLOW_VARIANT=$(FAST_VARIANT) FLOW_SDC=$(FAST_SDC) \
+  SRAM_CLOCK_LEAD=$(FAST_CLOCK_LEAD) CHECKS_DIR=$(BUILD)/checks/$(FAST_VARIANT) EQUIV_DIR=$(BUILD)/equiv/8_fast \
+  FLOW_CHECKED=$(FAST_RESULTS)/3_5_place_dp.def
+
+.PHONY: fast-source fast-layout fast-stage fast-vars
+
+# SOURCE
+# The derivative's patched copy, read through a design.json of the grade's
+# period and constraints
+fast-source: $(FAST_DIR)/design.json
+
+$(FAST_DIR)/design.json: $(DERIVATIVE_SOURCE)/patched derivative/fast.mk
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); period = float(sys.argv[2]); \
+	  design["clocks"][0].update(period_ns=period, target_ns=period); \
+	  design["flow"]["sdc"] = [sys.argv[3]]; \
+	  json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	  $(DERIVATIVE_DIR)/design.json $(FAST_PERIOD) constraints/draytonite8_fast.sdc $@
+
+# LAYOUT
+# The derivative's synthesis and its proof, then the grade's layout to GDS.
+fast-layout: derivative-source fast-source
+	$(DERIVATIVE_MAKE) synth equiv
+	$(FAST_MAKE) gds fast-vars
+
+fast-vars: $(FLOW_OBJECTS)/vars.tcl
+
+# A stage of the grade's flow alone, for example make fast-stage STAGE=global-route
+fast-stage: derivative-source
+	$(DERIVATIVE_MAKE) synth
+	$(FAST_MAKE) $(STAGE)
+
+# OWN CHECKS
+# Run inside the grade's make, so that the results, netlists and check folders
+# are the grade's. Every step runs, and the summary counts them.
+FAST_CHECKS := fast-floorplan fast-same-floorplan fast-equiv fast-xcheck fast-scan fast-hold fast-spares \
+  fast-schedule
+
+.PHONY: fast-checks fast-check-faults $(FAST_CHECKS)
+
+fast-checks:
+	@passed=0; failed=0; \
+	for step in $(FAST_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(FAST_MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "draytonite8_fast: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+fast-floorplan: check-floorplan
+
+# Outline, rows, tracks, pins, macros and supply wiring equal the derivative's
+SAME_FLOORPLAN_ARGS = --macro-master '$(subst $(eval) ,|,$(MACROS))'
+DERIVATIVE_FINAL_DEF = $(BUILD)/flow/results/ihp-sg13g2/draytonite/lanes8/6_final.def
+
+fast-same-floorplan: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/same_floorplan.py $(DERIVATIVE_FINAL_DEF) $(FLOW_RESULTS)/6_final.def $(SAME_FLOORPLAN_ARGS)
+
+# Placed and routed netlists against the RTL; the synthesized netlist is the derivative's
+fast-equiv: $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST) LAYOUT_STAGE=$(PLACED_STAGE)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(ROUTED_NETLIST) LAYOUT_STAGE=routed
+
+fast-xcheck: xcheck-routed
+
+fast-scan: scan-check
+
+fast-hold: hold-share
+
+fast-spares:
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(FLOW_RESULTS)/6_final.def
+
+# CLOCK SCHEDULE
+# Each read clock's lead over its read registers, and the spread of the
+# registers' arrivals, on the hand-off's extraction, one corner a session.
+SCHEDULE_FEATURE_LEAD ?= 1.0 1.8
+SCHEDULE_MODEL_LEAD ?= 0.25 0.9
+SCHEDULE_SPREAD ?= 0.35
+SCHEDULE_SLEW ?= 0.35
+FAST_HANDOFF = $(HANDOFF_ROOT)/draytonite8_fast
+
+# schedule_check: corner, database, SPEF, settings, SDC, log
+define schedule_check
+	SCHEDULE_CORNER=$(1) SCHEDULE_ODB=$(2) SCHEDULE_SPEF=$(3) SCHEDULE_VARS=$(4) SCHEDULE_SDC=$(5) \
+	  SCHEDULE_FEATURE_LEAD="$(SCHEDULE_FEATURE_LEAD)" SCHEDULE_MODEL_LEAD="$(SCHEDULE_MODEL_LEAD)" \
+	  SCHEDULE_SPREAD=$(SCHEDULE_SPREAD) SCHEDULE_SLEW=$(SCHEDULE_SLEW) $(PNR_EXE) -exit -no_init scripts/clock_schedule.tcl > $(6) 2>&1; \
+	  status=$$?; grep -h '^clock-schedule\|^CLOCK SCHEDULE' $(6); test $$status -eq 0 && grep -q '^CLOCK SCHEDULE PASS' $(6)
+endef
+
+fast-schedule: | $(CHECKS_DIR)/
+	$(call schedule_check,slow,$(FAST_HANDOFF)/draytonite.odb,$(FAST_HANDOFF)/draytonite_slow.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_slow.log)
+	$(call schedule_check,fast,$(FAST_HANDOFF)/draytonite.odb,$(FAST_HANDOFF)/draytonite_fast.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_fast.log)
+
+# FAULTS
+# Faulted copies of the derivative's DEF must fail the floorplan comparison,
+# and the derivative's own tree, built without the lead, must fail the schedule.
+fast-check-faults: | $(CHECKS_DIR)/
+	sh tests/same_floorplan_faults.sh $(DERIVATIVE_FINAL_DEF) $(CHECKS_DIR)/same_floorplan
+	if $(call schedule_check,slow,$(HANDOFF_ROOT)/draytonite8/draytonite.odb,$(HANDOFF_ROOT)/draytonite8/draytonite_slow.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_derivative.log); \
+	  then echo "faults: the derivative's tree passed the grade's schedule"; exit 1; \
+	  else echo "faults: the derivative's tree failed the grade's schedule as expected"; fi
+
+fast-faults:
+	$(FAST_MAKE) fast-check-faults
+
+.PHONY: fast-faults
