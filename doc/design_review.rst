@@ -12,7 +12,9 @@ for spare cells, revision cells and the metal fix stepping against the
 specification and the plan alone before any layout change (items M-1 to
 M-15). The 8-lane derivative's chapter of the specification was reviewed
 against the specification and its plan alone, after its first layout and
-before its sign-off (items D8-1 to D8-10). Each finding below was shown with a failing case. The plan was fixed as stated, and
+before its sign-off (items D8-1 to D8-10). The chapter on the 147.456 MHz
+grade was reviewed against the requirements and the specification alone,
+before the grade's first layout was judged (items F-1 to F-6). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -533,6 +535,61 @@ the finding.
      - Corrected.
      - Gated clock checks at eight lanes (extra bench of
        ``signoff/draytonite8.toml``), run 023's region table
+   * - F-1
+     - The feature read needs 7.66 ns from the macro's clock edge (6.81 ns
+       derated access, 0.31 ns setup, 0.29 ns enable mux, 0.25 ns
+       uncertainty). A 1.05 ns lead leaves about +0.15 ns after the derate
+       on the added clock path, a 0.9 ns lead about +0.02 ns, and an A_CLK
+       slew of 0.5 ns at slow (within the clock-net limit) adds 0.07 ns of
+       access time that no target bounded.
+     - High
+     - The feature lead is bounded to 1.0 to 1.8 ns for every read register
+       bit at slow, and the read clock's slew to 0.35 ns at slow (6.50 ns
+       access). The 0.11 ns between the chapter's sum and run 023's slack is
+       the tree's reconvergence credit, now stated.
+     - Clock schedule step of ``make fast-checks``, sign-off's timing of
+       ``signoff/draytonite8_fast.toml`` (run 025)
+   * - F-2
+     - Budgets scaled with the period (2.75, 3.42 and 3.08 ns) give the
+       block more time and the chip 0.55, 0.68 and 0.62 ns less on wires
+       that do not change, though the requirements state 3.3, 4.1 and 3.7
+       ns.
+     - High
+     - The grade's constraints keep 3.3, 4.1 and 3.7 ns, which also meet
+       the grade's limits. The port paths are left to repair.
+     - Sign-off's timing and sdc checks of
+       ``signoff/draytonite8_fast.toml`` (run 025)
+   * - F-3
+     - The chapter's fallback, a new synthesis at 6.781 ns, would size a new
+       outline about 0.4% larger, past the die goal, and move every macro
+       and pin.
+     - Medium
+     - The grade keeps the derivative's outline file whatever its netlist.
+     - Floorplan comparison step of ``make fast-checks``
+   * - F-4
+     - The clock targets mixed a typical slew with slow bounds, did not say
+       which read register bit a lead is taken to, and gave no bound at
+       fast. The derivative's model read already sees its macro clock late
+       on some bits.
+     - Medium
+     - A lead is taken to every bit, bounded at slow by its smallest and
+       largest value, positive at fast, with a slew bound on the read
+       clocks at slow.
+     - Clock schedule step of ``make fast-checks``, which fails on the
+       derivative's own tree (``make fast-faults``)
+   * - F-5
+     - The grid and feed points are frozen while the current rises by about
+       1.26, and the chapter gave no drop figure.
+     - Medium
+     - The chapter scales the derivative's 0.081% to about 0.10%.
+     - Sign-off's ir check of ``signoff/draytonite8_fast.toml`` (run 025)
+   * - F-6
+     - The port paragraph named the budget cuts as the internal loss, the
+       lead at fast was given as both 0.2 and 0.45 ns, and the Liberty ranges
+       quoted were not the kit's (6.31 to 6.73 ns and 5.15 to 5.57 ns).
+     - Low
+     - Corrected.
+     - None
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)

@@ -1142,6 +1142,213 @@ clock-to-data time at fast (1.9 ns or more) exceeds the lead of its clock
 pin. The broadcast's shortest path (about 0.27 ns derated) holds against up
 to 0.24 ns of lane clock lag behind the engine clock.
 
+The 147.456 MHz grade
+---------------------
+
+The grade ``draytonite8_fast`` is the 8-lane derivative run with
+``core_clk`` at 6.781 ns (147.456 MHz, 3,072 times the 48 kHz audio rate).
+A 16-state word still takes 8,230 cycles at T = 128, so a thousand words take
+55.8 ms instead of 67.0 ms. It is a drop-in part. The outline, keep-out,
+pins, macros, power grid and feed points are those of ``draytonite8``, so
+the chip's floorplan does not change. Placement, the clock tree, repair and
+routing are its own.
+
+RTL and synthesis
+.................
+
+The grade uses the derivative's RTL, synthesized netlist and outline file
+unchanged. No path class needs an RTL change (see below), so the word cycle
+count and ``ID`` (16'hD718) stay those of the derivative. Only the
+constraints and one setting of the clock tree differ:
+
+- ``constraints/draytonite8_fast.sdc`` is ``constraints/draytonite.sdc``
+  with a core period of 6.781 ns and the production figures (60 ps hold
+  uncertainty, 0.7 ns on data nets). Scan ports take a quarter of the
+  period in func (1.695 ns), and shift runs at 40 ns as before. The
+  crossings keep a ``set_max_delay`` of one core period, now 6.781 ns.
+- The port budgets stay 3.3 ns (``feat_*``), 4.1 ns (``model_*``), 3.7 ns
+  (``result_*``) and 18 ns (ring). The chip's wires to these ports are
+  those of the derivative, and the model stream's DMA is still across the
+  die, so its delays do not shrink with the period. The grade's limits ask
+  for at least 2.75, 3.42 and 3.08 ns, which these budgets meet.
+- ``SRAM_CLOCK_LEAD`` = 2 moves each SRAM's read clock two buffer levels
+  up the tree (next sections). It is 0 for the released parts, whose
+  layouts stay as they are.
+
+The flow variant is ``lanes8_fast``, built by the same scripts. Should a
+later change need a new synthesis at 6.781 ns, the grade keeps the
+derivative's outline file and does not size a new one, so that the die and
+every place derived from it stay fixed.
+
+Path classes
+............
+
+The table gives the worst slack of each class at slow in the derivative's
+sign-off run (run 023, 8.138 ns) and its estimate at 6.781 ns. Every path
+inside ``core_clk`` loses 1.357 ns, and so do the port paths, because their
+budgets do not change.
+
+=================================  ===========  ===========  ==============================
+Class (worst end)                  8.138 ns     6.781 ns     Plan
+=================================  ===========  ===========  ==============================
+Feature read, A_DOUT to the        +1.226       -0.131       Early read clock
+read register
+Model read, A_DOUT to the lane's   +1.412       +0.055       Early read clock
+read register
+Lane square to scale (S3 to S4)    +1.239       -0.118       Repair
+Lane scale (S4 to S5)              +1.691       +0.334       Repair
+Accumulate loop (S5, accumulator)  +1.421       +0.064       Repair
+Viterbi fetch to compare           +1.314       -0.043       Repair
+Viterbi add                        +1.550       +0.193       Repair
+Sorter insert                      +1.926       +0.569       None
+Broadcast to lane 7                +5.556       +4.199       None
+Feature port, input                +1.405       +0.048       Repair
+Model port, input                  +1.425       +0.068       Repair
+Model port, ``model_tready``       +2.432       +1.075       None
+Result port                        +1.976       +0.619       None
+Clock gating checks (bank gates)   +1.696       +0.339       Repair
+Clock gating checks (lane gates)   +4.531       +3.174       None
+Reset recovery                     +1.568       +0.211       Repair
+Crossings, ``set_max_delay``       +6.490       +5.133       None
+SRAM inputs (feature A_MEN)        +4.507       +3.150       Pays for the early clock
+Scan shift, 40 ns                  +18.42       +18.42       None
+=================================  ===========  ===========  ==============================
+
+The estimates assume the derivative's placement and repair. Repair worked
+little at 8.138 ns, where every class had a nanosecond or more, so the logic
+classes near zero are expected to close by sizing. The lane's S3 to S4 path
+is a chain of 16 carry cells (``a21o_1``) after the partial products, with
+6.3 ns of logic at slow. If sizing cannot take 0.3 ns out of it, a
+synthesis of the derivative's RTL at 6.781 ns is the next step, with its
+own equivalence proof. The feature and model port paths run from the pins
+to the port registers and the enables of their data registers. They lose
+the whole 1.357 ns and are left to repair.
+
+Feature read
+............
+
+The feature memory's clock-to-data time at slow is 6.31 to 6.73 ns over
+the kit's Liberty table (about 6.45 ns at the derivative's 0.1 ns clock
+slew and 10 fF), 6.81 ns with the 5% late derate as the derivative's worst
+path reads it. With the read register's setup (0.31 ns for
+``sg13g2_sdfrbpq_1``), the enable mux in front of it (0.29 ns) and 0.25 ns
+of uncertainty, the read needs 7.66 ns from the macro's clock edge. In the
+derivative the macro is clocked from the leaf of its read gate, 0.64 ns
+ahead of the read register (1.160 against 1.796 ns at slow). The path
+shares the clock tree down to that leaf, which returns 0.11 ns of
+reconvergence pessimism, so the read has 6.781 + 0.64 + 0.11 - 7.66 =
+-0.13 ns at 6.781 ns.
+
+We fix it by a scheduled early clock, not by a two-cycle read. The feature
+memory is read in one cycle of four (a 64-bit word holds four dimensions),
+and its address is already held between reads, but the read register loads
+in the cycle after the request and the dimension select counts from that
+load. Sampling one cycle later would move the broadcast by a cycle and need
+an RTL parameter and a proof, where the tree can give the time at no cost
+in cycles.
+
+The clock script (``flow/after_clock_tree.tcl``) joins each feature memory's
+A_CLK two buffer levels above the leaf of its read gate. In the
+derivative's tree those levels take 0.26 and 0.18 ns at slow, so the macro
+is clocked about 1.07 ns ahead of its read register. The reconvergence
+credit falls with the shorter common path, and the late derate on the
+added 0.44 ns of the register's clock path takes about 0.02 ns, so the
+read gains about 0.3 ns, to about +0.15 ns. The costs are:
+
+- The macro's inputs (address, enables, write data) are captured that much
+  earlier. Their worst setup slack at 6.781 ns falls from about +3.15 to
+  +2.72 ns (A_MEN from ``read_request``).
+- Hold at the macro's inputs gains the lead at fast, about 0.5 ns. These
+  ends bound hold in the derivative (D8-1), so the early clock only helps
+  them.
+- Hold at the read register: the macro launches that much earlier at fast,
+  against a clock-to-data time of 2.32 ns or more at fast (2.20 ns derated
+  early). The read register's hold margin stays above 1.5 ns.
+- Scan shift: the read registers take their scan inputs in shift, and the
+  macro's outputs are timed at 40 ns, so the lead costs nothing there. The
+  macros are not in the chains.
+
+The model memories' read clocks (A_CLK) move up two levels in the same way,
+from the leaf that clocks most of the lane's read register, which stays
+inside the lane's gated tree. The two-port macro's clock-to-data time is
+5.15 to 5.57 ns at slow, so the model read needs less lead. The write
+clocks (B_CLK) stay on the free tree as in the derivative, because the
+loader's paths into port B have 4 ns or more.
+
+Clock tree
+..........
+
+The tree is built as in the derivative, with the same leaves of eight sinks
+at most and the gates at the centre of their registers. A lead is the
+arrival at a read register bit's clock pin less the arrival at its macro's
+A_CLK, taken for every bit, so each read register has a smallest and a
+largest lead. The targets:
+
+===============================================  ==========================
+Item                                             Target
+===============================================  ==========================
+Insertion delay to the registers, slow           about 1.9 ns
+Spread of the registers' arrivals, slow          0.35 ns at most
+Feature read leads, slow                         1.0 to 1.8 ns
+Model read leads, slow                           0.25 to 0.9 ns
+A_CLK slew of the read clocks, slow              0.35 ns at most
+Every read lead, fast                            above 0
+Clock slew at the pins, typical                  under 150 ps (sign-off)
+===============================================  ==========================
+
+A feature lead of 1.0 ns leaves the read about +0.1 ns after the derate on
+the added clock path, and one of 1.8 ns still leaves the macro's inputs
+about +2.0 ns. A model lead of 0.25 ns gives the model read about +0.3 ns
+on the derivative's paths, and one of 0.9 ns leaves its inputs (+5.2 ns in
+the derivative) more than 3 ns. At 0.35 ns of clock slew the feature
+memory's clock-to-data time is about 6.50 ns, 0.05 ns over a sharp edge,
+which the lower bound covers. ``make fast-checks`` checks these targets on
+the routed layout with the hand-off's extraction, one corner a session (the
+clock schedule step), and sign-off's timing checks the reads themselves.
+
+Hold
+....
+
+Hold is met at fast and at slow with 60 ps of uncertainty by the flow's own
+repair with a margin of 0.1 ns, as in the derivative. The binding hold ends
+stay the model memories' B_DIN pins (+0.061 ns at fast in run 023), whose
+clock does not move. The early read clocks ease the A-side inputs. Repair
+at the shorter period sizes more cells on the long paths, which does not
+shorten the short ones, so we expect the hold-buffer share to stay near the
+derivative's 0.94%, under the 8% limit.
+
+Energy and supply
+.................
+
+The energy of a cycle does not depend on the period, and leakage is 0.012
+mW at typical in the derivative. The power at 147.456 MHz is therefore the
+derivative's 65.66 mW times 1.2, about 78.8 mW (dynamic 78.8 mW, leakage
+0.012 mW), and the energy a word stays about 4,398 nJ. Repair at the
+shorter period adds cells on the critical paths, which we allow 5% for, so
+we expect about 82.7 mW and 4,620 nJ. The goal is ``word_energy_nj`` =
+``power_mw`` x ``bench_word_cycles`` / 147.456 at most 4,780 nJ, which
+allows 85.6 mW at 8,230 cycles. Sign-off measures the power on the
+workload run at the grade's period.
+
+The grid and feed points do not change, so the static drop grows with the
+current. The derivative's worst rail drops 0.081%. At 1.26 times its
+current the grade's is about 0.10%, against the limit of 2.5% per rail,
+which sign-off's ir check measures.
+
+What stays fixed
+................
+
+The outline (2,391.84 x 1,595.16 um), the keep-out, every pin (name,
+layer, shape, position and order), the ten macros (position and
+orientation), the rows and tracks, and the power grid with its SRAM straps
+are those of ``draytonite8``, because the same scripts derive them from the
+same synthesis and outline. ``scripts/same_floorplan.py`` compares the
+grade's routed DEF with the derivative's and fails on any difference in
+these. Faulted copies of the derivative's DEF (a pin moved by a track, a
+macro moved or flipped, a strap removed, a larger die) must each fail it.
+The feed points of ``signoff/draytonite8.power.toml`` are then those of the
+grade too, and the grade's sign-off configuration includes that file.
+
 Verification
 ------------
 
