@@ -48,7 +48,7 @@ fast-stage: derivative-source
 # Run inside the grade's make, so that the results, netlists and check folders
 # are the grade's. Every step runs, and the summary counts them.
 FAST_CHECKS := fast-floorplan fast-same-floorplan fast-equiv fast-xcheck fast-scan fast-hold fast-spares \
-  fast-schedule
+  fast-schedule fast-abstract
 
 .PHONY: fast-checks fast-check-faults $(FAST_CHECKS)
 
@@ -106,10 +106,31 @@ fast-schedule: | $(CHECKS_DIR)/
 	$(call schedule_check,slow,$(FAST_HANDOFF)/draytonite.odb,$(FAST_HANDOFF)/draytonite_slow.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_slow.log)
 	$(call schedule_check,fast,$(FAST_HANDOFF)/draytonite.odb,$(FAST_HANDOFF)/draytonite_fast.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_fast.log)
 
+# ABSTRACT
+# The grade's hand-off LEF must equal the derivative's but for the antenna
+# figures of its pins, which follow the routing inside.
+fast-abstract: | $(CHECKS_DIR)/
+	@test -s $(HANDOFF_ROOT)/draytonite8/draytonite.lef -a -s $(FAST_HANDOFF)/draytonite.lef || \
+	  { echo "abstract: a hand-off LEF is missing"; exit 1; }
+	grep -v '^ *ANTENNA' $(HANDOFF_ROOT)/draytonite8/draytonite.lef > $(CHECKS_DIR)/abstract_derivative.lef
+	grep -v '^ *ANTENNA' $(FAST_HANDOFF)/draytonite.lef > $(CHECKS_DIR)/abstract_grade.lef
+	@if diff $(CHECKS_DIR)/abstract_derivative.lef $(CHECKS_DIR)/abstract_grade.lef; then \
+	  echo "abstract: equal to draytonite8's but for $$(diff $(HANDOFF_ROOT)/draytonite8/draytonite.lef \
+	    $(FAST_HANDOFF)/draytonite.lef | grep -c '^>') antenna lines"; \
+	else echo "abstract: differs from draytonite8's beyond its antenna figures"; exit 1; fi
+
 # FAULTS
 # Faulted copies of the derivative's DEF must fail the floorplan comparison,
-# and the derivative's own tree, built without the lead, must fail the schedule.
+# the derivative's own tree, built without the lead, must fail the schedule,
+# and a grade LEF with its first pin shape moved by a track must fail the
+# abstract comparison.
 fast-check-faults: | $(CHECKS_DIR)/
+	mkdir -p $(CHECKS_DIR)/abstract_fault
+	awk '!moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' $(FAST_HANDOFF)/draytonite.lef \
+	  > $(CHECKS_DIR)/abstract_fault/draytonite.lef
+	if $(MAKE) --no-print-directory fast-abstract FAST_HANDOFF=$(CHECKS_DIR)/abstract_fault; \
+	  then echo "faults: a moved pin passed the abstract comparison"; exit 1; \
+	  else echo "faults: the moved pin failed the abstract comparison as expected"; fi
 	sh tests/same_floorplan_faults.sh $(DERIVATIVE_FINAL_DEF) $(CHECKS_DIR)/same_floorplan
 	if $(call schedule_check,slow,$(HANDOFF_ROOT)/draytonite8/draytonite.odb,$(HANDOFF_ROOT)/draytonite8/draytonite_slow.spef,$(FLOW_OBJECTS)/vars.tcl,$(FAST_SDC),$(CHECKS_DIR)/schedule_derivative.log); \
 	  then echo "faults: the derivative's tree passed the grade's schedule"; exit 1; \
@@ -119,3 +140,13 @@ fast-faults:
 	$(FAST_MAKE) fast-check-faults
 
 .PHONY: fast-faults
+
+# PICTURE
+# The grade's routed layout, committed in runs/
+.PHONY: fast-picture fast-picture-file
+
+fast-picture:
+	$(FAST_MAKE) fast-picture-file
+
+fast-picture-file: $(FLOW_RESULTS)/6_final_small.png
+	cp $(FLOW_RESULTS)/6_final_small.png runs/layout8_fast.png

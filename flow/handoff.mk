@@ -38,6 +38,7 @@ HANDOFF_draytonite8_fast_DEPS = $(FAST_GRADE_RESULTS)/6_final.odb
 HANDOFF_draytonite8_fast_GDS = $(FAST_GRADE_RESULTS)/6_final.gds
 HANDOFF_draytonite8_fast_SDC = $(PROJECT_DIR)/constraints/draytonite8_fast.sdc
 HANDOFF_draytonite8_fast_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8_fast/vars.tcl
+HANDOFF_draytonite8_fast_PERIOD = 6.781
 handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
@@ -113,6 +114,7 @@ define check_handoff_revision
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DIR=$$directory HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_MODE=$$mode \
+	    HANDOFF_CORE_PERIOD=$(or $(HANDOFF_$(1)_PERIOD),8.138) \
 	    $(HANDOFF_CHECK_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_sdc.tcl || exit 1; \
 	done; \
 	HANDOFF_DIR=$$directory HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \

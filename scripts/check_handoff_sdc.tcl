@@ -20,7 +20,8 @@ link_design draytonite
 # MODE CLOCKS
 # The written SDC sets no mode of its own, so the clocks and periods must be the mode's.
 read_sdc $directory/draytonite_$mode.sdc
-set expected [dict get {func {core_clk 8.138 ring_clk 40.0} shift {core_clk 40.0}} $mode]
+set core_period $::env(HANDOFF_CORE_PERIOD)
+set expected [dict get [list func [list core_clk $core_period ring_clk 40.0] shift {core_clk 40.0}] $mode]
 set found {}
 foreach clock [all_clocks] {
   lappend found [get_name $clock] [format %g [get_property $clock period]]
