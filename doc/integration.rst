@@ -360,3 +360,45 @@ at 12,368 cycles), so a chip that runs the derivative at the full word rate
 must budget about 66 mW for it. The chip times the derivative with the
 production SDC, at 60 ps of hold uncertainty, as it does the 6-lane
 production and metal fix revisions.
+
+147.456 MHz grade
+-----------------
+
+The grade ``draytonite8_fast`` is the derivative with ``core_clk`` at 6.781
+ns. Its outline, keep-out, pins, macros, grid and feed points are the
+derivative's, so it drops into the same place of the chip's floorplan, and
+its hand-off LEF equals the derivative's except for the antenna figures of
+its pins (``make fast-checks`` compares them). ``make handoff`` writes its
+views to ``build/handoff/draytonite8_fast``, with
+``constraints/draytonite8_fast.sdc`` as its SDC. The port budgets are those
+of the derivative (3.3, 4.1, 3.7 and 18 ns), and ``ring_clk`` stays at 25
+MHz. The figures below are from those views and from run 025.
+
+==============================  ==========================  ==========================
+Item                            8-lane derivative           147.456 MHz grade
+==============================  ==========================  ==========================
+``core_clk`` period             8.138 ns                    6.781 ns
+core_clk insertion, slow        1.774 ns (1.657 to 1.890)   1.923 ns (1.800 to 2.088)
+core_clk insertion, fast        0.783 ns (0.736 to 0.837)   0.855 ns (0.808 to 0.931)
+ring_clk insertion, slow        1.013 ns (0.875 to 1.062)   1.007 ns (0.850 to 1.068)
+ring_clk insertion, fast        0.438 ns (0.389 to 0.462)   0.435 ns (0.378 to 0.462)
+Feature memory read clock       0.78 to 0.85 ns             1.12 to 1.19 ns
+ahead of its read register,
+slow
+Workload power, typical         65.66 mW                    79.13 mW
+Cycles a word, T = 128          8,230 (bench)               8,230 (bench)
+Energy a word                   4,398 nJ                    4,417 nJ
+1,000 words, T = 128            67.0 ms                     55.8 ms
+Setup slack, slow               +1.226 ns                   +0.223 ns
+Hold slack, fast, 60 ps         +0.061 ns                   +0.044 ns
+==============================  ==========================  ==========================
+
+The grade's insertion delay at slow is 0.15 ns longer than the derivative's,
+so a chip that balances its own registers to the block's clock pin must take
+the grade's views. Each SRAM's read clock joins the tree two buffer levels
+above its read register's leaf, so the macros are clocked ahead of the
+registers that take their data. This is inside the block and changes no
+port timing. The grade draws about 80 mW at the full word rate, 1.2 times
+the derivative, and spends the same energy on a word. The chip times it with
+its own SDC, at 60 ps of hold uncertainty, as it does the derivative.
+

@@ -22,7 +22,8 @@ Clocks, resets and test (south edge)
 =================  =====  =====  ==========================================================
 Port               Dir    Width  Function
 =================  =====  =====  ==========================================================
-``core_clk``       in     1      Core clock, 122.88 MHz in function, 25 MHz in scan shift
+``core_clk``       in     1      Core clock, 122.88 MHz in function (147.456 MHz in the
+                                 fast grade), 25 MHz in scan shift
 ``core_rst_n``     in     1      Core reset, active low, asynchronous assertion
 ``ring_clk``       in     1      Ring clock, 25 MHz, asynchronous to ``core_clk``
 ``ring_rst_n``     in     1      Ring reset, active low, asynchronous assertion
@@ -141,16 +142,19 @@ A 16-state word over T frames takes at most 96T + 80 core cycles in the
 is staged. Below T = 6 the model stream, at one beat a cycle and 545 beats
 for 16 states, sets the word rate instead.
 
-=================  =====  ==========  ==================  ===============  ==================
-Part               Lanes  ``ID``      Cycles, 16 states   At T = 128       1,000 words at
-                                      (design, bound)     (bound)          T = 128 (bound)
-=================  =====  ==========  ==================  ===============  ==================
-6-lane block       6      16'hD716    96T + 38, 96T + 80  12,368           100.7 ms
-8-lane derivative  8      16'hD718    64T + 36, 64T + 80  8,272            67.3 ms
-=================  =====  ==========  ==================  ===============  ==================
+=====================  =====  ==========  ==========  ==================  ===============  ==================
+Part                   Lanes  ``ID``      core_clk    Cycles, 16 states   At T = 128       1,000 words at
+                                                      (design, bound)     (bound)          T = 128 (bound)
+=====================  =====  ==========  ==========  ==================  ===============  ==================
+6-lane block           6      16'hD716    8.138 ns    96T + 38, 96T + 80  12,368           100.7 ms
+8-lane derivative      8      16'hD718    8.138 ns    64T + 36, 64T + 80  8,272            67.3 ms
+147.456 MHz grade      8      16'hD718    6.781 ns    64T + 36, 64T + 80  8,272            56.1 ms
+=====================  =====  ==========  ==========  ==================  ===============  ==================
 
-Both parts have the same ports, registers and protocols. The metal fix
-revision of the 6-lane block reads 16'hD726 (see Registers).
+All parts have the same ports, registers and protocols. The 147.456 MHz
+grade (``draytonite8_fast``) is the derivative run at a shorter core
+period, with the same RTL, ``ID``, port budgets and cycle counts. The metal
+fix revision of the 6-lane block reads 16'hD726 (see Registers).
 
 Errors
 ------
@@ -259,6 +263,7 @@ Production          16'hD716  4'h1          The engine gate and the lane gates
 Metal fix           16'hD726  4'h2          The engine gate, the lane gates and the 37 register-bank
                                             gates
 8-lane derivative   16'hD718  4'h1          The engine gate and the eight lane gates
+147.456 MHz grade   16'hD718  4'h1          The engine gate and the eight lane gates
 ==================  ========  ============  ==========================================================
 
 The engine and lane gates follow the ``CTRL.GATE`` that the core latched at

@@ -260,3 +260,21 @@ um2. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 695,804, 811,810
+   * - `025 <025-fast-grade.rst>`_ A (147.456 MHz grade, scaled port budgets)
+     - ``86f3c9e``
+     - Sign-off timing of ``draytonite8_fast``
+     - +0.137
+     - 0
+     - +0.058
+     - 0
+     - -
+     - -
+   * - `025 <025-fast-grade.rst>`_ B (147.456 MHz grade)
+     - ``617fb5f``
+     - Sign-off of ``draytonite8_fast``
+     - +0.223
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 826,185
