@@ -266,7 +266,7 @@ um2. A dash means the stage did not produce the figure.
      - +0.137
      - 0
      - +0.058
-     - 0
+     - 3 edges over the adjusted capacity, free tracks left
      - -
      - -
    * - `025 <025-fast-grade.rst>`_ B (147.456 MHz grade)
@@ -275,6 +275,6 @@ um2. A dash means the stage did not produce the figure.
      - +0.223
      - 0
      - +0.044
-     - 0
+     - 6 edges over the adjusted capacity, free tracks left
      - 0
      - 826,185
