@@ -1349,6 +1349,26 @@ macro moved or flipped, a strap removed, a larger die) must each fail it.
 The feed points of ``signoff/draytonite8.power.toml`` are then those of the
 grade too, and the grade's sign-off configuration includes that file.
 
+Bench and checks of the grade
+.............................
+
+The grade runs the derivative's patched bench, with ``+period_ns`` = 6.781
+from its ``design.json`` (``make fast-source``). The bench counts in cycles,
+so ``word_cycles`` stays 8,230. A lane gate held open cannot be seen by the
+main bench in the grade either. The lane's registers that load on every
+edge are reloaded before they are read, and the rest hold their values, so
+no port differs in any cycle (run 025). The gated clock bench, an extra bench
+of ``signoff/draytonite8_fast.toml``, catches it in ``test=gating``.
+
+``make fast-checks`` runs the grade's own checks: the floorplan check on the
+legalized placement, the comparison with the derivative's floorplan, the
+equivalence of the placed and routed netlists with the RTL, the four-state
+reset and scan shift on the routed netlist, the hold-buffer share, the spare
+cells, the clock schedule at slow and fast, and the comparison of its
+hand-off LEF with the derivative's, which may differ only in the antenna
+figures of its pins. ``make fast-faults`` shows that each comparison and
+the clock schedule fail on a faulted input.
+
 Verification
 ------------
 
