@@ -278,3 +278,12 @@ um2. A dash means the stage did not produce the figure.
      - 6 edges over the adjusted capacity, free tracks left
      - 0
      - 826,185
+   * - `026 <026-release-1-4.rst>`_ (release 1.4)
+     - ``617fb5f``
+     - Release sign-off, three revisions, the derivative and the grade
+     - +1.159, +1.226, +0.223
+     - 0
+     - +0.038, +0.061, +0.044
+     - 0 at the base and the derivative, 6 at the grade with free tracks
+     - 0
+     - 695,804, 811,810, 826,185
