@@ -1306,6 +1306,14 @@ which the lower bound covers. ``make fast-checks`` checks these targets on
 the routed layout with the hand-off's extraction, one corner a session (the
 clock schedule step), and sign-off's timing checks the reads themselves.
 
+The clock gates take no target of their own. Each gate's subtree is built
+below it, so a gate's clock pin arrives earlier than its registers by the
+depth of that subtree. In run 025 the lane and engine gates' clock pins
+arrive at 0.95 to 1.39 ns at slow and the bank gates' at 0.57 to 1.42 ns,
+against 1.80 to 2.09 ns at the registers. Their enables come from
+registers of the free tree, and the worst gating check keeps +0.456 ns at
+slow (``u_results.u_data_gate``).
+
 Hold
 ....
 
