@@ -1311,8 +1311,9 @@ below it, so a gate's clock pin arrives earlier than its registers by the
 depth of that subtree. In run 025 the lane and engine gates' clock pins
 arrive at 0.95 to 1.39 ns at slow and the bank gates' at 0.57 to 1.42 ns,
 against 1.80 to 2.09 ns at the registers. Their enables come from
-registers of the free tree, and the worst gating check keeps +0.456 ns at
-slow (``u_results.u_data_gate``).
+registers, and the model port's data gate's also from ``model_tvalid``. The
+worst gating check keeps +0.456 ns at slow (``u_results.u_data_gate``) and
++0.406 ns of hold at fast (``u_loader.u_port.u_data_gate``).
 
 Hold
 ....
