@@ -86,3 +86,16 @@ folder of their own, beside the clean build::
 Their input is a copy of the working build's GDS, which
 ``scripts/gds_equal.py`` finds equal record for record to the clean build's
 (8,386,673 records, the dates of 348 left out).
+
+They started at 20:09 UTC on the grade's final layout of run 025 and passed
+with no marker after 6,616 seconds (1 h 50 min)::
+
+    PASS  drc          3 of 3 items passed, 6616 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The working GDS was not rewritten during the run (written at 19:47 UTC).
+The four released GDS files are streamed from DEF files equal to run 024's,
+so runs 022 and 024 stand for their extra DRC. Density rules and the SRAMs'
+insides stay unchecked in every part.
+
