@@ -1169,8 +1169,9 @@ constraints and one setting of the clock tree differ:
 - The port budgets stay 3.3 ns (``feat_*``), 4.1 ns (``model_*``), 3.7 ns
   (``result_*``) and 18 ns (ring). The chip's wires to these ports are
   those of the derivative, and the model stream's DMA is still across the
-  die, so its delays do not shrink with the period. The grade's limits ask
-  for at least 2.75, 3.42 and 3.08 ns, which these budgets meet.
+  die, so its delays do not shrink with the period. The grade's limits
+  state the same three budgets. Until release 1.5 they asked for budgets
+  scaled with the period (2.75, 3.42 and 3.08 ns), which these also met.
 - ``SRAM_CLOCK_LEAD`` = 2 moves each SRAM's read clock two buffer levels
   up the tree (next sections). It is 0 for the released parts, whose
   layouts stay as they are.

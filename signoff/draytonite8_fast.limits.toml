@@ -25,20 +25,20 @@ uncertainty_ns = [0.06, 0.25]
 [[timing.port]]
 name = "feat_*"
 modes = ["func"]
-input_ns = [0.0, 2.75]
-output_ns = [0.0, 2.75]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = "model_*"
 modes = ["func"]
-input_ns = [0.0, 3.42]
-output_ns = [0.0, 3.42]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = "result_*"
 modes = ["func"]
-input_ns = [0.0, 3.08]
-output_ns = [0.0, 3.08]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]

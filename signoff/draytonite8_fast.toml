@@ -16,8 +16,9 @@ gds = "build/flow/results/ihp-sg13g2/draytonite/lanes8_fast/6_final.gds"
 extra_rules = false
 
 # MODES
-# The grade's constraints: the derivative's at 6.781 ns, with the port budgets
-# scaled with the period.
+# The grade's constraints: the derivative's at 6.781 ns, with the
+# requirements' port budgets (3.3, 4.1 and 3.7 ns), which the locked limits
+# also state.
 [[mode]]
 name = "func"
 sdc = ["constraints/draytonite8_fast.sdc"]
