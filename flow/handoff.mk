@@ -61,10 +61,11 @@ $(HANDOFF_ROOT)/$(1)/draytonite.odb: $(HANDOFF_$(1)_DEPS)
 	mkdir -p $$(@D)
 	cp $(HANDOFF_$(1)_ODB) $$@
 
-$(HANDOFF_ROOT)/$(1)/draytonite.lef $(HANDOFF_ROOT)/$(1)/draytonite.v &: $(HANDOFF_$(1)_DEPS) \
-  $(FLOW_DIR)/handoff_abstract.tcl | flow-tool
+$(HANDOFF_ROOT)/$(1)/draytonite.lef $(HANDOFF_ROOT)/$(1)/draytonite.v $(HANDOFF_ROOT)/$(1)/abstract_whole.lef &: \
+  $(HANDOFF_$(1)_DEPS) $(FLOW_DIR)/handoff_abstract.tcl | flow-tool
 	mkdir -p $$(@D)
 	HANDOFF_ODB=$(HANDOFF_$(1)_ODB) HANDOFF_LEF=$$(@D)/draytonite.lef HANDOFF_NETLIST=$$(@D)/draytonite.v \
+	  HANDOFF_WHOLE_LEF=$$(@D)/abstract_whole.lef \
 	  $(PNR_EXE) -exit -no_init $(FLOW_DIR)/handoff_abstract.tcl > $$(@D)/abstract.log 2>&1 \
 	  || { tail $$(@D)/abstract.log; exit 1; }
 
@@ -110,6 +111,8 @@ define check_handoff_revision
 	  test -s $$directory/$$view || { echo "FAIL  $$directory/$$view is missing or empty"; exit 1; }; \
 	done; \
 	python3 $(PROJECT_DIR)/scripts/check_gds.py $$directory/draytonite.gds draytonite || exit 1; \
+	python3 $(PROJECT_DIR)/scripts/check_abstract.py $$directory/draytonite.lef \
+	  --reference $$directory/abstract_whole.lef --gds $$directory/draytonite.gds || exit 1; \
 	HANDOFF_ODB=$$directory/draytonite.odb HANDOFF_NETLIST=$$directory/draytonite.v \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
@@ -124,11 +127,12 @@ endef
 check_handoff = $(foreach revision,$(HANDOFF_REVISIONS),$(call check_handoff_revision,$(revision)))
 
 # READ-BACK FAULTS
-# A copy of the base folder without its LEF, and one whose slow SPEF ends after half its nets,
-# must both fail the read-back. The SPEF is cut between two nets, so that it still parses and
-# the annotation check has to find the loss. Run after make handoff.
+# A copy of the base folder without its LEF, one whose slow SPEF ends after half its nets, and
+# one whose database has lost the keep-out's routing blockages must each fail the read-back. The
+# SPEF is cut between two nets, so that it still parses and the annotation check has to find
+# the loss. Run after make handoff.
 HANDOFF_FAULTS ?= $(PROJECT_DIR)/build/handoff_faults
-HANDOFF_FAULT_CASES = missing_lef short_spef
+HANDOFF_FAULT_CASES = missing_lef short_spef open_keepout
 
 .PHONY: handoff-check-faults
 
@@ -136,7 +140,7 @@ handoff-check-faults:
 	rm -rf $(HANDOFF_FAULTS)
 	for case in $(HANDOFF_FAULT_CASES); do \
 	  mkdir -p $(HANDOFF_FAULTS)/$$case/base; \
-	  cp -l $(addprefix $(HANDOFF_ROOT)/base/,$(HANDOFF_VIEWS)) $(HANDOFF_FAULTS)/$$case/base/ || exit 1; \
+	  cp -l $(addprefix $(HANDOFF_ROOT)/base/,$(HANDOFF_VIEWS) abstract_whole.lef) $(HANDOFF_FAULTS)/$$case/base/ || exit 1; \
 	done
 	rm $(HANDOFF_FAULTS)/missing_lef/base/draytonite.lef
 	rm $(HANDOFF_FAULTS)/short_spef/base/draytonite_slow.spef
@@ -144,6 +148,10 @@ handoff-check-faults:
 	  half=$$(($$(wc -l < $$spef) / 2)); \
 	  cut=$$(grep -n '^\*D_NET' $$spef | awk -F: -v half=$$half '$$1 > half {print $$1 - 1; exit}'); \
 	  head -n $$cut $$spef > $(HANDOFF_FAULTS)/short_spef/base/draytonite_slow.spef
+	rm $(HANDOFF_FAULTS)/open_keepout/base/draytonite.odb
+	FAULT_ODB_IN=$(HANDOFF_ROOT)/base/draytonite.odb FAULT_ODB_OUT=$(HANDOFF_FAULTS)/open_keepout/base/draytonite.odb \
+	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/tests/remove_keepout_blockages.tcl > $(HANDOFF_FAULTS)/open_keepout.fault.log 2>&1 \
+	  || { tail $(HANDOFF_FAULTS)/open_keepout.fault.log; exit 1; }
 	for case in $(HANDOFF_FAULT_CASES); do \
 	  if $(MAKE) --no-print-directory handoff-check HANDOFF_ROOT=$(HANDOFF_FAULTS)/$$case HANDOFF_REVISIONS=base \
 	    > $(HANDOFF_FAULTS)/$$case.log 2>&1; then \
@@ -151,6 +159,59 @@ handoff-check-faults:
 	  echo "$$case: $$(grep -m1 -E '^FAIL|Error' $(HANDOFF_FAULTS)/$$case.log)"; \
 	done
 	@echo "faults: every case failed the read-back as expected"
+
+# ABSTRACT FAULTS
+# The base's abstract as released up to 1.4 (obstructions over the whole
+# outline), one whose Metal2 obstruction leaves a routed wire open, and one
+# with a moved pin must each fail the abstract check. Run after make handoff.
+ABSTRACT_FAULTS ?= $(PROJECT_DIR)/build/abstract_faults
+
+.PHONY: abstract-faults
+
+abstract-faults:
+	rm -rf $(ABSTRACT_FAULTS)
+	python3 $(PROJECT_DIR)/tests/abstract_faults.py $(HANDOFF_ROOT)/base/draytonite.lef \
+	  --reference $(HANDOFF_ROOT)/base/abstract_whole.lef --gds $(HANDOFF_ROOT)/base/draytonite.gds \
+	  --out $(ABSTRACT_FAULTS)
+
+# CHIP TRIAL
+# Each part's abstract in a chip top with a monitor cell fixed in the
+# keep-out must place legally and route clean. The base's abstract over the
+# whole outline must fail. The detailed placer takes the block as its
+# bounding box and moves a cell that it may legalize out of the keep-out,
+# which the last case holds to.
+ABSTRACT_TRIAL ?= $(PROJECT_DIR)/build/abstract_trial
+
+# abstract_trial: case, LEF, vars, placement
+define abstract_trial
+	TRIAL_LEF=$(2) TRIAL_VARS=$(3) TRIAL_PLACEMENT=$(4) TRIAL_DIR=$(ABSTRACT_TRIAL)/$(1) \
+	  $(PNR_EXE) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/abstract_trial.tcl > $(ABSTRACT_TRIAL)/$(1).log 2>&1
+endef
+
+.PHONY: abstract-trial
+
+abstract-trial: | flow-tool
+	rm -rf $(ABSTRACT_TRIAL)
+	mkdir -p $(ABSTRACT_TRIAL)
+	@for revision in $(HANDOFF_REVISIONS); do \
+	  vars=$(FLOW_OBJECTS)/vars.tcl; \
+	  case $$revision in \
+	    draytonite8) vars=$(HANDOFF_draytonite8_VARS) ;; \
+	    draytonite8_fast) vars=$(HANDOFF_draytonite8_fast_VARS) ;; \
+	  esac; \
+	  if $(call abstract_trial,$$revision,$(HANDOFF_ROOT)/$$revision/draytonite.lef,$$vars,fixed); then \
+	    echo "$$revision: $$(grep -c '^trial: net' $(ABSTRACT_TRIAL)/$$revision.log) nets routed, $$(grep '^trial: [0-9]* routing' $(ABSTRACT_TRIAL)/$$revision.log)"; \
+	  else echo "FAIL  $$revision: the trial failed"; grep '^FAIL' $(ABSTRACT_TRIAL)/$$revision.log; exit 1; fi; \
+	done
+	@if $(call abstract_trial,whole_outline,$(HANDOFF_ROOT)/base/abstract_whole.lef,$(FLOW_OBJECTS)/vars.tcl,fixed); then \
+	  echo "FAIL  whole_outline: the abstract over the whole outline passed the trial"; exit 1; fi; \
+	  grep -q 'overlaps u_block' $(ABSTRACT_TRIAL)/whole_outline.log || { echo "FAIL  whole_outline: no overlap reported"; exit 1; }; \
+	  echo "whole_outline: failed as expected, $$(grep -m1 '^FAIL' $(ABSTRACT_TRIAL)/whole_outline.log)"
+	@if $(call abstract_trial,legalized,$(HANDOFF_ROOT)/base/draytonite.lef,$(FLOW_OBJECTS)/vars.tcl,legalize); then \
+	  echo "legalized: the detailed placer kept the cell in the keep-out"; \
+	elif grep -q 'monitor cell left the keep-out' $(ABSTRACT_TRIAL)/legalized.log; then \
+	  echo "legalized: $$(grep -m1 '^FAIL' $(ABSTRACT_TRIAL)/legalized.log), as recorded for the detailed placer"; \
+	else echo "FAIL  legalized: $$(grep -m1 '^FAIL\|ERROR' $(ABSTRACT_TRIAL)/legalized.log)"; exit 1; fi
 
 # PIN TABLE
 # doc/pins.rst is generated from the final DEF of both revisions, which must agree pin for pin.

@@ -39,7 +39,50 @@ if {$open_nets > 0} {
   fault "$open_nets of $nets signal nets have no wire"
 }
 
+# KEEP-OUT
+# The square at the northeast corner, a quarter of the outline height on a
+# side, must carry the placement blockage and a routing blockage on each of
+# Metal1 to Metal4, and hold no cell.
 set die [$block getDieArea]
+set side [expr {[$die dy] / 4}]
+set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set placement 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [box_of [$blockage getBBox]] eq $keepout} {
+    incr placement
+  }
+}
+if {$placement != 1} {
+  fault "$placement placement blockages over the keep-out"
+}
+set routing {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[box_of $box] eq $keepout && [$obstruction getInstance] eq "NULL"} {
+    lappend routing [[$box getTechLayer] getName]
+  }
+}
+set routing [lsort $routing]
+if {$routing ne {Metal1 Metal2 Metal3 Metal4}} {
+  fault "routing blockages over the keep-out on {$routing}, not on Metal1 to Metal4"
+}
+lassign $keepout kx0 ky0 kx1 ky1
+set inside 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $kx0 && [$box yMax] > $ky0 && [$box xMin] < $kx1 && [$box yMin] < $ky1} {
+    incr inside
+  }
+}
+if {$inside > 0} {
+  fault "$inside cells in the keep-out"
+}
+puts [format "odb: keep-out (%.2f, %.2f) to (%.2f, %.2f) um, placement blockage, routing blockages on %s, %d cells" \
+  {*}[lmap value $keepout {ord::dbu_to_microns $value}] [join $routing ", "] $inside]
+
 puts [format "odb: block draytonite, %.2f x %.2f um, %d cells, %d routed signal nets, %d ports" \
   [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $cells $nets [llength [$block getBTerms]]]
 
