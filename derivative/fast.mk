@@ -108,16 +108,21 @@ fast-schedule: | $(CHECKS_DIR)/
 
 # ABSTRACT
 # The grade's hand-off LEF must equal the derivative's but for the antenna
-# figures of its pins, which follow the routing inside.
+# figures of its pins and its Metal5 obstructions, which follow the routing
+# inside. The block may route on Metal5 over the keep-out, and the grade
+# does.
+abstract_common = awk '/^  OBS/ { obstructions = 1 } obstructions && /^    LAYER/ { metal5 = ($$2 == "Metal5") } \
+  !/^ *ANTENNA/ && !(obstructions && metal5)' $(1) > $(2)
+
 fast-abstract: | $(CHECKS_DIR)/
 	@test -s $(HANDOFF_ROOT)/draytonite8/draytonite.lef -a -s $(FAST_HANDOFF)/draytonite.lef || \
 	  { echo "abstract: a hand-off LEF is missing"; exit 1; }
-	grep -v '^ *ANTENNA' $(HANDOFF_ROOT)/draytonite8/draytonite.lef > $(CHECKS_DIR)/abstract_derivative.lef
-	grep -v '^ *ANTENNA' $(FAST_HANDOFF)/draytonite.lef > $(CHECKS_DIR)/abstract_grade.lef
+	$(call abstract_common,$(HANDOFF_ROOT)/draytonite8/draytonite.lef,$(CHECKS_DIR)/abstract_derivative.lef)
+	$(call abstract_common,$(FAST_HANDOFF)/draytonite.lef,$(CHECKS_DIR)/abstract_grade.lef)
 	@if diff $(CHECKS_DIR)/abstract_derivative.lef $(CHECKS_DIR)/abstract_grade.lef; then \
 	  echo "abstract: equal to draytonite8's but for $$(diff $(HANDOFF_ROOT)/draytonite8/draytonite.lef \
-	    $(FAST_HANDOFF)/draytonite.lef | grep -c '^>') antenna lines"; \
-	else echo "abstract: differs from draytonite8's beyond its antenna figures"; exit 1; fi
+	    $(FAST_HANDOFF)/draytonite.lef | grep -c '^>') lines of antenna figures and Metal5 obstructions"; \
+	else echo "abstract: differs from draytonite8's beyond its antenna figures and Metal5 obstructions"; exit 1; fi
 
 # FAULTS
 # Faulted copies of the derivative's DEF must fail the floorplan comparison,

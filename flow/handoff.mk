@@ -213,6 +213,15 @@ abstract-trial: | flow-tool
 	  echo "legalized: $$(grep -m1 '^FAIL' $(ABSTRACT_TRIAL)/legalized.log), as recorded for the detailed placer"; \
 	else echo "FAIL  legalized: $$(grep -m1 '^FAIL\|ERROR' $(ABSTRACT_TRIAL)/legalized.log)"; exit 1; fi
 
+# The base's chip top, for the run record
+.PHONY: abstract-trial-picture
+
+abstract-trial-picture:
+	test -s $(ABSTRACT_TRIAL)/base/chip_top.def || { echo "picture: run make abstract-trial first"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_VARS=$(FLOW_OBJECTS)/vars.tcl PICTURE_DEF=$(ABSTRACT_TRIAL)/base/chip_top.def \
+	  PICTURE_LEF=$(HANDOFF_ROOT)/base/draytonite.lef PICTURE_VIEW=routed PICTURE_RESOLUTION=1.8 \
+	  PICTURE_PNG=$(PROJECT_DIR)/runs/abstract_trial.png $(PICTURE_EXE) -exit -no_init $(FLOW_DIR)/picture.tcl
+
 # PIN TABLE
 # doc/pins.rst is generated from the final DEF of both revisions, which must agree pin for pin.
 PIN_TABLE = $(PROJECT_DIR)/doc/pins.rst

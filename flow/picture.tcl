@@ -13,6 +13,10 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+# A chip top of the abstract trial holds the block as its abstract
+if {[info exists ::env(PICTURE_LEF)]} {
+  read_lef $::env(PICTURE_LEF)
+}
 read_def $::env(PICTURE_DEF)
 
 # VIEW
