@@ -14,7 +14,9 @@ M-15). The 8-lane derivative's chapter of the specification was reviewed
 against the specification and its plan alone, after its first layout and
 before its sign-off (items D8-1 to D8-10). The chapter on the 147.456 MHz
 grade was reviewed against the requirements and the specification alone,
-before the grade's first layout was judged (items F-1 to F-6). Each finding below was shown with a failing case. The plan was fixed as stated, and
+before the grade's first layout was judged (items F-1 to F-6). Release
+1.4's hand-off was read as chip integration reads it, from the landed files
+with no flow run (items H-1 to H-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -589,6 +591,48 @@ the finding.
        quoted were not the kit's (6.31 to 6.73 ns and 5.15 to 5.57 ns).
      - Low
      - Corrected.
+     - None
+   * - H-1
+     - Every part's LEF blocked Metal1 to TopMetal1 over the whole outline.
+       A chip that places its process monitor in the 6-lane block's
+       keep-out, (1,823.55, 1,094.31) to (2,188.32, 1,459.08) um, and routes
+       its pins on Metal2 finds the cell inside the block and Metal1 to
+       Metal4 obstructed. The 8-lane parts' 398.79 um square fails the same
+       way.
+     - High
+     - The abstract has an OVERLAP footprint of the outline less the
+       keep-out, Metal1 to Metal4 obstructions over the footprint only, and
+       in the square the block's Metal5 and TopMetal1 shapes alone. Pins and
+       straps are unchanged.
+     - Abstract check of ``make handoff`` on all five LEF files, ``make
+       abstract-faults``, ``make abstract-trial`` (run 027)
+   * - H-2
+     - The integration notes said that the block has routing blockages on
+       Metal1 to Metal4 over the keep-out, while no final DEF carries one.
+     - Medium
+     - The notes say what keeps the square free: the routed databases carry
+       the blockages, the flow's final DEF drops them in the stock final
+       step and is not a hand-off view, and no cell or Metal1 to Metal4
+       shape lies there. They say what the chip may do in the square.
+     - Keep-out section of the database read-back in ``make handoff`` and
+       its fault case in ``make handoff-check-faults`` (run 027)
+   * - H-3
+     - The grade's locked limits asked for port budgets scaled with the
+       period (2.75, 3.42 and 3.08 ns), looser than the requirements' 3.3,
+       4.1 and 3.7 ns, and the grade's configuration still said so.
+     - Medium
+     - The locked file now states the requirements' budgets and was copied
+       unchanged. The configuration's note was corrected. The grade's
+       constraints already used these budgets.
+     - Sign-off of ``signoff/draytonite8_fast.toml`` in the release run
+       (run 028)
+   * - H-4
+     - The README had 426 lines, three pictures and each release's history,
+       and named tags that the repository's history does not hold.
+     - Medium
+     - The README opens with the design, one small picture and a table of
+       targets against results. The history moved to
+       ``doc/release_notes.rst``. Releases are named by commit.
      - None
 
 The review also worked cases that hold. The broadcast from the band to the

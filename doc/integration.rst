@@ -51,8 +51,9 @@ File                           Content
 ``draytonite.gds``             Layout, top cell ``draytonite``
 ``draytonite.odb``             Routed database of the layout flow
 ``draytonite.lef``             Abstract: signal pins, the TopMetal1 supply
-                               straps, and every layer from Metal1 to TopMetal1
-                               blocked over the whole block
+                               straps, an OVERLAP footprint of the outline less
+                               the keep-out, and obstructions (under Outline
+                               and keep-out)
 ``draytonite.v``               Netlist with the antenna diode, without fill and
                                decap cells
 ``draytonite_slow.lib``,       Timing models of the functional mode at
@@ -104,10 +105,73 @@ Supply layers            Metal5 and TopMetal1, TopMetal2 unused
 =======================  =============================================
 
 The keep-out is reserved for the chip's process monitor and its ESD clamp.
-The block places no cell there and has routing blockages on Metal1 to
-Metal4. Its own Metal5 and TopMetal1 supply straps do cross the keep-out, so
-the chip's cells there must stay below Metal5 as well. No pin lies on the
-north or east edge along the keep-out.
+What keeps it free inside the block:
+
+- The layout flow puts a placement blockage and routing blockages on
+  Metal1 to Metal4 over the square at the floorplan, and cuts the rows back
+  to its west edge. The routed database of every revision still carries
+  these blockages (``draytonite.odb``, checked by ``make handoff``). The
+  flow's final DEF, which sign-off reads, does not: the stock final step of
+  the flow removes routing obstructions before it writes the DEF. The DEF is
+  not a hand-off view.
+- No cell and no Metal1 to Metal4 shape of the block lies in the square.
+  ``make handoff`` checks this on every part's GDS against its abstract.
+- The block's Metal5 and TopMetal1 supply straps do cross the square, with
+  the TopVia1 stacks where they meet. No signal wire of the block lies in
+  the square, except in the 147.456 MHz grade, whose router ran one net on
+  Metal5 up to 36 um along the square's south edge, within 1.2 um of it.
+  The requirements keep the square free below Metal5 only, and the grade's
+  abstract obstructs that wire.
+- At the square's west edge the row ends' NWell and pSD shapes reach up to
+  0.21 um into it (0.15 um in the 8-lane parts). This is inside the kit's
+  usual well and implant overhang and is not a cell.
+- No pin lies on the north or east edge along the keep-out.
+
+What the abstract gives the chip. Each part's LEF describes the block as the
+chip may use it:
+
+- an OVERLAP footprint that is the outline less the keep-out, as two
+  rectangles (the band south of the square across the whole width, and the
+  part west of it)
+- obstructions on Metal1 to Metal4 over the footprint only, so the square is
+  open on these layers
+- obstructions on Metal5 and TopMetal1 over the footprint, and in the square
+  exactly the block's strap and via shapes on these two layers
+- the signal pins and the TopMetal1 supply straps as in release 1.4
+
+``flow/handoff_abstract.tcl`` writes it from the routed database: the
+keep-out is the one hard placement blockage of the block, and the pins and
+straps are those of the layout tool's own abstract, whose whole-outline
+obstructions it replaces. ``scripts/check_abstract.py`` (run by ``make
+handoff``) checks every LEF against the specification's square: no
+footprint, obstruction or pin on Metal1 to Metal4 meets the square, every
+shape that the GDS draws on Metal1 to TopMetal1 lies inside an obstruction
+or a pin of its layer, and the pins equal those of the layout tool's
+abstract. ``make abstract-faults`` shows that it fails on release 1.4's
+abstract, on an abstract whose Metal2 obstruction leaves one routed wire
+open, and on one with a moved pin.
+
+What the chip may and may not do in the square:
+
+- It may place its own cells there and route on Metal1 to Metal4.
+- Its cells and routes must stay off Metal5 and TopMetal1 where the block's
+  straps and vias are. The LEF obstructions give those shapes, and the
+  spacing to them is the router's.
+- Its cells along the square's west and south edges must keep the kit's
+  well and implant spacing to the block's row ends. The chip's DRC of the
+  merged GDS covers this.
+- It must place the monitor and the clamp as fixed cells. The placement
+  check and the router of the layout tool honour the footprint, but its
+  detailed placer takes the block as its bounding box and moves a cell that
+  it may legalize out of the square.
+
+``make abstract-trial`` builds such a chip top with the layout tool for
+every part: the block with a 40 um ring, a kit buffer fixed at the square's
+centre as the monitor, a net from a Metal2 pin on the north edge of the top
+and one to a Metal3 pin on its east edge, routed on Metal2 and Metal3. The
+placement check passes and the router reports no violation for all five
+parts, while release 1.4's abstract fails both. The run record is
+``runs/027-keep-out-abstract.rst``.
 
 Pins
 ----
@@ -368,7 +432,7 @@ The grade ``draytonite8_fast`` is the derivative with ``core_clk`` at 6.781
 ns. Its outline, keep-out, pins, macros, grid and feed points are the
 derivative's, so it drops into the same place of the chip's floorplan, and
 its hand-off LEF equals the derivative's except for the antenna figures of
-its pins (``make fast-checks`` compares them). ``make handoff`` writes its
+its pins and the Metal5 obstructions (``make fast-checks`` compares them). ``make handoff`` writes its
 views to ``build/handoff/draytonite8_fast``, with
 ``constraints/draytonite8_fast.sdc`` as its SDC. The port budgets are those
 of the derivative (3.3, 4.1, 3.7 and 18 ns), and ``ring_clk`` stays at 25

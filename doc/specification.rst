@@ -1376,7 +1376,7 @@ equivalence of the placed and routed netlists with the RTL, the four-state
 reset and scan shift on the routed netlist, the hold-buffer share, the spare
 cells, the clock schedule at slow and fast, and the comparison of its
 hand-off LEF with the derivative's, which may differ only in the antenna
-figures of its pins. ``make fast-faults`` shows that each comparison and
+figures of its pins and in its Metal5 obstructions. ``make fast-faults`` shows that each comparison and
 the clock schedule fail on a faulted input.
 
 Verification

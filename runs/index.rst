@@ -287,3 +287,21 @@ um2. A dash means the stage did not produce the figure.
      - 0 at the base and the derivative, 6 at the grade with free tracks
      - 0
      - 695,804, 811,810, 826,185
+   * - `027 <027-keep-out-abstract.rst>`_ (abstracts)
+     - ``2ac074a``
+     - Hand-off abstracts of all five parts and the chip trial
+     - -
+     - -
+     - -
+     - 0 in the trial
+     - 0 in the trial
+     - -
+   * - `028 <028-release-1-5.rst>`_ (release 1.5)
+     - ``a0557c9``
+     - Release sign-off, three revisions, the derivative and the grade
+     - +1.159, +1.226, +0.223
+     - 0
+     - +0.038, +0.061, +0.044
+     - 0 at the base and the derivative, 6 at the grade with free tracks
+     - 0
+     - 695,804, 811,810, 826,185
