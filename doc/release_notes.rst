@@ -49,7 +49,8 @@ From a fresh clone with an empty build folder, ``make signoff`` with
 PASS in a release run under its locked limits, and all 18 steps passed with
 every own check, the new ones included. Every final DEF and netlist keeps
 release 1.4's MD5 sum, and every GDS equals release 1.4's record for record
-(``runs/028-release-1-5.rst``).
+(``runs/028-release-1-5.rst``). CI passed 16 of 16 steps in 680 seconds on
+``2b55441``, the release commit with its records and documents.
 
 Release 1.4, commit 617fb5f
 ---------------------------

@@ -94,9 +94,16 @@ their stream dates. The LEF files differ, as listed in run 027, and
 abstract, the abstract check's reference, equal byte for byte to release
 1.4's ``draytonite.lef``. It is not a hand-off view.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of ``2b55441`` (the release commit with its
+records and documents) with an empty ``HOME`` passed 16 of 16 steps in 680
+seconds. CI builds no routed layout and no hand-off view, so the abstract
+check, its faults and the chip trial run in ``make signoff`` only.
+
 Not run
 -------
 
 - The kit's extra DRC rules were not run again. The GDS files equal release
   1.4's record for record, so runs 022, 024 and 026 stand for them.
-- CI ran on the records' commit (see ``runs/index.rst``).
