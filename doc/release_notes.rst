@@ -7,11 +7,9 @@ a fresh clone with an empty build folder and sign-off judges each one in a
 release run under the locked limits. The record of each run is in
 ``runs/``. The newest release comes first.
 
-Run records 017 to 026 and some commit messages name tags v1.0 to v1.4.
-Those tags were set in the working checkouts of the runs and are not part
-of the repository's history. They stand for the release commits given below
-(v1.0 ``e5c8b8e``, v1.1 ``0db33fe``, v1.2 ``694e031``, v1.3 ``7abccf6``,
-v1.4 ``617fb5f``).
+Some commit messages of earlier releases name tags. Those tags were set in
+working checkouts only and are not part of the repository's history, and
+each release is the commit that its heading gives.
 
 Release 1.5, commit a0557c9
 ---------------------------

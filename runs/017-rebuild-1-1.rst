@@ -102,7 +102,7 @@ the specification and README now give these.
 Floorplan against release 1.0
 -----------------------------
 
-Tag ``v1.0`` (``e5c8b8e``) was cloned and built with ``make gds`` in a
+Commit ``e5c8b8e`` (release 1.0) was cloned and built with ``make gds`` in a
 folder of its own; it built without error. Its final DEF and this run's
 have the same DIEAREA, the same MD5 over the PINS section, the BLOCKAGES
 section, the ROW and TRACKS lines, the placement lines of the eight macros,

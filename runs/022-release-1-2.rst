@@ -9,7 +9,7 @@ instead of renewing it. It started at 09:15 UTC and ended at 10:47 UTC, 92
 minutes, with 8 cores for sign-off and 4 for the layout flow. Commit
 ``694e031`` then added ``signoff/draytonite_metal_extra.toml`` alone and was
 pulled into the same clone, whose kept build served the extra DRC runs
-below. Release 1.2 is that commit, tag ``v1.2``.
+below. Release 1.2 is that commit.
 
 The layouts are bit for bit those of runs 020 and 021: the synthesized
 netlist (MD5 ``3ff105ac``), the base ``6_final.def`` (``cb8c0058``), the

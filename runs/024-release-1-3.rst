@@ -8,7 +8,7 @@ compares each run with ``runs/signoff.csv`` (runs 021 and 023). It started
 at 15:59 UTC and had ended by 17:08 UTC, under 70 minutes, with 8 cores for
 sign-off and 4 for the layout flow. The kit's extra DRC rules on the
 derivative's GDS ran beside it in the working checkout (below). Release 1.3
-is commit ``7abccf6``, tag ``v1.3``.
+is commit ``7abccf6``.
 
 Layouts
 -------

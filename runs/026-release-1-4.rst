@@ -1,7 +1,7 @@
 026 Release 1.4
 ===============
 
-Release 1.4 is commit ``617fb5f`` (tag ``v1.4``). It adds the 147.456 MHz
+Release 1.4 is commit ``617fb5f``. It adds the 147.456 MHz
 grade ``draytonite8_fast`` (run 025) beside the 6-lane base, production and
 metal fix revisions and the 8-lane derivative, which stay as released.
 
@@ -31,7 +31,7 @@ Every layout equals the one it was released with. The MD5 sums of the clean
 build are those of run 024 for the released parts (synthesis ``3ff105ac``
 and ``a7ad65ae``, base ``cb8c0058``, production ``5565127f``, metal fix
 ``ef5256cb`` and ``c0bb3b9a``, derivative ``0a1691ca``) and that of run 025
-for the grade's final DEF (``b6a84400``). A separate clone of ``v1.3``
+for the grade's final DEF (``b6a84400``). A separate clone at ``7abccf6`` (release 1.3)
 rebuilt the 6-lane base and the derivative with the same sums in 6 minutes.
 
 ==================================  =========  ==========  =========  ==========  ==========
