@@ -56,6 +56,7 @@ include tools/tools.mk
 -include eco/metal.mk
 -include derivative/derivative.mk
 -include derivative/fast.mk
+-include compact/compact.mk
 -include scripts/checks.mk
 -include scripts/metal_checks.mk
 -include tb/bench.mk

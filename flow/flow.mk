@@ -53,7 +53,7 @@ $(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
 # HOOKS
 # The flow does not follow its hook scripts, so a changed hook removes the
 # first database of its stage, and the flow restarts there.
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl before_floorplan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl plan_compact.tcl before_floorplan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
   pins.tcl macros.tcl rows.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl place_check.tcl fastroute.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
@@ -142,7 +142,7 @@ $(FLOW_OBJECTS)/vars.tcl: $(FLOW_DIR)/config.mk
 .PHONY: check-floorplan check-floorplan-faults place-check-faults
 
 check-floorplan: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
-	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_LANES=$(LANES) \
+	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_LANES=$(LANES) CHECK_STYLE=$(FLOORPLAN_STYLE) \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # A placed layout with a flipped macro, a pin moved along the keep-out or a broken scan chain must

@@ -12,7 +12,11 @@ set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round
 set blockage [odb::dbBlockage_create $block {*}$box]
 puts "keep-out: placement blockage over $::plan(keepout)"
 
-foreach name {Metal1 Metal2 Metal3 Metal4} {
+set layers {Metal1 Metal2 Metal3 Metal4}
+if {[info exists ::plan(keepout_layers)]} {
+  set layers $::plan(keepout_layers)
+}
+foreach name $layers {
   set obstruction [odb::dbObstruction_create $block [$tech findLayer $name] {*}$box]
   puts "keep-out: routing blockage on $name"
 }

@@ -35,12 +35,16 @@ foreach {group edge patterns} $groups {
 lassign $::plan(die) die_x0 die_y0 die_x1 die_y1
 lassign $::plan(core) core_x0 core_y0 core_x1 core_y1
 set keepout_y0 [lindex $::plan(keepout) 1]
-set targets [dict create \
-  features [list $::plan(spine_center) $::plan(feature_gap_x0) $::plan(feature_gap_x1)] \
-  model    [list [expr {($::plan(pairs_top) + $::plan(pairs_bottom)) / 2.0}] $core_y0 $core_y1] \
-  results  [list [expr {($core_y0 + $keepout_y0) / 2.0}] $core_y0 [expr {$keepout_y0 - $::plan(halo)}]] \
-  ring     [list [expr {($::plan(east_column_x0) + $core_x1) / 2.0}] $::plan(east_column_x0) $core_x1] \
-  spine    [list $::plan(spine_center) $::plan(spine_x0) $::plan(spine_x1)]]
+if {[info exists ::plan(pin_targets)]} {
+  set targets $::plan(pin_targets)
+} else {
+  set targets [dict create \
+    features [list $::plan(spine_center) $::plan(feature_gap_x0) $::plan(feature_gap_x1)] \
+    model    [list [expr {($::plan(pairs_top) + $::plan(pairs_bottom)) / 2.0}] $core_y0 $core_y1] \
+    results  [list [expr {($core_y0 + $keepout_y0) / 2.0}] $core_y0 [expr {$keepout_y0 - $::plan(halo)}]] \
+    ring     [list [expr {($::plan(east_column_x0) + $core_x1) / 2.0}] $::plan(east_column_x0) $core_x1] \
+    spine    [list $::plan(spine_center) $::plan(spine_x0) $::plan(spine_x1)]]
+}
 
 # PLACEMENT
 foreach {group edge patterns} $groups {

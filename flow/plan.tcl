@@ -82,6 +82,12 @@ if {$::plan(lanes) == 0 || $::plan(lanes) % 2 != 0} {
   error "plan: expected an even number of model macros, found $::plan(lanes)"
 }
 
+# COMPACT OUTLINE
+if {[info exists ::env(FLOORPLAN_STYLE)] && $::env(FLOORPLAN_STYLE) eq "compact"} {
+  source [file join [file dirname [info script]] plan_compact.tcl]
+  return
+}
+
 # COLUMNS
 set model_width $::plan(model_width)
 set ::plan(west_x) [snap [expr {$die_x0 + $::plan(west_column)}] $::plan(x_pitch)]

@@ -6,11 +6,17 @@ set min_row 14.0
 cut_rows -halo_width_x $::plan(halo) -halo_width_y $::plan(halo) -row_min_width $min_row
 
 # ROWS IN THE KEEP-OUT
-# Rows that reach into the keep-out are cut back to its west edge.
+# Rows that reach into the keep-out are cut back to its west edge. Where the
+# plan asks for a clearance, rows within it are cut back by it too, so that
+# the wells and implants of the row ends stay out of the square.
 set block [ord::get_db_block]
 set dbu $::plan(dbu)
-set keepout_x0 [expr {round([lindex $::plan(keepout) 0] * $dbu)}]
-set keepout_y0 [expr {round([lindex $::plan(keepout) 1] * $dbu)}]
+set clearance 0.0
+if {[info exists ::plan(keepout_clearance)]} {
+  set clearance $::plan(keepout_clearance)
+}
+set keepout_x0 [expr {round(([lindex $::plan(keepout) 0] - $clearance) * $dbu)}]
+set keepout_y0 [expr {round(([lindex $::plan(keepout) 1] - $clearance) * $dbu)}]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -31,3 +37,18 @@ foreach row [$block getRows] {
   }
 }
 puts "rows: $cut rows cut at the keep-out, [llength [$block getRows]] rows left"
+
+# BAND
+# Where the macros beside the band line up, the macro placer covers the band
+# with soft blockages, which would keep the read registers out of it.
+if {[info exists ::plan(band)] && [info exists ::plan(pin_targets)]} {
+  set band_y0 [expr {round(($::plan(feature_top) + $::plan(halo)) * $dbu)}]
+  set band_y1 [expr {round(($::plan(pairs_bottom) - $::plan(halo)) * $dbu)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+      odb::dbBlockage_destroy $blockage
+      puts "rows: soft blockage removed from the band"
+    }
+  }
+}

@@ -21,43 +21,47 @@ set tie_fanout 8
 # the first. The counts are the specification's: one cluster per 20,000 um2
 # of cells placed in the region and at least one per 500 um of its length.
 # The east column's strip beside the keep-out is a region of its own.
-set keepout_y0 [lindex $::plan(keepout) 1]
-set feature_y0 [expr {[lindex $::plan(core) 3] - $::plan(margin) - $::plan(feature_height)}]
-set west_x1 [expr {$::plan(west_x) + $::plan(model_width)}]
-set east_x1 [expr {$::plan(east_x) + $::plan(model_width)}]
-set strip_x0 [expr {$east_feature_x + $::plan(feature_width) + $halo}]
-set east_count [dict get $::plan(spares) east]
-set pair_counts [dict get $::plan(spares) pairs]
-set regions [list \
-  west    [list $core_x0 $core_y0 [expr {$::plan(west_x) - $halo}] $core_y1] [dict get $::plan(spares) west] 1 1 \
-  spine   [list [expr {$::plan(spine_x0) + $halo}] $core_y0 [expr {$::plan(spine_x1) - $halo}] $core_y1] \
-    [dict get $::plan(spares) spine] 1 1 \
-  east    [list [expr {$::plan(east_column_x0) + $halo}] $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_count 2 1 \
-  east    [list $strip_x0 [expr {$keepout_y0 - $halo}] [lindex $::plan(keepout) 0] $core_y1] \
-    [dict get $::plan(spares) strip] 1 [expr {$east_count + 1}] \
-]
-if {$::plan(lanes) == 6} {
-  # Lanes 4 and 5 fill the regions above the south macros, and pairs 0 and 1
-  # share one tier.
-  lassign [lindex $::plan(south_regions) 0] - - lower_y0 - lower_y1
-  lassign [lindex $::plan(channels) 0] - - pair_y0 - pair_y1
-  lassign [dict get $::plan(spares) lower] lower_west lower_east
-  lassign $pair_counts pair_west pair_east
-  lappend regions \
-    lower_w [list $::plan(west_x) [expr {$lower_y0 + $halo}] $west_x1 [expr {$lower_y1 - $halo}]] $lower_west 1 1 \
-    lower_e [list $::plan(east_x) [expr {$lower_y0 + $halo}] $east_x1 [expr {$lower_y1 - $halo}]] $lower_east 1 1 \
-    pair_w  [list $::plan(west_x) [expr {$pair_y0 + $halo}] $west_x1 [expr {$pair_y1 - $halo}]] $pair_west 1 1 \
-    pair_e  [list $::plan(east_x) [expr {$pair_y0 + $halo}] $east_x1 [expr {$pair_y1 - $halo}]] $pair_east 1 1
+if {[info exists ::plan(spare_regions)]} {
+  set regions $::plan(spare_regions)
 } else {
-  # One region for the channel of each facing pair (pair p holds lanes 2p and 2p+1)
-  foreach channel $::plan(channels) {
-    lassign $channel pair x0 y0 x1 y1
-    lappend regions pair$pair [list $x0 [expr {$y0 + $halo}] $x1 [expr {$y1 - $halo}]] [lindex $pair_counts $pair] 1 1
+  set keepout_y0 [lindex $::plan(keepout) 1]
+  set feature_y0 [expr {[lindex $::plan(core) 3] - $::plan(margin) - $::plan(feature_height)}]
+  set west_x1 [expr {$::plan(west_x) + $::plan(model_width)}]
+  set east_x1 [expr {$::plan(east_x) + $::plan(model_width)}]
+  set strip_x0 [expr {$east_feature_x + $::plan(feature_width) + $halo}]
+  set east_count [dict get $::plan(spares) east]
+  set pair_counts [dict get $::plan(spares) pairs]
+  set regions [list \
+    west    [list $core_x0 $core_y0 [expr {$::plan(west_x) - $halo}] $core_y1] [dict get $::plan(spares) west] 1 1 \
+    spine   [list [expr {$::plan(spine_x0) + $halo}] $core_y0 [expr {$::plan(spine_x1) - $halo}] $core_y1] \
+      [dict get $::plan(spares) spine] 1 1 \
+    east    [list [expr {$::plan(east_column_x0) + $halo}] $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] $east_count 2 1 \
+    east    [list $strip_x0 [expr {$keepout_y0 - $halo}] [lindex $::plan(keepout) 0] $core_y1] \
+      [dict get $::plan(spares) strip] 1 [expr {$east_count + 1}] \
+  ]
+  if {$::plan(lanes) == 6} {
+    # Lanes 4 and 5 fill the regions above the south macros, and pairs 0 and 1
+    # share one tier.
+    lassign [lindex $::plan(south_regions) 0] - - lower_y0 - lower_y1
+    lassign [lindex $::plan(channels) 0] - - pair_y0 - pair_y1
+    lassign [dict get $::plan(spares) lower] lower_west lower_east
+    lassign $pair_counts pair_west pair_east
+    lappend regions \
+      lower_w [list $::plan(west_x) [expr {$lower_y0 + $halo}] $west_x1 [expr {$lower_y1 - $halo}]] $lower_west 1 1 \
+      lower_e [list $::plan(east_x) [expr {$lower_y0 + $halo}] $east_x1 [expr {$lower_y1 - $halo}]] $lower_east 1 1 \
+      pair_w  [list $::plan(west_x) [expr {$pair_y0 + $halo}] $west_x1 [expr {$pair_y1 - $halo}]] $pair_west 1 1 \
+      pair_e  [list $::plan(east_x) [expr {$pair_y0 + $halo}] $east_x1 [expr {$pair_y1 - $halo}]] $pair_east 1 1
+  } else {
+    # One region for the channel of each facing pair (pair p holds lanes 2p and 2p+1)
+    foreach channel $::plan(channels) {
+      lassign $channel pair x0 y0 x1 y1
+      lappend regions pair$pair [list $x0 [expr {$y0 + $halo}] $x1 [expr {$y1 - $halo}]] [lindex $pair_counts $pair] 1 1
+    }
   }
+  lappend regions \
+    band_w  [list $::plan(west_x) [expr {$::plan(pairs_top) + $halo}] $west_x1 [expr {$feature_y0 - $halo}]] 2 1 1 \
+    band_e  [list $::plan(east_x) [expr {$::plan(pairs_top) + $halo}] $east_x1 [expr {$feature_y0 - $halo}]] 2 1 1
 }
-lappend regions \
-  band_w  [list $::plan(west_x) [expr {$::plan(pairs_top) + $halo}] $west_x1 [expr {$feature_y0 - $halo}]] 2 1 1 \
-  band_e  [list $::plan(east_x) [expr {$::plan(pairs_top) + $halo}] $east_x1 [expr {$feature_y0 - $halo}]] 2 1 1
 
 # OBSTACLES
 # Rows already stop at the macro halos. Fixed cells and every placement

@@ -9,6 +9,19 @@ if {[info exists ::env(CHECK_LANES)]} {
   set lanes $::env(CHECK_LANES)
 }
 
+# COMPACT OUTLINE
+# The 6-lane block at 65% or more, with the feature macros along the south
+# edge and the macros of lanes 4 and 5 along the north edge. Its square holds
+# no shape of the block but supply straps on Metal5 and above, and its rows
+# end a clearance short of it.
+set compact [expr {[info exists ::env(CHECK_STYLE)] && $::env(CHECK_STYLE) eq "compact"}]
+if {$compact} {
+  set utilization_target 65.0
+  set utilization_band {0.0 5.0}
+  set channel_range {300.0 360.0}
+  set keepout_clearance 1.0
+}
+
 proc fault {message} {
   global faults
   lappend faults $message
@@ -118,9 +131,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
     fault "no routing blockage on $layer covers the keep-out"
   }
 }
+set row_keepout $keepout
+if {$compact} {
+  lassign $keepout x0 y0 x1 y1
+  set row_keepout [list [expr {$x0 - $keepout_clearance + 0.001}] [expr {$y0 - $keepout_clearance + 0.001}] $x1 $y1]
+}
 foreach row [$block getRows] {
-  if {[overlaps [box_um [$row getBBox]] $keepout]} {
-    fault "row [$row getName] reaches into the keep-out"
+  if {[overlaps [box_um [$row getBBox]] $row_keepout]} {
+    fault "row [$row getName] reaches into the keep-out or its clearance"
   }
 }
 foreach inst [$block getInsts] {
@@ -131,14 +149,19 @@ foreach inst [$block getInsts] {
 
 set shape [odb::dbShape]
 set low_wires 0
+set signal_wires 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {[lindex [levels $shape] 0] < $metal5 && [overlaps [box_um [$shape getBox]] $keepout]} {
-        incr low_wires
+      if {[overlaps [box_um [$shape getBox]] $keepout]} {
+        if {[lindex [levels $shape] 0] < $metal5} {
+          incr low_wires
+        } else {
+          incr signal_wires
+        }
       }
     }
   }
@@ -152,6 +175,9 @@ foreach net [$block getNets] {
 }
 if {$low_wires > 0} {
   fault "$low_wires wires or vias below Metal5 in the keep-out"
+}
+if {$compact && $signal_wires > 0} {
+  fault "$signal_wires signal wires or vias on Metal5 in the keep-out"
 }
 
 # UTILIZATION
@@ -188,6 +214,7 @@ set groups {
   south {*}
 }
 set counts {}
+set positions {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -210,6 +237,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  set group 0
   foreach {edge patterns} $groups {
     set matched 0
     foreach pattern $patterns {
@@ -220,8 +248,11 @@ foreach bterm [$block getBTerms] {
     if {$matched} {
       break
     }
+    incr group
   }
   dict incr counts $edge
+  lassign [box_um [lindex $boxes 0]] x0 y0 x1 y1
+  dict lappend positions $group [list $name [expr {$edge in {north south} ? $x0 : $y0}]]
   foreach box $boxes {
     set layer [$box getTechLayer]
     lassign [box_um $box] x0 y0 x1 y1
@@ -243,6 +274,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pins by edge: $counts"
+
+# Each group keeps bit order, the dictionary order of its names, west to
+# east or south to north.
+set out_of_order 0
+dict for {group entries} $positions {
+  set previous {}
+  foreach entry [lsort -dictionary -index 0 $entries] {
+    lassign $entry name position
+    if {$previous ne "" && $position <= [lindex $previous 1]} {
+      incr out_of_order
+      if {$out_of_order <= 5} {
+        fault [format "pin %s at %.2f is not after %s at %.2f" $name $position {*}$previous]
+      }
+    }
+    set previous $entry
+  }
+}
+if {$out_of_order > 5} {
+  fault "[expr {$out_of_order - 5}] more pins out of order"
+}
 
 # MACROS
 set model_macros {}
@@ -267,7 +318,15 @@ foreach inst [$block getInsts] {
     }
   }
   lappend macros [list $name $box]
-  if {[string match *_1P_512x64_* [$master getName]]} {
+  if {[string match *_1P_512x64_* [$master getName]] && $compact} {
+    # Feature macros: along the south edge with their pins facing north
+    if {$orient ne "MX"} {
+      fault "feature macro $name is $orient, not MX"
+    }
+    if {[lindex $box 1] > [lindex $core 1] + 20.0} {
+      fault "feature macro $name does not stand at the south edge"
+    }
+  } elseif {[string match *_1P_512x64_* [$master getName]]} {
     # Feature macros: along the north edge with their pins facing south
     if {$orient ne "R0"} {
       fault "feature macro $name is $orient, not R0"
@@ -307,10 +366,27 @@ if {[dict size $model_macros] != $lanes} {
 set channels {}
 foreach lane [lsort -integer [dict keys $model_macros]] {
   lassign [dict get $model_macros $lane] name orient box
-  set south_row [expr {$lanes == 6 && $lane >= 4}]
-  set planned [expr {$lane % 2 || $south_row ? "MX" : "R0"}]
+  set south_row [expr {$lanes == 6 && $lane >= 4 && !$compact}]
+  set north_row [expr {$lanes == 6 && $lane >= 4 && $compact}]
+  set planned [expr {($lane % 2 || $south_row) && !$north_row ? "MX" : "R0"}]
   if {$orient ne $planned} {
     fault "model macro $name is $orient, not $planned"
+  }
+  if {$north_row} {
+    # Lanes 4 and 5 face south from the north edge onto their regions.
+    if {[lindex $box 3] < [lindex $core 3] - 40.0} {
+      fault "model macro $name does not stand at the north edge"
+    }
+    set below [lindex $box 1]
+    set floor [lindex $core 1]
+    dict for {other entry} $model_macros {
+      set other_box [lindex $entry 2]
+      if {[lindex $other_box 0] == [lindex $box 0] && [lindex $other_box 3] < $below} {
+        set floor [expr {max($floor, [lindex $other_box 3])}]
+      }
+    }
+    lappend channels [list $lane $lane [list [lindex $box 0] $floor [lindex $box 2] $below]]
+    continue
   }
   if {$south_row} {
     if {[lindex $box 1] > [lindex $core 1] + 40.0} {

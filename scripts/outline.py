@@ -95,6 +95,10 @@ def ceil_to(value, step):
     return round(math.ceil(round(value / step, 9)) * step, 6)
 
 
+def floor_to(value, step):
+    return round(math.floor(round(value / step, 9)) * step, 6)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -103,6 +107,8 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[], help="Liberty of the macros")
     parser.add_argument("--aspect", type=float, default=1.5, help="width over height")
     parser.add_argument("--utilization", type=float, default=0.5)
+    parser.add_argument("--at-least", action="store_true",
+                        help="round the core down, so that the utilization is the target or more")
     parser.add_argument("--margin", type=float, default=10.0, help="least core margin inside the die, um")
     parser.add_argument("--keepout-share", type=float, default=0.25, help="keep-out side over die height")
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
@@ -166,6 +172,9 @@ def main():
 
     core_width = ceil_to(args.aspect * height - 2 * mx, SITE_WIDTH)
     core_height = ceil_to(height - 2 * my, ROW_HEIGHT)
+    if args.at_least:
+        core_height = floor_to(height - 2 * my, ROW_HEIGHT)
+        core_width = floor_to(args.aspect * (core_height + 2 * my) - 2 * mx, SITE_WIDTH)
     if args.die:
         core_width = round(args.die[0] - 2 * mx, 3)
         core_height = round(args.die[1] - 2 * my, 3)
@@ -174,6 +183,8 @@ def main():
     keepout_side = round(share * die_height, 3)
     free_area = core_width * core_height - max(keepout_side - mx, 0.0) * max(keepout_side - my, 0.0)
     achieved = (standard_scan_area + macro_area) / free_area
+    if args.at_least and achieved < args.utilization:
+        raise SystemExit(f"outline.py: the rounded core gives {achieved:.2%}, under {args.utilization:.2%}")
 
     result = {
         "netlist": args.netlist,
