@@ -46,4 +46,25 @@ ECO_FAULT_BASE ?= $(ROUTED_DEF)
 eco-count-faults: $(abspath $(ECO_FAULT_BASE)) | $(CHECKS_DIR)/eco/
 	python3 tests/eco_count_faults.py $(ECO_FAULT_BASE) $(CHECKS_DIR)/eco $(CHECK_LEF_ARGS)
 
+# KEEP-OUT IN THE GDS
+# Only the supply straps on Metal5, TopVia1 and TopMetal1 may draw in the
+# northeast square, wells and implants included. The die comes from the routed
+# DEF and must match the GDS outline. The compact part is checked with
+# FLOW_VARIANT=compact.
+PYTHON_EXE ?= python3
+KEEPOUT_GDS ?= $(FLOW_RESULTS)/6_final.gds
+KEEPOUT_DEF ?= $(ROUTED_DEF)
+KEEPOUT_TOP ?= draytonite
+KEEPOUT_FAULTS ?= $(CHECKS_DIR)/keepout_faults
+
+.PHONY: keepout-gds keepout-gds-faults
+
+keepout-gds:
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $(KEEPOUT_GDS) --top $(KEEPOUT_TOP) $(if $(KEEPOUT_DEF),--def $(KEEPOUT_DEF))
+
+# The faulted copies start from a copy of the input cut back to the square's
+# edge, which must pass, so a released part that still reaches in can be used.
+keepout-gds-faults:
+	$(PYTHON_EXE) tests/keepout_gds_faults.py $(KEEPOUT_GDS) --top $(KEEPOUT_TOP) --out $(KEEPOUT_FAULTS)
+
 include tools/checks.mk
