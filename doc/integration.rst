@@ -58,8 +58,8 @@ File                           Content
                                decap cells
 ``draytonite_slow.lib``,       Timing models of the functional mode at
 ``draytonite_fast.lib``        slow_1p08V_125C and fast_1p32V_m40C
-``draytonite_slow.spef``,      Parasitics of the routed block
-``draytonite_fast.spef``
+``draytonite_slow.spef``,      Parasitics of the routed block at maximum RC
+``draytonite_fast.spef``       (slow) and minimum RC (fast)
 ``draytonite_func.sdc``,       Block constraints of each mode, written by the
 ``draytonite_shift.sdc``       timer after it resolved them
 ``timing_MODE_CORNER.rpt``     Setup and hold summaries and the worst paths of
@@ -68,13 +68,23 @@ File                           Content
 
 Note these limits of the views:
 
-- The kit has one set of extraction rules, so both SPEF files hold the same
-  nominal extraction. Sign-off times slow at maximum RC and fast at minimum
-  RC, so hold at fast on the views (under Revisions below) differs from
-  sign-off's, which was +0.058 ns on the base, +0.042 ns on the production
-  and +0.038 ns on the metal fix revision (``runs/021-release-1-2-clean.rst``).
-  The sign-off figures
-  are the block's hold margins.
+- Each SPEF is extracted as sign-off extracts its corners: with the kit's
+  reference rules (``IHP_rcx_patterns.rules``, the flow's ``RCX_RULES``),
+  the technology LEF's via resistance, and the capacitance scaled by 1.12
+  at slow and 0.88 at fast. The factor stands in the file's ``*C_UNIT``
+  line (``1.12 PF`` and ``0.88 PF``), so the chip's timer must read that
+  line and not assume 1 PF. The kit's ``ihp-sg13g2.min.magic.rules`` and
+  ``ihp-sg13g2.max.magic.rules`` are not used. On the base they gave about
+  2.6 times the capacitance of the reference rules and -4.04 ns of setup
+  slack at slow (``runs/029-handoff-corners.rst``).
+- The layout tool extracts about 3% more capacitance than sign-off's
+  extractor on the same rules. Setup at slow on the views is therefore 61
+  to 107 ps below sign-off's in func, and hold at fast reads 1 to 6 ps
+  more than sign-off's (run 029). In shift the grade's ring outputs read
+  39 ps less hold at fast than at sign-off, on sign-off's own SPEF too. The
+  sign-off figures are the block's margins: hold at fast +0.058 ns on the
+  base, +0.042 ns on the production and +0.038 ns on the metal fix revision
+  (run 028).
 - The timing models cover the functional mode only. The chip times scan
   shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
 - The timing models leave out the path exceptions that have ``-through`` or
@@ -83,8 +93,9 @@ Note these limits of the views:
   arcs.
 - The SDC files give every port delay, except those of ``test_mode`` and
   ``scan_en``, with a ``-reference_pin`` on the register whose clock arrival
-  is nearest the mean at slow. They need no environment variable and no
-  helper script.
+  is nearest the mean at slow. That register can change with the
+  extraction, while the budgets stay as given. They need no environment
+  variable and no helper script.
 
 Outline and keep-out
 --------------------
@@ -254,12 +265,12 @@ SRAM clock pins are left out, and the ring registers, which also see
 =========  ==========  =========  ===============================  ===============================
 Clock      Revision    Registers  Slow (mean, range)               Fast (mean, range)
 =========  ==========  =========  ===============================  ===============================
-core_clk   base        5,505      1.953 ns, 1.761 to 2.066 ns      0.840 ns, 0.750 to 0.893 ns
-core_clk   production  5,505      1.952 ns, 1.761 to 2.068 ns      0.840 ns, 0.750 to 0.894 ns
-core_clk   metal fix   5,505      1.953 ns, 1.761 to 2.066 ns      0.841 ns, 0.750 to 0.893 ns
-ring_clk   base        124        0.996 ns, 0.846 to 1.050 ns      0.427 ns, 0.364 to 0.453 ns
-ring_clk   production  124        0.999 ns, 0.849 to 1.053 ns      0.428 ns, 0.365 to 0.454 ns
-ring_clk   metal fix   124        0.998 ns, 0.849 to 1.053 ns      0.428 ns, 0.365 to 0.454 ns
+core_clk   base        5,505      2.076 ns, 1.865 to 2.223 ns      0.865 ns, 0.770 to 0.931 ns
+core_clk   production  5,505      2.077 ns, 1.866 to 2.224 ns      0.865 ns, 0.770 to 0.931 ns
+core_clk   metal fix   5,505      2.075 ns, 1.866 to 2.226 ns      0.865 ns, 0.770 to 0.938 ns
+ring_clk   base        124        1.043 ns, 0.884 to 1.093 ns      0.431 ns, 0.371 to 0.460 ns
+ring_clk   production  124        1.045 ns, 0.887 to 1.096 ns      0.433 ns, 0.372 to 0.461 ns
+ring_clk   metal fix   124        1.046 ns, 0.887 to 1.096 ns      0.433 ns, 0.372 to 0.461 ns
 =========  ==========  =========  ===============================  ===============================
 
 Release 1.0's table gave 5,519 ``core_clk`` registers, because its filter
@@ -267,7 +278,11 @@ counted the 14 SRAM clock pins among them. Release 1.1 had 5,505, with
 ``core_clk`` at 2.125 ns on average at slow (1.871 to 2.365 ns) and 0.906 ns
 at fast. In release 1.2 ``core_clk`` arrives 0.17 ns earlier on average at
 slow, over a narrower range (0.31 ns against 0.49 ns), so a chip balanced to
-release 1.1's views must take the new ones. The 42 spare flops have their
+release 1.1's views must take the new ones. These comparisons are on the
+nominal extraction of the earlier views. With each corner's own extraction
+(run 029) ``core_clk`` arrives 0.12 ns later on average at slow and 0.03 ns
+later at fast than the nominal views gave, and a chip balanced to those
+must take the new ones as well. The 42 spare flops have their
 clock tied off and count nowhere. Neither ECO changed a clock cell or clock
 wire; the arrivals differ by a few picoseconds through the coupling of
 rerouted nets.
@@ -312,7 +327,7 @@ for extended-temperature parts. Its ECO added buffers and resized cells, and
 left logic, macros, pins, power grid and clock tree as they were. The metal
 fix rewires spare and tie cells of the production layout on metal alone. Cell
 counts are from ``make eco-counts``, ``make spares`` and ``make
-metal-checks`` (run 020), and slacks from ``make handoff``.
+metal-checks`` (run 020), and slacks from ``make handoff`` (run 029).
 
 =====================================  ==============  ==============  ==============
 Item                                   Base            Production      Metal fix
@@ -326,10 +341,10 @@ Cells added or moved                   -               37 (0.09%)      0
 Spare cells used of 630                -               0               20
 Nets added, rewired                    -               -               20, 52
 Hold-buffer share of cell area         0.99%           1.00%           1.00%
-Setup slack, func, slow                +1.182 ns       +1.182 ns       +1.182 ns
-Hold slack, func, slow                 +0.185 ns       +0.178 ns       +0.171 ns
-Hold slack, func, fast                 +0.071 ns       +0.061 ns       +0.061 ns
-Hold slack, shift, fast                +0.071 ns       +0.060 ns       +0.061 ns
+Setup slack, func, slow                +1.064 ns       +1.064 ns       +1.064 ns
+Hold slack, func, slow                 +0.208 ns       +0.209 ns       +0.214 ns
+Hold slack, func, fast                 +0.059 ns       +0.045 ns       +0.042 ns
+Hold slack, shift, fast                +0.059 ns       +0.045 ns       +0.042 ns
 =====================================  ==============  ==============  ==============
 
 The chip must time the production and metal fix steppings with the
@@ -380,7 +395,7 @@ data nets) from its first layout. It has one revision, revision 1 (``ID`` =
 block. The metal fix's change is not in it. ``make handoff`` writes its
 views to ``build/handoff/draytonite8`` with the same files as the other
 revisions, and ``doc/pins8.rst`` lists its pins. The figures below are from
-those views and from run 023.
+those views (run 029) and from run 023.
 
 ==============================  ==========================  ==========================
 Item                            6-lane block                8-lane derivative
@@ -395,10 +410,10 @@ Pins                            210, same groups and edges  210, same groups, ed
                                                             and order
 Feed points (TopMetal2          408 VDD, 392 VSS            514 VDD, 465 VSS
 crossings, 100 um apart)
-core_clk insertion, slow        1.953 ns (1.761 to 2.066)   1.774 ns (1.657 to 1.890)
-core_clk insertion, fast        0.840 ns (0.750 to 0.893)   0.783 ns (0.736 to 0.837)
-ring_clk insertion, slow        0.996 ns (0.846 to 1.050)   1.013 ns (0.875 to 1.062)
-ring_clk insertion, fast        0.427 ns (0.364 to 0.453)   0.438 ns (0.389 to 0.462)
+core_clk insertion, slow        2.076 ns (1.865 to 2.223)   1.904 ns (1.805 to 2.049)
+core_clk insertion, fast        0.865 ns (0.770 to 0.931)   0.825 ns (0.770 to 0.895)
+ring_clk insertion, slow        1.043 ns (0.884 to 1.093)   1.065 ns (0.920 to 1.109)
+ring_clk insertion, fast        0.431 ns (0.371 to 0.460)   0.447 ns (0.399 to 0.473)
 core_clk registers (func)       5,505                       6,225
 Scan chains                     8, 703 or 704 flops         8, 793 or 794 flops
 Workload power, typical         45.79 mW                    65.66 mW
@@ -436,17 +451,17 @@ its pins and the Metal5 obstructions (``make fast-checks`` compares them). ``mak
 views to ``build/handoff/draytonite8_fast``, with
 ``constraints/draytonite8_fast.sdc`` as its SDC. The port budgets are those
 of the derivative (3.3, 4.1, 3.7 and 18 ns), and ``ring_clk`` stays at 25
-MHz. The figures below are from those views and from run 025.
+MHz. The figures below are from those views (run 029) and from run 025.
 
 ==============================  ==========================  ==========================
 Item                            8-lane derivative           147.456 MHz grade
 ==============================  ==========================  ==========================
 ``core_clk`` period             8.138 ns                    6.781 ns
-core_clk insertion, slow        1.774 ns (1.657 to 1.890)   1.923 ns (1.800 to 2.088)
-core_clk insertion, fast        0.783 ns (0.736 to 0.837)   0.855 ns (0.808 to 0.931)
-ring_clk insertion, slow        1.013 ns (0.875 to 1.062)   1.007 ns (0.850 to 1.068)
-ring_clk insertion, fast        0.438 ns (0.389 to 0.462)   0.435 ns (0.378 to 0.462)
-Feature memory read clock       0.78 to 0.85 ns             1.12 to 1.19 ns
+core_clk insertion, slow        1.904 ns (1.805 to 2.049)   2.074 ns (1.929 to 2.239)
+core_clk insertion, fast        0.825 ns (0.770 to 0.895)   0.901 ns (0.836 to 1.002)
+ring_clk insertion, slow        1.065 ns (0.920 to 1.109)   1.056 ns (0.893 to 1.116)
+ring_clk insertion, fast        0.447 ns (0.399 to 0.473)   0.445 ns (0.388 to 0.473)
+Feature memory read clock       0.81 to 0.89 ns             1.21 to 1.28 ns
 ahead of its read register,
 slow
 Workload power, typical         65.66 mW                    79.13 mW
@@ -457,7 +472,7 @@ Setup slack, slow               +1.226 ns                   +0.223 ns
 Hold slack, fast, 60 ps         +0.061 ns                   +0.044 ns
 ==============================  ==========================  ==========================
 
-The grade's insertion delay at slow is 0.15 ns longer than the derivative's,
+The grade's insertion delay at slow is 0.17 ns longer than the derivative's,
 so a chip that balances its own registers to the block's clock pin must take
 the grade's views. Each SRAM's read clock joins the tree two buffer levels
 above its read register's leaf, so the macros are clocked ahead of the

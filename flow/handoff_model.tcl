@@ -1,6 +1,6 @@
-# Libraries of this corner alone, and the extraction rules, from the flow's settings
+# Libraries of this corner alone, and the extraction inputs, from the flow's settings
 set corner $::env(HANDOFF_CORNER)
-set settings [list [string toupper $corner]_LIB_FILES RCX_RULES]
+set settings [list [string toupper $corner]_LIB_FILES RCX_RULES TECH_LEF]
 set file [open $::env(HANDOFF_VARS)]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^set env\((\w+)\) } $line -> name] && $name in $settings} {
@@ -15,10 +15,39 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(HANDOFF_ODB)
 
+# VIA RESISTANCE
+# The flow's set_layer_rc leaves the cut layers of the database at a tenth of
+# the kit's via resistance. Sign-off extracts with the technology LEF's values,
+# so they are put back before extraction. The database is not written.
+set tech [ord::get_db_tech]
+set file [open $::env(TECH_LEF)]
+set layer ""
+foreach line [split [read $file] "\n"] {
+  regexp {^LAYER\s+(\w+)} $line -> layer
+  if {[regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[$tech findLayer $layer] getType] eq "CUT"} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+close $file
+
 # PARASITICS
-# The kit has one set of extraction rules, so both corners get the same wires.
+# The kit's reference rules are nominal. Sign-off times the slow corner at 1.12
+# times their capacitance and the fast corner at 0.88, set by the SPEF's
+# capacitance unit, and each view takes its corner's factor the same way.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(HANDOFF_SPEF)
+
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+set file [open $::env(HANDOFF_SPEF)]
+set spef [read $file]
+close $file
+if {[regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" spef] != 1} {
+  error "handoff: no capacitance unit of 1 PF in $::env(HANDOFF_SPEF)"
+}
+set file [open $::env(HANDOFF_SPEF) w]
+puts -nonewline $file $spef
+close $file
+unset spef
 read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS
