@@ -16,7 +16,9 @@ before its sign-off (items D8-1 to D8-10). The chapter on the 147.456 MHz
 grade was reviewed against the requirements and the specification alone,
 before the grade's first layout was judged (items F-1 to F-6). Release
 1.4's hand-off was read as chip integration reads it, from the landed files
-with no flow run (items H-1 to H-4). Each finding below was shown with a failing case. The plan was fixed as stated, and
+with no flow run (items H-1 to H-4). Release 1.5's timing views were
+compared with sign-off's records of its release run (item C-1). Each
+finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
 
@@ -634,6 +636,22 @@ the finding.
        targets against results. The history moved to
        ``doc/release_notes.rst``. Releases are named by commit.
      - None
+   * - C-1
+     - Both SPEF files of every part held one nominal extraction, made with
+       the database's via resistance at a tenth of the kit's. On the base's
+       views setup at slow read +1.182 ns and hold at fast +0.071 ns, where
+       sign-off, which scales the reference rules' capacitance by 1.12 at
+       slow and 0.88 at fast, read +1.159 and +0.058 ns. A chip that times
+       the block from the views sees a faster slow corner and a slower fast
+       corner than the block was signed off at.
+     - Medium
+     - Each corner's session puts the technology LEF's via resistance back,
+       extracts with the kit's reference rules and writes the corner's
+       factor into the SPEF's capacitance unit. The Liberty models and
+       timing reports follow. The notes give the new figures and the 3%
+       more capacitance of the layout tool's extractor.
+     - Read-back of ``make handoff`` on all five parts and the comparison
+       with sign-off's figures (run 029)
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)

@@ -305,3 +305,12 @@ um2. A dash means the stage did not produce the figure.
      - 0 at the base and the derivative, 6 at the grade with free tracks
      - 0
      - 695,804, 811,810, 826,185
+   * - `029 <029-handoff-corners.rst>`_ (hand-off views at sign-off's corners)
+     - ``dbf9911``
+     - Hand-off views of all five parts
+     - +1.064, +1.165, +0.116
+     - 0
+     - +0.042, +0.064, +0.005
+     - -
+     - -
+     - -
