@@ -21,11 +21,14 @@ read_db $::env(HANDOFF_ODB)
 # so they are put back before extraction. The database is not written.
 set tech [ord::get_db_tech]
 set file [open $::env(TECH_LEF)]
-set layer ""
+set cut ""
 foreach line [split [read $file] "\n"] {
-  regexp {^LAYER\s+(\w+)} $line -> layer
-  if {[regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[$tech findLayer $layer] getType] eq "CUT"} {
-    [$tech findLayer $layer] setResistance $ohms
+  if {[regexp {^LAYER\s+(\w+)} $line -> name]} {
+    set cut [expr {[[$tech findLayer $name] getType] eq "CUT" ? $name : ""}]
+  } elseif {[regexp {^END\s} $line]} {
+    set cut ""
+  } elseif {$cut ne "" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [$tech findLayer $cut] setResistance $ohms
   }
 }
 close $file
