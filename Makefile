@@ -102,7 +102,7 @@ CI_DIR := $(BUILD)/ci
 PLACED_STAGE := 3_3_place_gp
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
 CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
-  ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early ci-fast-bench ci-fast-early
+  ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early ci-fast-bench ci-fast-early ci-compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -172,24 +172,32 @@ ci-fast-early: derivative-source fast-source
 	sh tests/same_floorplan_faults.sh $(DERIVATIVE_PLACED_DEF) $(CI_DIR)/same_floorplan
 	signoff run signoff/draytonite8_fast.toml --early $(FAST_PLACED_DEF) --out $(CI_DIR)/fast-early
 
+# The compact outline: its placed layout, its floorplan check and sign-off's
+# early checks
+COMPACT_PLACED_DEF = $(BUILD)/flow/results/ihp-sg13g2/draytonite/compact/$(PLACED_STAGE).def
+
+ci-compact-early: synth
+	$(MAKE) --no-print-directory compact-stage STAGE="place check-floorplan $(COMPACT_PLACED_DEF)"
+	signoff run signoff/draytonite_compact.toml --early $(COMPACT_PLACED_DEF) --out $(CI_DIR)/compact-early
+
 .PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the base layout to GDS, the production ECO
 # and its GDS, the metal fix ECO and its GDS, the 8-lane derivative's
-# synthesis and layout, its 147.456 MHz grade's layout, the hand-off views of
-# all five, the five whole sign-off runs, then the project's own checks on the
-# five final netlists.
+# synthesis and layout, its 147.456 MHz grade's layout, the compact part's
+# layout, the hand-off views of all six, the six whole sign-off runs, then the
+# project's own checks on the six final netlists.
 # Every step runs, and the summary counts them.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml \
-  signoff/draytonite8.toml signoff/draytonite8_fast.toml
+  signoff/draytonite8.toml signoff/draytonite8_fast.toml signoff/draytonite_compact.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
 OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks \
-  fast-checks fast-faults handoff-check-faults abstract-faults abstract-trial
+  fast-checks fast-faults compact-checks compact-faults handoff-check-faults abstract-faults abstract-trial
 
-signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout fast-layout handoff
+signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout fast-layout compact-layout handoff
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "=== signoff run $$config"; \

@@ -9,9 +9,14 @@ COMPACT_OUTLINE := $(COMPACT_DIR)/outline.json
 COMPACT_UTILIZATION := 0.65
 COMPACT_SDC := $(CURDIR)/eco/production.sdc
 COMPACT_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/draytonite/$(COMPACT_VARIANT)
+# Sign-off's hold at fast on the first layout read 0.09 ns below the flow's
+# own margin of 0.1 ns, at the model memories' address pins, so the flow
+# repairs hold to 0.15 ns here.
+COMPACT_HOLD_MARGIN := 0.15
 COMPACT_MAKE = $(MAKE) --no-print-directory LANES=6 FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_SDC=$(COMPACT_SDC) \
   FLOW_OUTLINE=$(COMPACT_OUTLINE) FLOORPLAN_STYLE=compact CHECKS_DIR=$(BUILD)/checks/$(COMPACT_VARIANT) \
-  EQUIV_DIR=$(BUILD)/equiv/compact FLOW_CHECKED=$(COMPACT_RESULTS)/3_5_place_dp.def
+  EQUIV_DIR=$(BUILD)/equiv/compact FLOW_CHECKED=$(COMPACT_RESULTS)/3_5_place_dp.def \
+  HOLD_SLACK_MARGIN=$(COMPACT_HOLD_MARGIN)
 
 .PHONY: compact-outline compact-layout compact-stage compact-vars
 
@@ -37,3 +42,67 @@ compact-vars: $(FLOW_OBJECTS)/vars.tcl
 # A stage of the compact flow alone, for example make compact-stage STAGE=global-route
 compact-stage: synth $(COMPACT_OUTLINE)
 	$(COMPACT_MAKE) $(STAGE)
+
+# OWN CHECKS
+# Run inside the compact make, so that the results, netlists and check
+# folders are the compact part's. Every step runs, and the summary counts them.
+COMPACT_CHECKS := compact-floorplan compact-equiv compact-xcheck compact-scan compact-hold compact-spares \
+  compact-schedule compact-keepout
+
+.PHONY: compact-checks $(COMPACT_CHECKS)
+
+compact-checks:
+	@passed=0; failed=0; \
+	for step in $(COMPACT_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(COMPACT_MAKE) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "draytonite_compact: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+compact-floorplan: check-floorplan
+
+# Placed and routed netlists against the RTL; the synthesized netlist is the base's
+compact-equiv: $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PLACED_NETLIST) LAYOUT_STAGE=$(PLACED_STAGE)
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(ROUTED_NETLIST) LAYOUT_STAGE=routed
+
+compact-xcheck: xcheck-routed
+
+compact-scan: scan-check
+
+compact-hold: hold-share
+
+compact-spares:
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(FLOW_RESULTS)/6_final.def
+
+# CLOCK TREE
+# Insertion delay and the spread of the core registers' arrivals on the
+# hand-off's extraction, one corner a session. The base's tree clocks a
+# model memory's read clock with its read registers, so the leads are
+# reported with bounds that only rule out a macro clocked far off its
+# registers.
+COMPACT_HANDOFF = $(HANDOFF_ROOT)/compact
+
+compact-schedule: SCHEDULE_FEATURE_LEAD = 0.3 1.2
+compact-schedule: SCHEDULE_MODEL_LEAD = -0.15 0.15
+compact-schedule: export SCHEDULE_AHEAD = 0
+compact-schedule: export SCHEDULE_MACROS = 8
+compact-schedule: | $(CHECKS_DIR)/
+	$(call schedule_check,slow,$(COMPACT_HANDOFF)/draytonite.odb,$(COMPACT_HANDOFF)/draytonite_slow.spef,$(FLOW_OBJECTS)/vars.tcl,$(COMPACT_SDC),$(CHECKS_DIR)/schedule_slow.log)
+	$(call schedule_check,fast,$(COMPACT_HANDOFF)/draytonite.odb,$(COMPACT_HANDOFF)/draytonite_fast.spef,$(FLOW_OBJECTS)/vars.tcl,$(COMPACT_SDC),$(CHECKS_DIR)/schedule_fast.log)
+
+# KEEP-OUT
+# No shape of the block in the square on any layer but the supply layers
+compact-keepout: keepout-gds
+
+# PICTURE
+# The compact part's routed layout, committed in runs/
+.PHONY: compact-picture compact-picture-file
+
+compact-picture:
+	$(COMPACT_MAKE) compact-picture-file
+
+compact-picture-file: $(FLOW_RESULTS)/6_final_small.png
+	cp $(FLOW_RESULTS)/6_final_small.png runs/layout_compact.png

@@ -69,8 +69,9 @@ $(FLOW_RESULTS)/place.hooks: $(PLACE_HOOKS)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-# The clock tree's settings are kept in a file that changes only with them.
-CTS_SETTINGS = SRAM_CLOCK_LEAD=$(or $(SRAM_CLOCK_LEAD),0)
+# The clock tree's settings, and a hold margin given on the command line, are
+# kept in a file that changes only with them.
+CTS_SETTINGS = SRAM_CLOCK_LEAD=$(or $(SRAM_CLOCK_LEAD),0)$(if $(HOLD_SLACK_MARGIN), HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN))
 CTS_SETTINGS_FILE = $(FLOW_RESULTS)/cts.settings
 $(shell mkdir -p $(FLOW_RESULTS) && test "$$(cat $(CTS_SETTINGS_FILE) 2>/dev/null)" = "$(CTS_SETTINGS)" \
   || echo "$(CTS_SETTINGS)" > $(CTS_SETTINGS_FILE))

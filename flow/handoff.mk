@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each revision gets a folder of its own under HANDOFF_ROOT, for the chip's integration.
 HANDOFF_ROOT ?= $(PROJECT_DIR)/build/handoff
-HANDOFF_REVISIONS ?= base production metal draytonite8 draytonite8_fast
+HANDOFF_REVISIONS ?= base production metal draytonite8 draytonite8_fast compact
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = draytonite.gds draytonite.odb draytonite.lef draytonite.v \
@@ -39,12 +39,20 @@ HANDOFF_draytonite8_fast_GDS = $(FAST_GRADE_RESULTS)/6_final.gds
 HANDOFF_draytonite8_fast_SDC = $(PROJECT_DIR)/constraints/draytonite8_fast.sdc
 HANDOFF_draytonite8_fast_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8_fast/vars.tcl
 HANDOFF_draytonite8_fast_PERIOD = 6.781
+# The compact outline of the 6-lane block, in a flow variant of its own
+COMPACT_LAYOUT_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/draytonite/compact
+HANDOFF_compact_ODB = $(COMPACT_LAYOUT_RESULTS)/6_final.odb
+HANDOFF_compact_DEPS = $(COMPACT_LAYOUT_RESULTS)/6_final.odb
+HANDOFF_compact_GDS = $(COMPACT_LAYOUT_RESULTS)/6_final.gds
+HANDOFF_compact_SDC = $(PROJECT_DIR)/eco/production.sdc
+HANDOFF_compact_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/compact/vars.tcl
 handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
 
-# The derivative's layout and the grade's come from makes of their own (derivative/).
-handoff: derivative-layout fast-layout $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
+# The derivative's layout, the grade's and the compact part's come from makes of their own
+# (derivative/, compact/).
+handoff: derivative-layout fast-layout compact-layout $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF_ROOT)/$(revision)/,$(HANDOFF_VIEWS)))
 	$(check_handoff)
 
 handoff-check:
@@ -198,6 +206,7 @@ abstract-trial: | flow-tool
 	  case $$revision in \
 	    draytonite8) vars=$(HANDOFF_draytonite8_VARS) ;; \
 	    draytonite8_fast) vars=$(HANDOFF_draytonite8_fast_VARS) ;; \
+	    compact) vars=$(HANDOFF_compact_VARS) ;; \
 	  esac; \
 	  if $(call abstract_trial,$$revision,$(HANDOFF_ROOT)/$$revision/draytonite.lef,$$vars,fixed); then \
 	    echo "$$revision: $$(grep -c '^trial: net' $(ABSTRACT_TRIAL)/$$revision.log) nets routed, $$(grep '^trial: [0-9]* routing' $(ABSTRACT_TRIAL)/$$revision.log)"; \

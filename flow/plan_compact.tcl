@@ -112,10 +112,10 @@ set band_y0 [expr {$::plan(feature_top) + $halo}]
 set band_y1 [expr {$::plan(pairs_bottom) - $halo}]
 set ::plan(spare_regions) [list \
   spine   [list [expr {$::plan(spine_x0) + $halo}] $core_y0 [expr {$::plan(spine_x1) - $halo}] $core_y1] 3 1 1 \
-  east    [list [expr {$east_x1 + $halo}] $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] 11 2 1 \
+  east    [list [expr {$east_x1 + $halo}] $core_y0 $core_x1 [expr {$keepout_y0 - $halo}]] 10 2 1 \
   band_w  [list $::plan(west_x) $band_y0 $west_x1 $band_y1] 2 1 1 \
   band_e  [list $::plan(east_x) $band_y0 $east_x1 $band_y1] 2 1 1 \
-  pair_w  [list $::plan(west_x) [expr {$channel_y0 + $halo}] $west_x1 [expr {$channel_y1 - $halo}]] 6 1 1 \
-  pair_e  [list $::plan(east_x) [expr {$channel_y0 + $halo}] $east_x1 [expr {$channel_y1 - $halo}]] 6 1 1 \
+  pair_w  [list $::plan(west_x) [expr {$channel_y0 + $halo}] $west_x1 [expr {$channel_y1 - $halo}]] 8 1 1 \
+  pair_e  [list $::plan(east_x) [expr {$channel_y0 + $halo}] $east_x1 [expr {$channel_y1 - $halo}]] 8 1 1 \
   north_w [list $::plan(west_x) [expr {$::plan(pairs_top) + $halo}] $west_x1 [expr {$north_y - $halo}]] 4 1 1 \
   north_e [list $::plan(east_x) [expr {$::plan(pairs_top) + $halo}] $east_x1 [expr {$north_y - $halo}]] 4 1 1]

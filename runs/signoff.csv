@@ -43,6 +43,20 @@ draytonite8_fast,synth_cells,39815
 draytonite8_fast,timed_endpoints,28098
 draytonite8_fast,wire_length_um,2.66716e+06
 draytonite8_fast,word_energy_nj,4416.67
+draytonite_compact,bench_word_cycles,12328
+draytonite_compact,cell_area_um2,711925
+draytonite_compact,core_area_um2,2.39382e+06
+draytonite_compact,die_area_um2,2.46279e+06
+draytonite_compact,excepted_endpoints,1442
+draytonite_compact,exceptions,13
+draytonite_compact,hold_slack_ns,0.070384
+draytonite_compact,max_delays_ns,48.138
+draytonite_compact,period_ns,8.138
+draytonite_compact,power_mw,46.7729
+draytonite_compact,setup_slack_ns,1.07784
+draytonite_compact,synth_cells,33705
+draytonite_compact,timed_endpoints,24968
+draytonite_compact,wire_length_um,2.39087e+06
 draytonite_eco,bench_word_cycles,12328
 draytonite_eco,cell_area_um2,696104
 draytonite_eco,core_area_um2,3.11435e+06

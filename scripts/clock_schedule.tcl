@@ -30,6 +30,17 @@ lassign $::env(SCHEDULE_FEATURE_LEAD) feature_low feature_high
 lassign $::env(SCHEDULE_MODEL_LEAD) model_low model_high
 set spread_limit $::env(SCHEDULE_SPREAD)
 set slew_limit $::env(SCHEDULE_SLEW)
+
+# A tree that clocks a macro with its read registers, as the 6-lane base
+# does, has no lead to keep at fast, and the compact part has eight macros.
+set ahead 1
+if {[info exists ::env(SCHEDULE_AHEAD)]} {
+  set ahead $::env(SCHEDULE_AHEAD)
+}
+set expected_macros 10
+if {[info exists ::env(SCHEDULE_MACROS)]} {
+  set expected_macros $::env(SCHEDULE_MACROS)
+}
 set failures 0
 
 proc mean {values} {
@@ -100,7 +111,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
   } elseif {$corner eq "slow" && $slew > $slew_limit} {
     set verdict "slew over $slew_limit"
     incr failures
-  } elseif {$lead_low <= 0} {
+  } elseif {$ahead && $lead_low <= 0} {
     set verdict "not ahead"
     incr failures
   }
@@ -108,8 +119,8 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     $corner $name $macro_arrival $slew [llength $register_arrivals] $lead_low $lead_high $verdict]
   incr macros
 }
-if {$macros != 10} {
-  puts "clock-schedule: $macros of 10 macros checked"
+if {$macros != $expected_macros} {
+  puts "clock-schedule: $macros of $expected_macros macros checked"
   incr failures
 }
 

@@ -7,9 +7,10 @@ import sys
 from def_cells import CheckError, master_of, read_components, read_lef
 from def_nets import PORT, read_nets, read_pin_directions
 
-# Regions of the 6-lane floorplan, then the pair channels of the 8-lane derivative
+# Regions of the 6-lane floorplan, the pair channels of the 8-lane derivative,
+# then the north lane regions of the compact outline
 REGIONS = ("west", "spine", "east", "lower_w", "lower_e", "pair_w", "pair_e", "band_w", "band_e",
-           "pair0", "pair1", "pair2", "pair3")
+           "pair0", "pair1", "pair2", "pair3", "north_w", "north_e")
 MASTERS = {
     "inv": "sg13g2_inv_2",
     "buf_small": "sg13g2_buf_2",
