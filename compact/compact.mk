@@ -16,7 +16,7 @@ COMPACT_HOLD_MARGIN := 0.15
 COMPACT_MAKE = $(MAKE) --no-print-directory LANES=6 FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_SDC=$(COMPACT_SDC) \
   FLOW_OUTLINE=$(COMPACT_OUTLINE) FLOORPLAN_STYLE=compact CHECKS_DIR=$(BUILD)/checks/$(COMPACT_VARIANT) \
   EQUIV_DIR=$(BUILD)/equiv/compact FLOW_CHECKED=$(COMPACT_RESULTS)/3_5_place_dp.def \
-  HOLD_SLACK_MARGIN=$(COMPACT_HOLD_MARGIN)
+  HOLD_SLACK_MARGIN=$(COMPACT_HOLD_MARGIN) CHECK_STYLE=compact
 
 .PHONY: compact-outline compact-layout compact-stage compact-vars
 
@@ -84,6 +84,7 @@ compact-spares:
 # reported with bounds that only rule out a macro clocked far off its
 # registers.
 COMPACT_HANDOFF = $(HANDOFF_ROOT)/compact
+FAST_GRADE_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/lanes8_fast/vars.tcl
 
 compact-schedule: SCHEDULE_FEATURE_LEAD = 0.3 1.2
 compact-schedule: SCHEDULE_MODEL_LEAD = -0.15 0.15
@@ -96,6 +97,27 @@ compact-schedule: | $(CHECKS_DIR)/
 # KEEP-OUT
 # No shape of the block in the square on any layer but the supply layers
 compact-keepout: keepout-gds
+
+# FAULTS
+# Faulted copies of the legalized placement must fail the floorplan check on
+# the compact arrangement, faulted copies of the GDS the keep-out check, and
+# the grade's tree, whose read clocks lead by two buffer levels, the compact
+# part's clock bounds.
+compact-check-faults: SCHEDULE_FEATURE_LEAD = 0.3 1.2
+compact-check-faults: SCHEDULE_MODEL_LEAD = -0.15 0.15
+compact-check-faults: export SCHEDULE_AHEAD = 0
+compact-check-faults: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | $(CHECKS_DIR)/
+	sh tests/compact_floorplan_faults.sh $(PNR_EXE) $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl $(CHECKS_DIR)/floorplan_faults
+	sh tests/check_floorplan_faults.sh $(PNR_EXE) $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl $(CHECKS_DIR)/base_faults
+	$(MAKE) --no-print-directory keepout-gds-faults
+	if SCHEDULE_MACROS=10 $(call schedule_check,slow,$(FAST_HANDOFF)/draytonite.odb,$(FAST_HANDOFF)/draytonite_slow.spef,$(FAST_GRADE_VARS),$(FAST_SDC),$(CHECKS_DIR)/schedule_grade.log); \
+	  then echo "faults: the grade's tree passed the compact part's clock bounds"; exit 1; \
+	  else echo "faults: the grade's tree failed the compact part's clock bounds as expected"; fi
+
+compact-faults:
+	$(COMPACT_MAKE) compact-check-faults
+
+.PHONY: compact-faults compact-check-faults
 
 # PICTURE
 # The compact part's routed layout, committed in runs/

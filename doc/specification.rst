@@ -1379,6 +1379,260 @@ hand-off LEF with the derivative's, which may differ only in the antenna
 figures of its pins and in its Metal5 obstructions. ``make fast-faults`` shows that each comparison and
 the clock schedule fail on a faulted input.
 
+The compact outline
+-------------------
+
+The chip's floorplan asks for the 6-lane block in a smaller outline. At 50%
+starting utilization the base leaves its standard cells at about 35% of the
+rows outside the macros (621,648 um2 in 1,799,729 um2 of rows). The compact
+part ``draytonite_compact`` is the released base's synthesized netlist,
+unchanged, in an outline sized for 65%. It keeps the base's function,
+macros, pins and pin order. Like the 8-lane derivative it is built to the
+production figures (60 ps hold uncertainty, 0.7 ns on data nets,
+``eco/production.sdc``) from its first layout and has no stepping of its
+own. Its flow variant is ``compact`` (``compact/compact.mk``), and
+``flow/plan_compact.tcl`` derives every place from the outline and the
+macro sizes.
+
+Outline
+.......
+
+``scripts/outline.py`` sizes the outline at 65% with ``--at-least``. The
+utilization is then a floor, so the core height is rounded down to whole
+rows (3.78 um) and the core width, 1.5 times the die height less the
+margins, down to whole sites (0.48 um). Rounded up, as for the base, the
+outline would be 1,926.24 x 1,285.2 um at 64.93%. The script's figures:
+
+=======================================  ==========================
+Figure                                   Value
+=======================================  ==========================
+Standard-cell area after synthesis       540,284 um2
+Standard-cell area after scan-flop       622,171 um2
+substitution
+Macro area (eight macros)                877,805 um2
+Die                                      1,921.92 x 1,281.42 um
+Die area                                 2,462,787 um2
+Core                                     x 10.08 to 1,911.84 um,
+                                         y 11.34 to 1,270.08 um
+                                         (333 rows)
+Keep-out side                            320.355 um, from x 1,601.565
+                                         and y 961.065 um
+Core less the keep-out                   2,297,942 um2
+Starting utilization                     65.27%
+=======================================  ==========================
+
+The die area goal of the part is 2,480,000 um2 at most.
+
+Floorplan
+.........
+
+The base's arrangement does not fit. The two feature memories and their
+70 um gap need 1,639 um of the north edge, and the core keeps 1,591 um of
+it west of the keep-out. The base's vertical stack needs 1,436 um of core
+height against 1,258.74 um. We keep the base's data flow and turn the stack
+over, because the south edge is the only one that the keep-out leaves
+whole:
+
+- The two feature memories stand along the south edge, pins facing north
+  (MX), with a gap of 70.40 um between them (x 809.92 to 880.32 um) that
+  holds the clock, reset, test and scan pins.
+- The band above them holds the read registers, the dimension select, the
+  broadcast register and the engine control, 60 um between 15 um margins as
+  in the base.
+- Lanes 0 to 3 stand in one tier of two facing pairs above the band, pair 0
+  west of the spine and pair 1 east of it, as in the base. Lane 2p is R0
+  above lane 2p+1 (MX).
+- The macros of lanes 4 and 5 stand along the north edge, R0 with pins
+  facing south, and their lanes fill the regions between them and the
+  pairs.
+- The Viterbi unit, the sorter, the result port and the ring node stand in
+  the east column below the keep-out, beside the result pins and the ring
+  pins.
+
+The east model column ends one halo (20 um) short of the keep-out, so that
+the macro of lane 5 fits below the north edge beside the square. On the
+track grid it takes x 878.40 to 1,581.23 um. The west column starts one
+15 um margin inside the core, at x 25.44 um, and ends at 728.27 um. The
+spine is what lies between them, 150.13 um (170 um in the base). The east
+column is then 330.61 um wide. The Viterbi unit and its neighbours
+hold about 185,000 um2 of cells there (run 030), so the spine is 20 um
+narrower than the base's to widen the east column.
+
+The channels follow from the lanes' areas at the density that the new core
+allows. Its rows outside the macros, their halos and the keep-out hold
+1,127,276 um2, so the 622,171 um2 of standard cells start at 55.2% of them.
+A lane of about 60,000 um2 then needs about 108,700 um2 of rows. Two lanes
+in a channel 702.83 um wide need 309 um clear, 349 um between the facing
+macros. A north region needs 155 um clear, 195 um between the pair and the
+north macro. The height leaves 536.49 um for both, 8 um less than the 544
+um asked, so we take a channel of 340 um and give the north regions
+196.49 um. The lanes then start at 56.9% of a channel's rows and 54.6% of a
+region's.
+
+================================  ===========  ===========================
+Item                              Height um    y (um)
+================================  ===========  ===========================
+South margin                      15           11.34 to 26.34
+Feature memories (MX)             191.34       26.34 to 217.68
+Margin, band, margin              15, 60, 15   217.68 to 307.68
+Lane 1 and 3 macros (MX)          136.97       307.68 to 444.65
+Channel                           340          444.65 to 784.65
+Lane 0 and 2 macros (R0)          136.97       784.65 to 921.62
+North regions (lanes 4 and 5)     196.49       921.62 to 1,118.11
+Lane 4 and 5 macros (R0)          136.97       1,118.11 to 1,255.08
+North margin                      15           1,255.08 to 1,270.08
+================================  ===========  ===========================
+
+The macro placer covers the band with soft blockages where the feature and
+model macros beside it line up at x 25.44 um, which would keep the read
+registers out of it. The tapcell step of the compact flow removes them.
+
+Broadcast reach
+...............
+
+The broadcast stays a one-cycle path. Its register sits in the band, and
+the farthest lane registers sit at the far ends of the north regions, about
+840 um up the spine and 780 um along a region, or about 1,600 um of route
+(1,800 um in the derivative). In the routed layout of run 030 the
+broadcast registers stand at x 420 to 510 um in the west band. The farthest
+lane input register lies 1,746 um (x plus y) from its broadcast register,
+and the worst broadcast path, to lane 3, has eight repeater stages and
+arrives 2.91 ns after its clock with 4.46 ns of slack at slow (flow
+extraction, 5% derate).
+
+Pins
+....
+
+Every group keeps its base edge and bit order. The north edge keeps
+1,601.565 um west of the square and the east edge 961.065 um south of it.
+On the north edge the feature group sits in the spine's gap between the
+macros of lanes 4 and 5, the only north edge that signals can leave across,
+because Metal4 is blocked over the macros. The model group faces the west
+pair's channel, the result group the middle of the east column below the
+square, and the ring group the south edge east of the east feature memory.
+No pin lies along the square.
+
+=============================  ======  =======  =============================
+Group                          Edge    Pins     Span (um)
+=============================  ======  =======  =============================
+``feat_*``                     north   68       x 771.36 to 835.68, Metal4
+``model_*``                    west    36       y 599.76 to 629.16, Metal3
+``result_*``                   east    50       y 465.78 to 506.94, Metal3
+``ring_in_*``, ``ring_out_*``  south   34       x 1,782.72 to 1,814.40, Metal4
+Clocks, resets, test, scan     south   22       x 835.20 to 855.36, Metal4
+=============================  ======  =======  =============================
+
+The feature data now cross the die from the north pins to the memories at
+the south edge. The port registers stand at the pins, so the crossing is a
+full cycle inside the block, and the 3.3 ns budget at the pins does not
+change.
+
+Rows and the keep-out
+.....................
+
+No shape of the block lies in the square on any layer, wells and implants
+included, other than its Metal5, TopVia1 and TopMetal1 supply shapes. Rows
+end 1 um short of the square, on its west side and below its south edge,
+so that the row ends' NWell and pSD, which reach 0.21 um past the cells in
+the base, stay outside. A routing blockage on Metal5 joins those on Metal1
+to Metal4, so no signal wire enters the square. The grid generator then
+leaves the Metal5 straps out of it too, and only the TopMetal1 straps cross
+it. ``make compact-checks`` checks the rows and wires on the database
+(floorplan check) and every layer of the GDS (``scripts/check_keepout_gds.py``).
+
+Power grid
+..........
+
+The grid is that of the 6-lane block: Metal1 rails, Metal5 straps east to
+west every 20 rows, TopMetal1 straps north to south as the supply pins,
+and Metal5 straps over each SRAM to its Metal4 pins. The chip's TopMetal2
+straps cross the TopMetal1 straps every 100 um, which gives 325 feed
+points on 25 VDD straps and 300 on 26 VSS straps
+(``signoff/draytonite_compact.power.toml``), against 408 and 392 in the
+base.
+
+The logic and its current are the base's, and the distance between feed
+points does not change, so each rail's drop grows with the current a feed
+point carries. The base drew 45.79 mW, 94 uA a VDD point and 97 uA a VSS
+point, and its worst rail dropped 0.069%. At the same power the compact
+part carries 117 uA a VDD point and 127 uA a VSS point, so we expect about
+0.087% on VDD and 0.090% on VSS, against the limit of 2.5% per rail. Run
+030 reads 0.089% on the worst rail.
+
+Clock tree
+..........
+
+The tree is built with the base's settings: leaves of eight sinks at most,
+no buffer distance, and repair after the tree in the flow's hook. The
+clock pins sit in the feature memories' gap at the foot of the spine, as in
+the base, but at the south edge, and the trunk runs north up the spine.
+Each model memory's read clock joins its lane's gated tree, so it arrives
+with its read registers, and each feature memory's clock joins the leaf of
+its read register's gate, about one gate delay early.
+
+``make compact-checks`` checks the tree on the hand-off's extraction, one
+corner a session (``scripts/clock_schedule.tcl``):
+
+===============================================  ==========================
+Item                                             Target
+===============================================  ==========================
+Spread of the core registers' arrivals, slow     0.35 ns at most
+Feature read leads, slow                         0.3 to 1.2 ns
+Model read leads, slow                           -0.15 to 0.15 ns
+A_CLK slew of the read clocks, slow              0.35 ns at most
+===============================================  ==========================
+
+The leads only rule out a macro clocked far off its registers, and the
+base's tree has no lead to keep at fast.
+
+Spare cells
+...........
+
+The clusters follow the base's rule, one per 20,000 um2 of cells placed in
+the region and at least one per 500 um of its length, counted by cell
+centre with ``scripts/region_areas.py`` on the first routed layout of run
+030. The west macros stand within a halo of the core's edge and lane 5's
+macro within a halo of the keep-out, so the compact part has no west
+column and no strip beside the square.
+
+==========  =====================================  =========  ========
+Region      Extent                                 Cells um2  Clusters
+==========  =====================================  =========  ========
+Spine       x 748 to 858 um, full height           45,329     3
+East        East column below the keep-out         184,577    10
+Band W      West of the spine                      21,657     2
+Band E      East of the spine                      23,607     2
+Pair W      Channel of lanes 0 and 1               146,885    8
+Pair E      Channel of lanes 2 and 3               142,508    8
+North W     Region of lane 4                       71,696     4
+North E     Region of lane 5                       69,687     4
+Total                                                         41
+==========  =====================================  =========  ========
+
+Hold and slew
+.............
+
+Hold is met at fast and slow with 60 ps of uncertainty by the flow's own
+repair. On the first layout, with the base's margin of 0.1 ns, sign-off
+read +0.008 ns at fast on lane 1's model memory address pins, because it
+takes 12% less wire capacitance at fast than the flow's nominal
+extraction. The compact flow
+repairs hold with a margin of 0.15 ns. The hold-buffer share must stay
+under 8% of the standard-cell area.
+
+Checks of the compact part
+..........................
+
+``make compact-checks`` runs the part's own checks: the floorplan check on
+the legalized placement (measured starting utilization 65% to 70%, the
+keep-out, pin edges and order, macro orientation, scan chains and routing
+layers), the equivalence of the placed and routed netlists with the RTL,
+the four-state reset and scan shift through the eight chains on the routed
+netlist, the hold-buffer share, the spare cells, the clock tree and the
+GDS keep-out check. ``make compact-faults`` shows that the floorplan check,
+the GDS check and the clock bounds each fail on a faulted input. The
+kit's extra DRC rules run once on the GDS (``signoff/draytonite_compact_extra.toml``).
+
 Verification
 ------------
 
