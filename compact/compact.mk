@@ -128,3 +128,12 @@ compact-picture:
 
 compact-picture-file: $(FLOW_RESULTS)/6_final_small.png
 	cp $(FLOW_RESULTS)/6_final_small.png runs/layout_compact.png
+
+# PIN TABLE
+# doc/pins_compact.rst is generated from the compact part's final DEF.
+.PHONY: compact-pin-table
+
+compact-pin-table:
+	$(COMPACT_MAKE) $(COMPACT_RESULTS)/6_final.def
+	python3 scripts/pin_table.py --base $(COMPACT_RESULTS)/6_final.def \
+	  --part "compact outline" --target compact-pin-table -o doc/pins_compact.rst

@@ -481,3 +481,66 @@ port timing. The grade draws about 80 mW at the full word rate, 1.2 times
 the derivative, and spends the same energy on a word. The chip times it with
 its own SDC, at 60 ps of hold uncertainty, as it does the derivative.
 
+Compact outline
+---------------
+
+The compact part ``draytonite_compact`` is the 6-lane block in a smaller
+outline, for a chip that has no room for the base's. It is the base's
+synthesized netlist with the same ports, registers, macros, pin groups,
+edges and pin order, and the same function and cycle count. Its layout is
+its own: the feature memories stand along the south edge and the macros of
+lanes 4 and 5 along the north edge (specification, chapter "The compact
+outline"). It is built to the production figures (60 ps hold uncertainty,
+0.7 ns on data nets) and is timed with ``eco/production.sdc``, as the
+6-lane production revision is. ``make handoff`` writes its views to
+``build/handoff/compact`` with the same files as the other parts, and
+``doc/pins_compact.rst`` lists its pins. The figures below are from those
+views and from run 030.
+
+==============================  ==========================  ==========================
+Item                            6-lane block                Compact outline
+==============================  ==========================  ==========================
+Die                             2,188.32 x 1,459.08 um      1,921.92 x 1,281.42 um
+Die area                        3,192,934 um2               2,462,787 um2
+Core                            (10.08, 11.34) to           (10.08, 11.34) to
+                                (2,178.24, 1,447.74) um     (1,911.84, 1,270.08) um
+Keep-out, at the northeast      square of 364.77 um from    square of 320.355 um from
+corner                          (1,823.55, 1,094.31)        (1,601.565, 961.065)
+Starting utilization            50.17%                      65.27%
+Feed points (TopMetal2          408 VDD, 392 VSS            325 VDD, 300 VSS
+crossings, 100 um apart)
+core_clk insertion, slow        2.076 ns (1.865 to 2.223)   1.985 ns (1.842 to 2.099)
+core_clk insertion, fast        0.865 ns (0.770 to 0.931)   0.828 ns (0.761 to 0.896)
+ring_clk insertion, slow        1.043 ns (0.884 to 1.093)   1.147 ns (1.077 to 1.177)
+ring_clk insertion, fast        0.431 ns (0.371 to 0.460)   0.488 ns (0.470 to 0.508)
+Workload power, typical         45.79 mW (base)             46.77 mW
+Setup slack, slow (sign-off)    +1.159 ns (base)            +1.078 ns
+Hold slack, fast, 60 ps         +0.042 ns (production)      +0.070 ns
+(sign-off)
+==============================  ==========================  ==========================
+
+The insertion delays of the 6-lane block are those of its base revision.
+Each pin group keeps its edge and order but is centred on its own target:
+
+- the feature pins at x 771.36 to 835.68 um on the north edge, in the gap
+  between the macros of lanes 4 and 5
+- the model pins at y 599.76 to 629.16 um on the west edge
+- the result pins at y 465.78 to 506.94 um on the east edge
+- the ring pins at x 1,782.72 to 1,814.40 um and the clock, reset, test and
+  scan pins at x 835.20 to 855.36 um on the south edge
+
+No pin lies along the square. The TopMetal1 straps have the width, pitch
+and first positions of the 6-lane block, and the feed points assume the
+same TopMetal2 straps (``signoff/draytonite_compact.power.toml``). The
+static drop reads 0.089% on the worst rail in run 030, against 0.069% in
+the base, because the same current comes in at fewer points.
+
+The compact part keeps its square freer than the other parts. Its rows end
+1 um short of the square, so no well or implant of the block enters it, and
+a Metal5 routing blockage keeps its signal wires out. The grid then has no
+Metal5 strap in the square either. Only TopMetal1 straps cross it (16
+shapes and 8 pins in the GDS), and ``make compact-checks`` checks every
+layer of the GDS for this. The abstract follows the same rules as the other
+parts, so it obstructs those straps in the square and leaves every other
+layer open there. The chip may place and route in the square on Metal1 to
+Metal5 away from the straps.

@@ -46,6 +46,7 @@ HANDOFF_compact_DEPS = $(COMPACT_LAYOUT_RESULTS)/6_final.odb
 HANDOFF_compact_GDS = $(COMPACT_LAYOUT_RESULTS)/6_final.gds
 HANDOFF_compact_SDC = $(PROJECT_DIR)/eco/production.sdc
 HANDOFF_compact_VARS = $(FLOW_WORK)/objects/ihp-sg13g2/draytonite/compact/vars.tcl
+HANDOFF_compact_KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 handoff_vars = $(or $(HANDOFF_$(1)_VARS),$(FLOW_OBJECTS)/vars.tcl)
 
 .PHONY: handoff handoff-check
@@ -122,6 +123,7 @@ define check_handoff_revision
 	python3 $(PROJECT_DIR)/scripts/check_abstract.py $$directory/draytonite.lef \
 	  --reference $$directory/abstract_whole.lef --gds $$directory/draytonite.gds || exit 1; \
 	HANDOFF_ODB=$$directory/draytonite.odb HANDOFF_NETLIST=$$directory/draytonite.v \
+	  HANDOFF_KEEPOUT_LAYERS="$(or $(HANDOFF_$(1)_KEEPOUT_LAYERS),Metal1 Metal2 Metal3 Metal4)" \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_handoff_db.tcl || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DIR=$$directory HANDOFF_VARS=$(call handoff_vars,$(1)) HANDOFF_MODE=$$mode \

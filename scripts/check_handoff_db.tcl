@@ -42,7 +42,7 @@ if {$open_nets > 0} {
 # KEEP-OUT
 # The square at the northeast corner, a quarter of the outline height on a
 # side, must carry the placement blockage and a routing blockage on each of
-# Metal1 to Metal4, and hold no cell.
+# Metal1 to Metal4 (Metal1 to Metal5 in the compact part), and hold no cell.
 set die [$block getDieArea]
 set side [expr {[$die dy] / 4}]
 set keepout [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
@@ -66,8 +66,12 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set routing [lsort $routing]
-if {$routing ne {Metal1 Metal2 Metal3 Metal4}} {
-  fault "routing blockages over the keep-out on {$routing}, not on Metal1 to Metal4"
+set expected {Metal1 Metal2 Metal3 Metal4}
+if {[info exists ::env(HANDOFF_KEEPOUT_LAYERS)]} {
+  set expected [lsort $::env(HANDOFF_KEEPOUT_LAYERS)]
+}
+if {$routing ne $expected} {
+  fault "routing blockages over the keep-out on {$routing}, not on {$expected}"
 }
 lassign $keepout kx0 ky0 kx1 ky1
 set inside 0
