@@ -172,12 +172,13 @@ ci-fast-early: derivative-source fast-source
 	sh tests/same_floorplan_faults.sh $(DERIVATIVE_PLACED_DEF) $(CI_DIR)/same_floorplan
 	signoff run signoff/draytonite8_fast.toml --early $(FAST_PLACED_DEF) --out $(CI_DIR)/fast-early
 
-# The compact outline: its placed layout, its floorplan check and sign-off's
+# The compact outline: its layout to the clock tree, its floorplan check on the
+# legalized placement and sign-off's
 # early checks
 COMPACT_PLACED_DEF = $(BUILD)/flow/results/ihp-sg13g2/draytonite/compact/$(PLACED_STAGE).def
 
 ci-compact-early: synth
-	$(MAKE) --no-print-directory compact-stage STAGE="place check-floorplan $(COMPACT_PLACED_DEF)"
+	$(MAKE) --no-print-directory compact-stage STAGE="cts check-floorplan $(COMPACT_PLACED_DEF)"
 	signoff run signoff/draytonite_compact.toml --early $(COMPACT_PLACED_DEF) --out $(CI_DIR)/compact-early
 
 .PHONY: ci $(CI_STEPS)
