@@ -17,7 +17,11 @@ grade was reviewed against the requirements and the specification alone,
 before the grade's first layout was judged (items F-1 to F-6). Release
 1.4's hand-off was read as chip integration reads it, from the landed files
 with no flow run (items H-1 to H-4). Release 1.5's timing views were
-compared with sign-off's records of its release run (item C-1). Each
+compared with sign-off's records of its release run (item C-1), and its
+keep-out with the requirements (item C-2). The chapter on the compact
+outline was reviewed against the requirements, its locked limits, its plan
+script and its layout, after the part's second layout and before its
+release (items C-R1 to C-R6). Each
 finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
@@ -652,6 +656,58 @@ the finding.
        more capacitance of the layout tool's extractor.
      - Read-back of ``make handoff`` on all five parts and the comparison
        with sign-off's figures (run 029)
+   * - C-2
+     - The row ends' NWell and pSD shapes reach up to 0.21 um into the
+       keep-out of the 6-lane parts (0.15 um in the 8-lane parts), which the
+       requirements keep free of cells.
+     - Low
+     - The released layouts stay as they are and list it. The compact part
+       ends its rows 1 um short of the square and blocks Metal5 over it, so
+       no shape but its TopMetal1 straps lies there.
+     - ``make compact-checks`` (GDS keep-out check) and ``make
+       compact-faults`` (run 030). The released parts fail the same check
+       (0.21 and 0.15 um), as listed
+   * - C-R1
+     - The chapter said the feature port's registers stand at the pins. In
+       the layout its 76 skid registers stand in the band, at least 986 um
+       from the north pins, and ``feat_ready`` runs about 1,250 um.
+     - Medium
+     - The chapter says the crossing lies inside the 3.3 ns port budget and
+       gives sign-off's slacks (+1.465, +1.869 and +3.361 ns at slow). No
+       register placement holds the port at its pins, which stays listed.
+     - Sign-off's timing of the port budgets (run 030)
+   * - C-R2
+     - The broadcast figures joined two paths (eight stages from bit 0, 2.91
+       ns and +4.46 ns from bit 12), and the reach assumed the register at
+       the spine, where it is 300 to 380 um west of it.
+     - Low
+     - The chapter gives sign-off's worst path (bit 0 to lane 3, eight
+       stages, 3.22 ns, +4.145 ns) and the measured reach of 1,746 um.
+     - Sign-off's timing (run 030)
+   * - C-R3
+     - The chapter said the spine was narrowed to widen the east column,
+       where the margin and the keep-out fix both columns, and it left out
+       260 registers of lanes 2 and 3 in the east column.
+     - Low
+     - Corrected in the chapter.
+     - Run 030
+   * - C-R4
+     - The east column holds 178,668 um2 on the final layout, which asks for
+       9 clusters where it has 10.
+     - Low
+     - The chapter says it keeps one cluster more than the rule asks.
+     - ``make compact-checks`` (spare cells, run 030)
+   * - C-R5
+     - The chapter counted 26 VSS straps. The feed points lie on 25, and the
+       26th shape is a 16 um stub.
+     - Low
+     - Corrected in the chapter.
+     - ``signoff/draytonite_compact.power.toml``
+   * - C-R6
+     - The chapter cited run 030, which had no record in ``runs/``.
+     - Medium
+     - ``runs/030-compact-outline.rst`` and its row in the index.
+     - Run 030
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)
@@ -661,3 +717,11 @@ vertical stack adds to the core height, the 68 feature pins fit the 70.4 um
 gap, and the SRAM read setups keep +1.1 ns (512x64) and +2.0 ns (256x32).
 The static drop was not computed in the review, because the chapter gives
 no strap widths, so sign-off's ir check alone covers it.
+
+The compact outline's review worked these cases without a fault: the
+outline's rounding to 333 rows and 3,962 sites (65.27%, 2,462,787 um2), the
+row area of 1,127,276 um2 and the channel heights drawn from it, the
+vertical stack, every macro's place and orientation, the 210 pins with
+their spans, edges and order against the base, the per-point currents of
+the grid (0.087% and 0.090% expected, 0.083% and 0.089% measured), and the
+spare counts by the rule.

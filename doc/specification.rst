@@ -1453,10 +1453,12 @@ The east model column ends one halo (20 um) short of the keep-out, so that
 the macro of lane 5 fits below the north edge beside the square. On the
 track grid it takes x 878.40 to 1,581.23 um. The west column starts one
 15 um margin inside the core, at x 25.44 um, and ends at 728.27 um. The
-spine is what lies between them, 150.13 um (170 um in the base). The east
-column is then 330.61 um wide. The Viterbi unit and its neighbours
-hold about 185,000 um2 of cells there (run 030), so the spine is 20 um
-narrower than the base's to widen the east column.
+margin and the keep-out thus fix both columns, and the spine is what lies
+between them, 150.13 um (170 um in the base). The east column is 330.61 um
+wide. In run 030 it holds about 180,000 um2 of cells: the Viterbi unit, the
+sorter, the result port and the ring node, and also 260 registers of
+lanes 2 and 3 (198 and 62), which the placer spread out of the east pair's
+channel, with lane 2's broadcast input registers at its west edge.
 
 The channels follow from the lanes' areas at the density that the new core
 allows. Its rows outside the macros, their halos and the keep-out hold
@@ -1491,14 +1493,16 @@ Broadcast reach
 ...............
 
 The broadcast stays a one-cycle path. Its register sits in the band, and
-the farthest lane registers sit at the far ends of the north regions, about
-840 um up the spine and 780 um along a region, or about 1,600 um of route
-(1,800 um in the derivative). In the routed layout of run 030 the
-broadcast registers stand at x 420 to 510 um in the west band. The farthest
-lane input register lies 1,746 um (x plus y) from its broadcast register,
-and the worst broadcast path, to lane 3, has eight repeater stages and
-arrives 2.91 ns after its clock with 4.46 ns of slack at slow (flow
-extraction, 5% derate).
+with it at the spine the farthest lane registers sit at the far ends of
+the north regions, about 840 um up the spine and 780 um along a region, or
+about 1,600 um of route (1,800 um in the derivative). Nothing holds the
+register at the spine, though. In the routed layout of run 030 the
+broadcast registers stand at x 420 to 510 um in the west band, 300 to 380
+um west of the spine, and the farthest lane input register (lane 2, bit
+15, in the east column) lies 1,746 um (x plus y) from its broadcast
+register. The worst broadcast path in sign-off, bit 0 to lane 3, has eight
+repeater stages and arrives 3.22 ns after its launch clock with +4.145 ns
+of slack at slow.
 
 Pins
 ....
@@ -1523,9 +1527,15 @@ Clocks, resets, test, scan     south   22       x 835.20 to 855.36, Metal4
 =============================  ======  =======  =============================
 
 The feature data now cross the die from the north pins to the memories at
-the south edge. The port registers stand at the pins, so the crossing is a
-full cycle inside the block, and the 3.3 ns budget at the pins does not
-change.
+the south edge. The placer puts the feature port's skid registers in the
+band, at least 986 um from their pins, because that is where their loads
+are, so the crossing lies inside the 3.3 ns port budget and not in a
+register-to-register cycle. In run 030 sign-off reads +1.465 ns at slow from
+``feat_valid`` into the port, +1.869 ns from ``feat_data`` and +3.361 ns on
+the ``feat_ready`` output, about 1,250 um from its register. The budget is
+met, but a chip that needs more of it than the requirements give has no
+margin from register placement. Nothing in the flow holds these registers
+at the pins.
 
 Rows and the keep-out
 .....................
@@ -1547,7 +1557,8 @@ The grid is that of the 6-lane block: Metal1 rails, Metal5 straps east to
 west every 20 rows, TopMetal1 straps north to south as the supply pins,
 and Metal5 straps over each SRAM to its Metal4 pins. The chip's TopMetal2
 straps cross the TopMetal1 straps every 100 um, which gives 325 feed
-points on 25 VDD straps and 300 on 26 VSS straps
+points on 25 VDD straps and 300 on 25 VSS straps (a 26th VSS shape is a
+16 um stub at x 845.24 um, in the feature memories' gap, with no feed point)
 (``signoff/draytonite_compact.power.toml``), against 408 and 392 in the
 base.
 
@@ -1557,7 +1568,7 @@ point carries. The base drew 45.79 mW, 94 uA a VDD point and 97 uA a VSS
 point, and its worst rail dropped 0.069%. At the same power the compact
 part carries 117 uA a VDD point and 127 uA a VSS point, so we expect about
 0.087% on VDD and 0.090% on VSS, against the limit of 2.5% per rail. Run
-030 reads 0.089% on the worst rail.
+030 reads 0.083% on VDD and 0.089% on VSS.
 
 Clock tree
 ..........
@@ -1593,7 +1604,10 @@ the region and at least one per 500 um of its length, counted by cell
 centre with ``scripts/region_areas.py`` on the first routed layout of run
 030. The west macros stand within a halo of the core's edge and lane 5's
 macro within a halo of the keep-out, so the compact part has no west
-column and no strip beside the square.
+column and no strip beside the square. On the final layout of run 030 the
+east column holds 178,668 um2 with its spares, which would ask for 9
+clusters, so it keeps one cluster more than the rule asks. Every other
+region keeps its count.
 
 ==========  =====================================  =========  ========
 Region      Extent                                 Cells um2  Clusters

@@ -314,3 +314,21 @@ um2. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - `030 <030-compact-outline.rst>`_ A (compact, base's margins)
+     - ``c996224``
+     - Sign-off
+     - +0.931
+     - 0
+     - +0.008
+     - 77 edges over adjusted capacity, with free tracks
+     - 0
+     - 707,353
+   * - `030 <030-compact-outline.rst>`_ B (compact)
+     - ``091edde``
+     - Sign-off, extra DRC
+     - +1.078
+     - 0
+     - +0.070
+     - 55 edges over adjusted capacity, with free tracks
+     - 0
+     - 711,925
