@@ -12,6 +12,11 @@ outline, pins, macros, power grid and clock tree, so the chip's floorplan
 takes any of them. Each revision has its own timing views, and the chip must
 time each stepping with its own.
 
+A smaller outline of the 6-lane block, the compact part
+(``draytonite_compact``), has the same netlist, pins and pin order in a die
+of 1,921.92 x 1,281.42 um, given under Compact outline at the end of this
+note.
+
 A second part, the 8-lane derivative (``draytonite8``), scores a word in
 64T + 80 cycles instead of 96T + 80, for a chip that needs the full word
 rate. It has the same ports, registers and pin groups, but its own outline,
@@ -180,8 +185,8 @@ What the chip may and may not do in the square:
 every part: the block with a 40 um ring, a kit buffer fixed at the square's
 centre as the monitor, a net from a Metal2 pin on the north edge of the top
 and one to a Metal3 pin on its east edge, routed on Metal2 and Metal3. The
-placement check passes and the router reports no violation for all five
-parts, while release 1.4's abstract fails both. The run record is
+placement check passes and the router reports no violation for every
+part (six since release 1.6), while release 1.4's abstract fails both. The run record is
 ``runs/027-keep-out-abstract.rst``.
 
 Pins

@@ -11,6 +11,46 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
+Release 1.6, commit 533f868
+---------------------------
+
+Release 1.6 adds the compact outline of the 6-lane block
+(``draytonite_compact``) and puts every part's hand-off parasitics at the
+corners that sign-off times. No released layout changes.
+
+- The compact part is the base's synthesized netlist (MD5 ``3ff105ac``) in
+  a die of 1,921.92 x 1,281.42 um (2,462,787 um2, 23% less than the base)
+  at 65.27% starting utilization. The feature memories stand along the
+  south edge and the macros of lanes 4 and 5 along the north edge, and the
+  pins keep the base's edges and order (specification, chapter "The compact
+  outline", run 030).
+- It reads SIGNOFF PASS under its locked limits with setup +1.078 ns at
+  slow, hold +0.070 ns at fast with 60 ps of uncertainty, 46.77 mW and
+  0.089% static drop. Its own checks (floorplan, equivalence, four-state
+  reset, scan shift, hold buffers, spares, clock tree and the GDS keep-out)
+  pass, and the kit's extra DRC rules found no marker on its GDS.
+- No shape of the compact part lies in the keep-out but its TopMetal1
+  straps: its rows end 1 um short of the square, and a Metal5 routing
+  blockage covers it (review row C-2). The released parts keep their row
+  ends, whose wells reach up to 0.21 um into the square.
+- Each part's slow and fast SPEF now holds sign-off's extraction of that
+  corner: the kit's reference rules with the technology LEF's via
+  resistance and the capacitance scaled by 1.12 and 0.88 (review row C-1,
+  run 029). Liberty models, timing reports and the ``-reference_pin`` of
+  the written SDC files follow from them. On these views the grade's
+  feature memories get 0.44 to 0.45 ns of clock slew at slow, over the 0.35
+  ns of its clock schedule, so ``make fast-checks`` fails that step. The
+  grade's reads still pass sign-off's timing.
+- Review rows C-R1 to C-R6 cover the compact chapter's review.
+
+From a fresh clone with an empty build folder, ``make signoff`` with
+``--release`` runs built all six parts in 90 minutes. Each read SIGNOFF
+PASS in a release run under its locked limits, and 20 of 21 steps passed.
+The failed step is the grade's clock schedule named above. Every final
+DEF, netlist and GDS of the five released parts keeps release 1.5's MD5
+sum or GDS records, and only the SPEF, Liberty, timing report and SDC
+views of their hand-off differ (``runs/031-release-1-6.rst``).
+
 Release 1.5, commit a0557c9
 ---------------------------
 

@@ -332,3 +332,12 @@ um2. A dash means the stage did not produce the figure.
      - 55 edges over adjusted capacity, with free tracks
      - 0
      - 711,925
+   * - `031 <031-release-1-6.rst>`_ (release 1.6)
+     - ``533f868``
+     - Release run of all six parts
+     - +1.159, +1.226, +0.223, +1.078
+     - 0
+     - +0.042, +0.061, +0.044, +0.070
+     - as runs 026 and 030
+     - 0
+     - as runs 026 and 030
