@@ -49,7 +49,9 @@ PASS in a release run under its locked limits, and 20 of 21 steps passed.
 The failed step is the grade's clock schedule named above. Every final
 DEF, netlist and GDS of the five released parts keeps release 1.5's MD5
 sum or GDS records, and only the SPEF, Liberty, timing report and SDC
-views of their hand-off differ (``runs/031-release-1-6.rst``).
+views of their hand-off differ (``runs/031-release-1-6.rst``). CI passed 17
+of 17 steps in 698 seconds on ``a952ea1``, the release commit with its
+records and documents.
 
 Release 1.5, commit a0557c9
 ---------------------------
