@@ -105,6 +105,32 @@ set read_clock_lead 0
 if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
   set read_clock_lead $::env(SRAM_CLOCK_LEAD)
 }
+# Feature memories' own lead and branch
+set feature_clock_lead $read_clock_lead
+if {[info exists ::env(FEATURE_CLOCK_LEAD)] && $::env(FEATURE_CLOCK_LEAD) ne ""} {
+  set feature_clock_lead $::env(FEATURE_CLOCK_LEAD)
+}
+set branch_cell ""
+set branch_wire 0
+if {[info exists ::env(READ_CLOCK_BRANCH)] && $::env(READ_CLOCK_BRANCH) ne ""} {
+  lassign $::env(READ_CLOCK_BRANCH) branch_cell branch_wire
+  if {[[ord::get_db] findMaster $branch_cell] eq "NULL" || !($branch_wire > 0)} {
+    error "clock tree: READ_CLOCK_BRANCH wants a buffer cell and a wire length in um, not $::env(READ_CLOCK_BRANCH)"
+  }
+}
+
+# Place at FRACTION of an L from (X0, Y0) to (X1, Y1), first along y, then
+# along x
+proc along_l {x0 y0 x1 y1 fraction} {
+  set dy [expr {$y1 - $y0}]
+  set dx [expr {$x1 - $x0}]
+  set run [expr {$fraction * (abs($dy) + abs($dx))}]
+  if {$run <= abs($dy)} {
+    return [list $x0 [expr {$y0 + ($dy < 0 ? -$run : $run)}]]
+  }
+  set run [expr {$run - abs($dy)}]
+  return [list [expr {$x0 + ($dx < 0 ? -$run : $run)}] $y1]
+}
 set taken {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
@@ -150,16 +176,19 @@ foreach entry $::sram_clock_pins {
   # Where the period is shorter than a macro's access time allows, its read
   # clock moves up the tree by SRAM_CLOCK_LEAD buffer levels from the leaf
   # of its read register (for a feature memory, the leaf of its read gate),
-  # so that the macro launches that much ahead of the register.
-  if {$read_clock_lead > 0 && $pin eq "A_CLK"} {
+  # so that the macro launches that much ahead of the register. A feature
+  # memory takes FEATURE_CLOCK_LEAD levels where it is given, and "root"
+  # climbs to the net of the tree's first buffer.
+  set lead [expr {$gate eq "NULL" ? $read_clock_lead : $feature_clock_lead}]
+  if {($lead eq "root" || $lead > 0) && $pin eq "A_CLK"} {
     set start $best
     if {$gate eq "NULL"} {
       set start [read_register_leaf [regsub {u_macro$} $inst_name read_data]]
     }
     set chain [list $start]
-    while {[llength $chain] <= $read_clock_lead} {
+    while {$lead eq "root" || [llength $chain] <= $lead} {
       set parent [tree_parent [$block findNet [lindex $chain end]]]
-      if {$parent eq "NULL"} {
+      if {$parent eq "NULL" || [driver_of $parent] eq "NULL"} {
         break
       }
       lappend chain [$parent getName]
@@ -180,6 +209,36 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect [$block findNet $best]
   lappend taken $best
+  puts [format "clock tree: %s/%s on %s, %.0f um from its driver" $inst_name $pin $best \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # FEATURE READ CLOCK BRANCH
+  # With READ_CLOCK_BRANCH (a buffer cell and a longest wire in um), a
+  # feature memory's early read clock reaches A_CLK through a branch of its
+  # own: a buffer beside the tap's driver, repeaters along the way so that
+  # no wire of the branch is longer than the limit, and a last buffer at the
+  # clock pin. The tap's net then carries a stub, and the macro's pin sees
+  # the edge of a buffer a few microns away.
+  if {$branch_cell ne "" && $gate ne "NULL" && $pin eq "A_CLK" && ($lead eq "root" || $lead > 0)} {
+    set units [$block getDbUnitsPerMicron]
+    set tap_box [[[driver_of [$block findNet $best]] getInst] getBBox]
+    set tap_x [expr {[$tap_box xCenter] / double($units)}]
+    set tap_y [expr {[$tap_box yCenter] / double($units)}]
+    set pin_x [expr {$x / double($units)}]
+    set pin_y [expr {$y / double($units)}]
+    set wires [expr {max(1, int(ceil($best_distance / double($units) / $branch_wire)))}]
+    set name [string map {\\ {} [ _ ] _ . _} [regsub {\.u_macro$} $inst_name {}]]
+    set load [get_pins [string map {\\ {}} $inst_name]/$pin]
+    for {set stage $wires} {$stage >= 0} {incr stage -1} {
+      set place [along_l $tap_x $tap_y $pin_x $pin_y [expr {double($stage) / $wires}]]
+      set buffer [insert_buffer -buffer_cell $branch_cell -load_pins $load -location $place \
+        -buffer_name ${name}_read_clock_${stage} -net_name ${name}_read_clock_${stage}]
+      set load [get_pins [get_full_name $buffer]/A]
+    }
+    puts [format "clock tree: %s/%s branch of %d %s over %d wires of %.0f um at most" $inst_name $pin \
+      [expr {$wires + 1}] $branch_cell $wires [expr {$best_distance / double($units) / $wires}]]
+    continue
+  }
 
   # The leaf now drives a long wire to the macro, so its driver is raised
   # to size 8 of its kind.
@@ -187,8 +246,6 @@ foreach entry $::sram_clock_pins {
   if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$driver getMaster] getName] -> kind - size] && $size < 8} {
     $driver swapMaster [[ord::get_db] findMaster ${kind}_8]
   }
-  puts [format "clock tree: %s/%s on %s, %.0f um from its driver" $inst_name $pin $best \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 estimate_parasitics -placement
 repair_clock_tree

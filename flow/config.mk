@@ -63,6 +63,8 @@ export PLACE_DENSITY = 0.65
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# Boxes that global placement keeps clear (flow/blockages.tcl)
+export PLACE_SOFT_BLOCKAGES
 
 # CLOCK TREE
 # The library allows a fanout of 8, on clock nets too, so the leaves take at
@@ -77,6 +79,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Buffer levels by which each SRAM's read clock leads its read register's leaf
 export SRAM_CLOCK_LEAD ?= 0
+# A feature memory's own lead in buffer levels, and the cell and longest
+# wire of its read clock's own branch; unset, the feature memories follow
+# SRAM_CLOCK_LEAD and take no branch.
+export FEATURE_CLOCK_LEAD
+export READ_CLOCK_BRANCH
 # Hold into the SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -54,12 +54,19 @@ $(FLOW_RESULTS)/outline.json: $(FLOW_OUTLINE)
 # The flow does not follow its hook scripts, so a changed hook removes the
 # first database of its stage, and the flow restarts there.
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_DIR)/,plan.tcl plan_compact.tcl before_floorplan.tcl floorplan.tcl keepout.tcl spine.tcl scan_swap.tcl tracks.tcl \
-  pins.tcl macros.tcl rows.tcl pdn.tcl)
+  pins.tcl macros.tcl rows.tcl blockages.tcl pdn.tcl)
 PLACE_HOOKS = $(addprefix $(FLOW_DIR)/,global_place.tcl scan_stitch.tcl port_buffers.tcl spare_cells.tcl place_check.tcl fastroute.tcl)
 CTS_HOOKS = $(addprefix $(FLOW_DIR)/,before_clock_tree.tcl after_clock_tree.tcl)
 ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl after_global_route.tcl)
 
-$(FLOW_RESULTS)/floorplan.hooks: $(FLOORPLAN_HOOKS)
+# Soft blockages given on the command line are kept in a file that changes
+# only with them.
+FLOORPLAN_SETTINGS = $(if $(PLACE_SOFT_BLOCKAGES),PLACE_SOFT_BLOCKAGES=$(PLACE_SOFT_BLOCKAGES))
+FLOORPLAN_SETTINGS_FILE = $(FLOW_RESULTS)/floorplan.settings
+$(shell mkdir -p $(FLOW_RESULTS) && test -f $(FLOORPLAN_SETTINGS_FILE) \
+  && test "$$(cat $(FLOORPLAN_SETTINGS_FILE))" = "$(FLOORPLAN_SETTINGS)" || echo "$(FLOORPLAN_SETTINGS)" > $(FLOORPLAN_SETTINGS_FILE))
+
+$(FLOW_RESULTS)/floorplan.hooks: $(FLOORPLAN_HOOKS) $(FLOORPLAN_SETTINGS_FILE)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -71,7 +78,8 @@ $(FLOW_RESULTS)/place.hooks: $(PLACE_HOOKS)
 
 # The clock tree's settings, and a hold margin given on the command line, are
 # kept in a file that changes only with them.
-CTS_SETTINGS = SRAM_CLOCK_LEAD=$(or $(SRAM_CLOCK_LEAD),0)$(if $(HOLD_SLACK_MARGIN), HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN))
+CTS_SETTINGS = SRAM_CLOCK_LEAD=$(or $(SRAM_CLOCK_LEAD),0)$(if $(HOLD_SLACK_MARGIN), HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN))$\
+  $(if $(FEATURE_CLOCK_LEAD), FEATURE_CLOCK_LEAD=$(FEATURE_CLOCK_LEAD))$(if $(READ_CLOCK_BRANCH), READ_CLOCK_BRANCH=$(READ_CLOCK_BRANCH))
 CTS_SETTINGS_FILE = $(FLOW_RESULTS)/cts.settings
 $(shell mkdir -p $(FLOW_RESULTS) && test "$$(cat $(CTS_SETTINGS_FILE) 2>/dev/null)" = "$(CTS_SETTINGS)" \
   || echo "$(CTS_SETTINGS)" > $(CTS_SETTINGS_FILE))

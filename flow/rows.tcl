@@ -52,3 +52,8 @@ if {[info exists ::plan(band)] && [info exists ::plan(pin_targets)]} {
     }
   }
 }
+
+# SOFT BLOCKAGES
+if {[info exists ::env(PLACE_SOFT_BLOCKAGES)] && $::env(PLACE_SOFT_BLOCKAGES) ne ""} {
+  source [file join [file dirname [info script]] blockages.tcl]
+}
