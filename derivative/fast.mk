@@ -6,13 +6,26 @@ FAST_VARIANT := lanes8_fast
 FAST_SDC := $(CURDIR)/constraints/draytonite8_fast.sdc
 FAST_PERIOD := 6.781
 FAST_CLOCK_LEAD := 2
+# The feature memories' read clocks are tapped at the tree's root net and
+# reach A_CLK through a branch of their own: a sg13g2_buf_16 beside the root
+# buffer, repeaters so that no wire of the branch is longer than 1,000 um,
+# and a last one at the clock pin (specification, "Early read clock
+# branch").
+FAST_FEATURE_LEAD := root
+FAST_CLOCK_BRANCH := sg13g2_buf_16 1000
+# Global placement keeps two boxes clear at the east mouth of the lanes 2
+# and 3 channel: the corner beside lane 3's macro in the east column, and
+# the channel's mouth above that macro's halo (specification, "Global route
+# of the grade").
+FAST_SOFT_BLOCKAGES := {1715 785 1835 865} {1600 845 1715 905}
 FAST_DIR := $(BUILD)/derivative/fast
 FAST_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/draytonite/$(FAST_VARIANT)
 # The grade's global placement leaves a few cells across the keep-out's edge,
 # which legalization moves out, so its floorplan check reads the legalized
 # placement.
 FAST_MAKE = $(MAKE) --no-print-directory LANES=8 FLOW_VARIANT=$(FAST_VARIANT) FLOW_SDC=$(FAST_SDC) \
-  SRAM_CLOCK_LEAD=$(FAST_CLOCK_LEAD) CHECKS_DIR=$(BUILD)/checks/$(FAST_VARIANT) EQUIV_DIR=$(BUILD)/equiv/8_fast \
+  SRAM_CLOCK_LEAD=$(FAST_CLOCK_LEAD) FEATURE_CLOCK_LEAD=$(FAST_FEATURE_LEAD) READ_CLOCK_BRANCH="$(FAST_CLOCK_BRANCH)" \
+  PLACE_SOFT_BLOCKAGES="$(FAST_SOFT_BLOCKAGES)" CHECKS_DIR=$(BUILD)/checks/$(FAST_VARIANT) EQUIV_DIR=$(BUILD)/equiv/8_fast \
   FLOW_CHECKED=$(FAST_RESULTS)/3_5_place_dp.def
 
 .PHONY: fast-source fast-layout fast-stage fast-vars

@@ -1172,9 +1172,16 @@ constraints and one setting of the clock tree differ:
   die, so its delays do not shrink with the period. The grade's limits
   state the same three budgets. Until release 1.5 they asked for budgets
   scaled with the period (2.75, 3.42 and 3.08 ns), which these also met.
-- ``SRAM_CLOCK_LEAD`` = 2 moves each SRAM's read clock two buffer levels
-  up the tree (next sections). It is 0 for the released parts, whose
+- ``SRAM_CLOCK_LEAD`` = 2 moves each model memory's read clock two buffer
+  levels up the tree (next sections). It is 0 for the released parts, whose
   layouts stay as they are.
+- From release 1.7, ``FEATURE_CLOCK_LEAD`` = ``root`` and
+  ``READ_CLOCK_BRANCH`` = ``sg13g2_buf_16 1000`` give each feature memory's
+  read clock a buffered branch of its own from the tree's root net, and
+  ``PLACE_SOFT_BLOCKAGES`` keeps two boxes at the east mouth of the lanes
+  2 and 3 channel clear in global placement (sections "Early read clock
+  branch" and "Global route of the grade"). Releases 1.4 to 1.6 tapped the
+  feature memories two levels up, as the model memories, with no branch.
 
 The flow variant is ``lanes8_fast``, built by the same scripts. Should a
 later change need a new synthesis at 6.781 ns, the grade keeps the
@@ -1248,8 +1255,10 @@ load. Sampling one cycle later would move the broadcast by a cycle and need
 an RTL parameter and a proof, where the tree can give the time at no cost
 in cycles.
 
-The clock script (``flow/after_clock_tree.tcl``) joins each feature memory's
-A_CLK two buffer levels above the leaf of its read gate. In the
+The clock script (``flow/after_clock_tree.tcl``) joined each feature memory's
+A_CLK two buffer levels above the leaf of its read gate in releases 1.4 to
+1.6; release 1.7 replaces that by the branch of the next section but one,
+and the figures of this section are release 1.4's plan. In the
 derivative's tree those levels take 0.26 and 0.18 ns at slow, so the macro
 is clocked about 1.07 ns ahead of its read register. The reconvergence
 credit falls with the shorter common path, and the late derate on the
@@ -1315,6 +1324,185 @@ against 1.80 to 2.09 ns at the registers. Their enables come from
 registers, and the model port's data gate's also from ``model_tvalid``. The
 worst gating check keeps +0.456 ns at slow (``u_results.u_data_gate``) and
 +0.406 ns of hold at fast (``u_loader.u_port.u_data_gate``).
+
+Early read clock branch
+.......................
+
+Releases 1.4 to 1.6 joined each feature memory's A_CLK to the net two
+levels above its read gate's leaf, ``clknet_2_0__f_core_clk``. A
+``sg13g2_buf_16`` at (1,584, 894) um, at the east mouth of the lanes 2 and
+3 channel, drives that net to nine loads across the die, and the two
+macros' clock pins, at x 474 and 1,329 um on their south edge (y 1,377 um),
+were its farthest. On sign-off's slow extraction their edges took 0.449
+and 0.438 ns, the slowest in the tree and 0.05 ns from the 0.5 ns limit on
+clock nets, against this chapter's 0.35 ns (run 031). The two long wires
+also loaded the net for its other sinks, among them the subtree of the read
+registers.
+
+From release 1.7 each feature memory's read clock is a branch of its own:
+
+- Tap: the tree's root net, ``clknet_0_core_clk``, whose driver (the
+  first buffer behind the ``core_clk`` port, at the south edge by the clock
+  pin) switches 0.03 ns after the port at slow. ``FEATURE_CLOCK_LEAD`` =
+  ``root``. The model memories keep two levels above their read register's
+  leaf (``SRAM_CLOCK_LEAD`` = 2), and their B_CLK pins stay on the free
+  tree.
+- Branch: a ``sg13g2_buf_16`` beside the root buffer, whose own net is then
+  a stub; repeaters of the same cell along an L from the tap to the pin,
+  first north and then across, so that no wire of the branch is longer than
+  1,000 um; and a last ``sg13g2_buf_16`` at the macro's clock pin, which
+  drives a wire of about 25 um. ``READ_CLOCK_BRANCH`` gives the cell and the
+  longest wire. From the root buffer the pins lie 1,656 um (bank 0) and
+  1,928 um (bank 1) away in x plus y, so each branch has two wires and three
+  buffers. The script makes them last first, each driving the next, and
+  legalization places them on the nearest free sites.
+- Nothing else of the tree changes. The branch's buffers join no clock
+  gate, and the read gates keep their leaves.
+
+Three other shapes were tried on the routed layout first (run 032), with
+the hand-off's slow extraction, which is sign-off's:
+
+======================================  ======================  ======================
+Branch                                  Feature leads, slow     Why not
+                                        (bank 0, bank 1), ns
+======================================  ======================  ======================
+Two levels up, ``sg13g2_buf_8`` every   0.48 to 0.50,           each stage with 400
+600 um at most (four and three          0.65 to 0.73            to 600 um of wire
+buffers)                                                        takes 0.19 to 0.25 ns
+Three levels up, ``sg13g2_buf_8``       0.76 to 0.79,           as above
+every 600 um at most                    0.95 to 1.03
+Three levels up, two ``sg13g2_buf_16``  1.12 to 1.16,           the third level
+(one wire)                              1.06 to 1.13            moved to (1,619, 399)
+                                                                um once placement
+                                                                changed, and bank 0
+                                                                fell to 0.97 to 0.98
+Root, ``sg13g2_buf_16``, 1,000 um at    1.31 to 1.34,           chosen
+most (three buffers)                    1.23 to 1.32
+======================================  ======================  ======================
+
+A buffer at the pin alone was not tried: the long wire would stay on the
+tap's net, and the slow edge would move to that buffer's input, still 0.05
+ns from the limit. A tap by level depends on where the tree builder puts its
+levels, which moves with placement. The root is where the tree starts in
+every build, so the lead is the registers' insertion delay less the
+branch's own delay, about 0.8 ns at slow.
+
+Planned figures, from the trial with the branch and the soft blockages of
+the next section (run 032, hand-off extraction):
+
+===================================  ======================  ======================  ===========
+Item                                 Releases 1.4 to 1.6     Release 1.7 trial       Target
+                                     (run 031 views)
+===================================  ======================  ======================  ===========
+A_CLK arrival, slow (bank 0, 1)      0.925, 0.920 ns         0.795, 0.881 ns         -
+A_CLK slew, slow                     0.449, 0.438 ns         0.036, 0.039 ns         0.35 ns
+Slowest edge into the branch's       -                       0.157 ns                0.5 ns
+buffers, slow                                                                        (clock nets)
+Read register clocks, slow           2.162 to 2.202 ns       2.194 to 2.282 ns       -
+Feature leads, slow                  1.212 to 1.282 ns       1.313 to 1.487 ns       1.0 to 1.8
+Feature leads, fast                  0.50 to 0.53 ns         0.545 to 0.642 ns       above 0
+                                     (run 025)
+Feature read setup, slow             +0.274 ns               +0.515 ns               above 0
+(hand-off view)
+===================================  ======================  ======================  ===========
+
+What the branch does:
+
+- Read setup gains the larger lead (about 0.1 to 0.2 ns) and the sharp
+  edge at A_CLK: the macro's clock-to-data time falls by about 0.05 to 0.07
+  ns from a 0.45 ns edge to a sharp one over the kit's Liberty table. The
+  common clock path is now the root buffer alone, so the reconvergence
+  credit falls to a few picoseconds. Sign-off read +0.223 ns in release 1.4;
+  we expect about +0.4 ns.
+- The macro's inputs (address, enables, write data) are captured that much
+  earlier: their worst setup slack at slow, +0.978 ns in run 025 (A_MEN
+  from ``read_request`` behind three delay cells), falls to about +0.8 ns.
+- Hold at the macro's inputs gains the larger lead at fast (0.55 to 0.64
+  ns).
+- Hold at the read register: the macro launches 0.05 to 0.12 ns earlier
+  against its register at fast than before. Its clock-to-data time at fast
+  is 2.20 ns or more derated early, so the hold margin (+1.805 ns on the
+  hand-off's fast view in run 025) stays above 1.5 ns.
+- Gate checks: the read gates keep their leaves and their enables, so only
+  the tree's own shifts move them. The root buffer gains two buffer inputs
+  beside it.
+- Clock power: six ``sg13g2_buf_16`` switch every cycle, and the branches
+  carry about 3,600 um of wire where the two bare wires had about 2,300 um
+  (x plus y). At 1.2 V and 147.456 MHz, 0.25 pF more of wire costs about
+  0.05 mW, and the buffers' internal power a few tenths of a milliwatt at
+  most, under 0.5% of the grade's 79 mW. Sign-off's power check measures
+  it.
+- The slew at slow is read on the hand-off's slow extraction, whose
+  capacitance is 1.12 times the kit's reference rules as in sign-off.
+
+``make fast-checks`` checks the leads and the A_CLK slew on the routed
+layout (the clock schedule step), and sign-off's timing checks the reads,
+the macro's inputs and every clock net's slew.
+
+Global route of the grade
+.........................
+
+In releases 1.4 to 1.6 the grade's global route ended with five to seven
+edges one track over the adjusted capacity, all with free tracks, and
+detailed routing was clean (run 025). The congestion reports of run 025's
+global route, after every fifth extra iteration and after each reroute of
+the repairs, put every over-capacity edge in one spot: x 1,692 to 1,764
+um, y 806 to 835 um, the northeast corner of lane 3's macro (its top edge
+lies at y 825.51 um and its halo ends at x 1,715.47 um), where the east
+mouth of the lanes 2 and 3 channel opens into the east column. The nets
+listed on those edges show the cause:
+
+- The Viterbi unit's state registers (``u_viterbi.g_state``) and their
+  input multiplexers, ``sg13g2_a22oi_1`` cells that select among the
+  lanes' accumulators, stand in the channel's east mouth, x 1,400 to
+  1,760 um and y 850 to 925 um. 641 of the unit's 1,703 registers lie west
+  of x 1,600 um.
+- The accumulators of the lower tier's lanes (4 to 7) reach them up the
+  east edge of the lane 6 and lane 3 macros, through repair inverters at
+  x 1,712 to 1,741 um, and turn into the mouth at that corner. Below the
+  channel this edge is the only passage between the tiers east of the
+  spine.
+- The subtrees of the 16 state gates start there too: each gate stands at
+  the centre of its registers, which is the mouth for every state, and its
+  first ``sg13g2_buf_8`` drives a net across 500 to 900 um.
+- An edge beside the macro carries 17 tracks after the adjustments (15
+  tracks each of Metal2 at 0.35 and Metal4 at 0.85). The halo keeps cells
+  but not wires out, and the cells placed at the corner take part of the
+  tracks for their own pins.
+
+The fix keeps global placement out of two boxes at the corner, as soft
+blockages (``PLACE_SOFT_BLOCKAGES``, made in ``flow/blockages.tcl`` after
+the rows are cut), so that the multiplexers, the gates and their buffers
+move away from it and the nets through it spread:
+
+- x 1,715 to 1,835 um, y 785 to 865 um: the east column beside lane 3's
+  halo, 40 um either side of the macro's top edge
+- x 1,600 to 1,715 um, y 845 to 905 um: the channel's mouth above lane 3's
+  halo
+
+Legalization and repair may still put cells there. Trials at global route
+(run 032):
+
+==========================================  ==========================
+Placement                                   Edges over the adjusted
+                                            capacity at the end
+==========================================  ==========================
+As in releases 1.4 to 1.6                   6
+Viterbi unit held in the east column        global route failed, 4% of
+(an inclusive region)                       the die over what detailed
+                                            routing can fill
+State registers alone held in a region      the scan stitch found no
+                                            end flop for chain 3
+Corner box 80 x 80 um                       2
+Corner box 160 x 160 um                     1
+Strip 80 x 205 um and mouth 155 x 80 um     1
+Corner 120 x 80 um and mouth 115 x 60 um    0, chosen
+==========================================  ==========================
+
+The boxes hold about 15,000 um2 of rows in a core of 3.7 mm2, so the
+grade's utilization does not change. The grade's floorplan, pins and
+macros stay the derivative's; a placement blockage is not among what
+``scripts/same_floorplan.py`` compares.
 
 Hold
 ....
