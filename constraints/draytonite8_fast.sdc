@@ -45,6 +45,12 @@ if {$timing_mode eq "shift"} {
     # Scan shift: the tester holds ring_clk low, since the clock mux no longer passes it.
     set_case_analysis 0 [get_ports ring_clk]
 }
+if {$timing_mode eq "layout"} {
+    # Layout: both modes hold test_mode by case analysis, so no hold check starts at it. Left in,
+    # the removal checks from the pin through the reset bypass had hold repair pad the reset tree,
+    # and the delay cells took 1.9 ns from the settings gate's enable.
+    set_false_path -hold -from [get_ports test_mode]
+}
 
 # ENVIRONMENT
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
