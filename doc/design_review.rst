@@ -21,7 +21,10 @@ compared with sign-off's records of its release run (item C-1), and its
 keep-out with the requirements (item C-2). The chapter on the compact
 outline was reviewed against the requirements, its locked limits, its plan
 script and its layout, after the part's second layout and before its
-release (items C-R1 to C-R6). Each
+release (items C-R1 to C-R6). Release 1.7's sections on the grade's early
+read clock branch and global route were reviewed against the requirements,
+the chapter and the first routed layout of the change, before its sign-off
+(items G7-1 to G7-8). Each
 finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
@@ -709,6 +712,83 @@ the finding.
      - ``runs/030-compact-outline.rst`` and its row in the index.
      - Run 030
 
+   * - G7-1
+     - The planned read setup (+0.515 ns) was bank 0's, and the older column
+       was bank 0's too, while the text compared with bank 1's +0.223 ns.
+       The worst read gained 0.150 ns, not 0.29 ns.
+     - Medium
+     - The chapter gives both banks in both columns (+0.274 and +0.223 ns
+       before, +0.343 and +0.376 ns on the final views).
+     - Clock schedule and views of run 032, sign-off's timing (+0.347 ns)
+   * - G7-2
+     - The expected read gain was built from wrong parts. The sharp edge
+       saves 0.111 ns of clock-to-data time (0.120 ns derated), not 0.05 to
+       0.07 ns, the reconvergence credit falls from 0.073 to 0.021 ns, and
+       the timed lead grows by 0.043 ns only. The root buffer drives the
+       edge at 0.22 ns, not 0.03 ns.
+     - Medium
+     - The chapter takes the read term by term as the review did.
+     - Run 032
+   * - G7-3
+     - The schedule takes leads late to late, and the timer captures on the
+       early register arrival. At the window's lower edge (a lead of 1.0 ns
+       and a 0.35 ns edge) bank 1's read would come to -0.02 to +0.01 ns,
+       so a layout can pass the schedule and fail the read. Three
+       clock-to-data figures were off (6.478, 6.529 and 0.083 ns).
+     - Medium
+     - The window stays as planned and the chapter says that the read rests
+       on sign-off's timing. The figures are corrected. The check is not
+       changed, which stays listed.
+     - Sign-off's timing of the reads (run 032)
+   * - G7-4
+     - The macro input costs left out the clock slew terms. The sharp edge
+       raises the macro's setup times by 0.375 ns and cuts its hold times by
+       0.37 ns, so with release 1.6's hold delay cells on ``read_request``
+       the inputs would keep about +0.41 ns, not +0.8 ns.
+     - Medium
+     - The chapter gives the slew terms, the floor with the delay cells and
+       the layout's +1.407 ns, which depends on hold repair placing none.
+     - Views of run 032
+   * - G7-5
+     - The first layout's worst end was the gating check of
+       ``u_control.u_settings_gate`` (+0.013 ns on the views, +0.073 ns in
+       sign-off). Its enable carried three delay cells (1.88 ns) that no
+       sign-off end needs. The chapter also said nothing else of the tree
+       changed, where the builder made a new tree from the new placement.
+     - High
+     - The delay cells served removal checks from ``test_mode``, timed only
+       in the layout view. The grade's constraints drop hold checks from
+       the pin there, since both sign-off modes hold it by case analysis.
+       The rebuilt layout reads +0.229 ns in sign-off, and its worst gating
+       check keeps +0.464 ns on the views. The chapter describes the tree
+       as built.
+     - Sign-off of run 032
+   * - G7-6
+     - The branch's routed spans reach 1,157 um, above the 1,000 um that the
+       chapter gave as the longest wire. The script bounds the distance
+       between buffer places.
+     - Low
+     - The chapter states the bound as a distance and gives the routed
+       lengths. The edges fit (0.153 ns at most on the branch).
+     - Clock schedule of run 032
+   * - G7-7
+     - The global-route cause and fix were not shown by the evidence. Each
+       placement was tried once, the differences lay within the baseline's
+       5 to 7 edges, and the trials did not say which read clock they had.
+     - Medium
+     - The chapter lists every trial with its read clock, adds the root
+       branch without the boxes (6 edges at the corner) against with them
+       (none), and gives the Viterbi unit's timing after the move.
+     - Global route of run 032
+   * - G7-8
+     - The chapter cited a run with no record and a script that did not
+       exist, and the reviewed layout was built from scripts that were not
+       committed.
+     - Low
+     - ``runs/032-grade-branch.rst`` and its index row. The script's name is
+       corrected, and the final layout was built from committed scripts.
+     - Run 032
+
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)
 takes about 1.6 ns derated, about +4.9 ns of slack at slow with the clock
@@ -725,3 +805,12 @@ vertical stack, every macro's place and orientation, the 210 pins with
 their spans, edges and order against the base, the per-point currents of
 the grid (0.087% and 0.090% expected, 0.083% and 0.089% measured), and the
 spare counts by the rule.
+
+The review of release 1.7's grade worked these cases without a fault: hold
+at fast on the read registers (+1.633 and +1.706 ns on the first layout,
++1.50 to +1.64 ns by hand from the chapter's figures), the branch's edges
+at slow with sign-off's 1.12 capacitance (about 0.13 ns by an RC estimate
+of the longest span, 0.155 ns in the timer, A_CLK at 0.036 and 0.039 ns),
+and the clock power (0.2 to 0.25 mW more). It did not check hold at slow,
+the model memories' reads, the port paths or the power, and it did not run
+global route.

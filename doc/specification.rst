@@ -1166,6 +1166,10 @@ constraints and one setting of the clock tree differ:
   uncertainty, 0.7 ns on data nets). Scan ports take a quarter of the
   period in func (1.695 ns), and shift runs at 40 ns as before. The
   crossings keep a ``set_max_delay`` of one core period, now 6.781 ns.
+  From release 1.7 the layout view has no hold check from ``test_mode``
+  (section "Early read clock branch", gate checks). Both sign-off modes
+  hold the pin by case analysis, 0 in func and 1 in shift, which is the
+  proof that no path from it needs hold.
 - The port budgets stay 3.3 ns (``feat_*``), 4.1 ns (``model_*``), 3.7 ns
   (``result_*``) and 18 ns (ring). The chip's wires to these ports are
   those of the derivative, and the model stream's DMA is still across the
@@ -1236,8 +1240,8 @@ Feature read
 ............
 
 The feature memory's clock-to-data time at slow is 6.31 to 6.73 ns over
-the kit's Liberty table (about 6.45 ns at the derivative's 0.1 ns clock
-slew and 10 fF), 6.81 ns with the 5% late derate as the derivative's worst
+the kit's Liberty table (6.478 ns at the derivative's 0.1 ns clock slew
+and 10 fF), 6.81 ns with the 5% late derate as the derivative's worst
 path reads it. With the read register's setup (0.31 ns for
 ``sg13g2_sdfrbpq_1``), the enable mux in front of it (0.29 ns) and 0.25 ns
 of uncertainty, the read needs 7.66 ns from the macro's clock edge. In the
@@ -1306,13 +1310,14 @@ Every read lead, fast                            above 0
 Clock slew at the pins, typical                  under 150 ps (sign-off)
 ===============================================  ==========================
 
-A feature lead of 1.0 ns leaves the read about +0.1 ns after the derate on
-the added clock path, and one of 1.8 ns still leaves the macro's inputs
+A feature lead of 1.0 ns was planned to leave the read about +0.1 ns after
+the derate on the added clock path (with the branch it leaves about 0, see
+below), and one of 1.8 ns still leaves the macro's inputs
 about +2.0 ns. A model lead of 0.25 ns gives the model read about +0.3 ns
 on the derivative's paths, and one of 0.9 ns leaves its inputs (+5.2 ns in
 the derivative) more than 3 ns. At 0.35 ns of clock slew the feature
-memory's clock-to-data time is about 6.50 ns, 0.05 ns over a sharp edge,
-which the lower bound covers. ``make fast-checks`` checks these targets on
+memory's clock-to-data time is 6.529 ns at 10 fF, 0.083 ns over a sharp
+edge (6.446 ns). ``make fast-checks`` checks these targets on
 the routed layout with the hand-off's extraction, one corner a session (the
 clock schedule step), and sign-off's timing checks the reads themselves.
 
@@ -1341,23 +1346,26 @@ registers.
 
 From release 1.7 each feature memory's read clock is a branch of its own:
 
-- Tap: the tree's root net, ``clknet_0_core_clk``, whose driver (the
-  first buffer behind the ``core_clk`` port, at the south edge by the clock
-  pin) switches 0.03 ns after the port at slow. ``FEATURE_CLOCK_LEAD`` =
+- Tap: the tree's root net, ``clknet_0_core_clk``. Its driver is the first
+  buffer behind the ``core_clk`` port, at the south edge by the clock pin,
+  and drives the edge at about 0.22 ns at slow. ``FEATURE_CLOCK_LEAD`` =
   ``root``. The model memories keep two levels above their read register's
   leaf (``SRAM_CLOCK_LEAD`` = 2), and their B_CLK pins stay on the free
   tree.
 - Branch: a ``sg13g2_buf_16`` beside the root buffer, whose own net is then
   a stub; repeaters of the same cell along an L from the tap to the pin,
-  first north and then across, so that no wire of the branch is longer than
-  1,000 um; and a last ``sg13g2_buf_16`` at the macro's clock pin, which
-  drives a wire of about 25 um. ``READ_CLOCK_BRANCH`` gives the cell and the
-  longest wire. From the root buffer the pins lie 1,656 um (bank 0) and
-  1,928 um (bank 1) away in x plus y, so each branch has two wires and three
-  buffers. The script makes them last first, each driving the next, and
-  legalization places them on the nearest free sites.
-- Nothing else of the tree changes. The branch's buffers join no clock
-  gate, and the read gates keep their leaves.
+  first north and then across; and a last ``sg13g2_buf_16`` at the macro's
+  clock pin, which drives a wire of about 25 um. ``READ_CLOCK_BRANCH`` gives
+  the cell and the longest distance between two buffers of the branch,
+  1,000 um in x plus y. From the root buffer the pins lie 1,656 um (bank 0)
+  and 1,928 um (bank 1) away, so each branch has two such spans and three
+  buffers. The router takes longer paths than the L: in the first layout of
+  run 032 the four spans routed 903 to 1,157 um, with 12 to 20 vias each.
+- The hook changes nothing else of the tree, and the branch's buffers join
+  no clock gate. The read gates keep their leaves. The tree follows the
+  placement, though, and with the soft blockages of the next section the
+  tree builder made another tree than release 1.4's, with a
+  ``sg13g2_buf_8`` at the root and one more level on some branches.
 
 Three other shapes were tried on the routed layout first (run 032), with
 the hand-off's slow extraction, which is sign-off's:
@@ -1372,7 +1380,7 @@ buffers)                                                        takes 0.19 to 0.
 Three levels up, ``sg13g2_buf_8``       0.76 to 0.79,           as above
 every 600 um at most                    0.95 to 1.03
 Three levels up, two ``sg13g2_buf_16``  1.12 to 1.16,           the third level
-(one wire)                              1.06 to 1.13            moved to (1,619, 399)
+(one span)                              1.06 to 1.13            moved to (1,619, 399)
                                                                 um once placement
                                                                 changed, and bank 0
                                                                 fell to 0.97 to 0.98
@@ -1387,57 +1395,80 @@ levels, which moves with placement. The root is where the tree starts in
 every build, so the lead is the registers' insertion delay less the
 branch's own delay, about 0.8 ns at slow.
 
-Planned figures, from the trial with the branch and the soft blockages of
-the next section (run 032, hand-off extraction):
+Figures of the grade's layout (run 032, hand-off extraction):
 
 ===================================  ======================  ======================  ===========
-Item                                 Releases 1.4 to 1.6     Release 1.7 trial       Target
-                                     (run 031 views)
+Item                                 Releases 1.4 to 1.6     Release 1.7             Target
+                                     (run 031 views)         (run 032 views)
 ===================================  ======================  ======================  ===========
-A_CLK arrival, slow (bank 0, 1)      0.925, 0.920 ns         0.795, 0.881 ns         -
-A_CLK slew, slow                     0.449, 0.438 ns         0.036, 0.039 ns         0.35 ns
-Slowest edge into the branch's       -                       0.157 ns                0.5 ns
-buffers, slow                                                                        (clock nets)
-Read register clocks, slow           2.162 to 2.202 ns       2.194 to 2.282 ns       -
-Feature leads, slow                  1.212 to 1.282 ns       1.313 to 1.487 ns       1.0 to 1.8
-Feature leads, fast                  0.50 to 0.53 ns         0.545 to 0.642 ns       above 0
+A_CLK arrival, slow (bank 0, 1)      0.925, 0.920 ns         0.817, 0.852 ns         -
+A_CLK slew, slow                     0.449, 0.438 ns         0.037, 0.038 ns         0.35 ns
+Read register clocks, slow           2.162 to 2.202 ns       2.170 to 2.262 ns       -
+Feature leads, slow (bank 0)         1.236 to 1.263 ns       1.421 to 1.445 ns       1.0 to 1.8
+Feature leads, slow (bank 1)         1.212 to 1.282 ns       1.318 to 1.333 ns       1.0 to 1.8
+Feature leads, fast                  0.50 to 0.53 ns         0.547 to 0.609 ns       above 0
                                      (run 025)
-Feature read setup, slow             +0.274 ns               +0.515 ns               above 0
-(hand-off view)
+Feature read setup, slow (bank 0)    +0.274 ns               +0.343 ns               above 0
+Feature read setup, slow (bank 1)    +0.223 ns               +0.376 ns               above 0
+Read register hold, fast             +1.805 ns (run 025)     +1.665, +1.720 ns       above 0
 ===================================  ======================  ======================  ===========
 
-What the branch does:
+What the branch does, with bank 1's read at slow taken term by term on the
+first layout of run 032 (G7-2):
 
-- Read setup gains the larger lead (about 0.1 to 0.2 ns) and the sharp
-  edge at A_CLK: the macro's clock-to-data time falls by about 0.05 to 0.07
-  ns from a 0.45 ns edge to a sharp one over the kit's Liberty table. The
-  common clock path is now the root buffer alone, so the reconvergence
-  credit falls to a few picoseconds. Sign-off read +0.223 ns in release 1.4;
-  we expect about +0.4 ns.
-- The macro's inputs (address, enables, write data) are captured that much
-  earlier: their worst setup slack at slow, +0.978 ns in run 025 (A_MEN
-  from ``read_request`` behind three delay cells), falls to about +0.8 ns.
-- Hold at the macro's inputs gains the larger lead at fast (0.55 to 0.64
-  ns).
-- Hold at the read register: the macro launches 0.05 to 0.12 ns earlier
-  against its register at fast than before. Its clock-to-data time at fast
-  is 2.20 ns or more derated early, so the hold margin (+1.805 ns on the
-  hand-off's fast view in run 025) stays above 1.5 ns.
-- Gate checks: the read gates keep their leaves and their enables, so only
-  the tree's own shifts move them. The root buffer gains two buffer inputs
-  beside it.
+- The sharp edge at A_CLK shortens the macro's clock-to-data time by 0.111
+  ns over the kit's Liberty table (6.552 to 6.441 ns at 6 fF, 0.449 to 0.036
+  ns of clock slew), 0.120 ns with the late derate. This is most of the
+  gain.
+- The larger lead gains less than its size. The launch path now shares only
+  the root buffer with the registers' clock path, so the 5% derates apply
+  to both paths nearly whole, and the reconvergence credit falls from 0.073
+  to 0.021 ns. The timed lead, early register clock less late A_CLK, grew by
+  0.043 ns.
+- The read of bank 1 went from +0.223 to +0.376 ns on the views, and bank 0
+  from +0.274 to +0.343 ns. Sign-off reads +0.347 ns for the worst feature
+  read (bank 0) of run 032, against +0.223 ns in release 1.4.
+- The macro's inputs (address, enables, write data) are captured earlier,
+  and the sharp edge raises the macro's setup times by 0.375 ns (A_MEN,
+  A_ADDR, A_WEN and A_REN alike, from the Liberty table, whose first index
+  is the clock's transition). With release 1.6's three hold delay cells on
+  ``read_request``'s path the worst input would keep about +0.41 ns. In run
+  032 hold repair put none there, and the inputs keep +1.407 ns (bank 0)
+  and +1.871 ns (bank 1) on the views.
+- Hold at the macro's inputs at fast gains from the earlier A_CLK and from
+  the macro's hold times, which the sharp edge cuts by 0.37 ns: A_DIN keeps
+  +0.308 and +0.229 ns on the views, against +0.242 and +0.185 ns before.
+- Hold at the read register: the macro launches 0.05 to 0.08 ns earlier
+  against its register at fast than before, against a clock-to-data time of
+  2.20 ns or more derated early. The register keeps +1.665 and +1.720 ns.
+- Gate checks: the read gates keep their leaves and their enables. The
+  first layout of run 032 read its worst end at a gating check,
+  ``u_control.u_settings_gate`` at +0.073 ns in sign-off (G7-5). Hold repair
+  had padded the reset tree behind the reset bypass with delay cells for
+  removal checks from ``test_mode``, which only the layout view times,
+  since both sign-off modes hold the pin by case analysis. The grade's
+  constraints now drop hold checks from ``test_mode`` in the layout view,
+  and the worst gating check keeps +0.464 ns on the views.
 - Clock power: six ``sg13g2_buf_16`` switch every cycle, and the branches
-  carry about 3,600 um of wire where the two bare wires had about 2,300 um
-  (x plus y). At 1.2 V and 147.456 MHz, 0.25 pF more of wire costs about
-  0.05 mW, and the buffers' internal power a few tenths of a milliwatt at
-  most, under 0.5% of the grade's 79 mW. Sign-off's power check measures
-  it.
+  carry about 4,000 um of wire where the two bare wires had about 2,300 um.
+  At 1.2 V and 147.456 MHz, that wire costs about 0.1 mW more, and the
+  buffers' internal power a few tenths of a milliwatt. Sign-off reads 8.99
+  mW of clock power against 8.62 mW in run 025, 0.5% of the grade's 79.5
+  mW.
 - The slew at slow is read on the hand-off's slow extraction, whose
-  capacitance is 1.12 times the kit's reference rules as in sign-off.
+  capacitance is 1.12 times the kit's reference rules as in sign-off. The
+  branch's slowest edge is 0.153 ns, at its first buffers' inputs on the
+  root net.
 
 ``make fast-checks`` checks the leads and the A_CLK slew on the routed
 layout (the clock schedule step), and sign-off's timing checks the reads,
-the macro's inputs and every clock net's slew.
+the macro's inputs and every clock net's slew. The schedule's window does
+not by itself hold the read (G7-3). The schedule takes a lead as late
+register arrival less late A_CLK arrival, where the timer captures on the
+early one, and on bank 1 the two differ by 0.188 ns. A layout at the
+window's lower edge, a lead of 1.0 ns with a 0.35 ns edge, would leave the
+read at about -0.02 to +0.01 ns. The window stays as planned, and the read
+rests on sign-off's timing.
 
 Global route of the grade
 .........................
@@ -1481,23 +1512,37 @@ move away from it and the nets through it spread:
   halo
 
 Legalization and repair may still put cells there. Trials at global route
-(run 032):
+(run 032), each placement built once:
 
-==========================================  ==========================
-Placement                                   Edges over the adjusted
-                                            capacity at the end
-==========================================  ==========================
-As in releases 1.4 to 1.6                   6
-Viterbi unit held in the east column        global route failed, 4% of
-(an inclusive region)                       the die over what detailed
-                                            routing can fill
-State registers alone held in a region      the scan stitch found no
-                                            end flop for chain 3
-Corner box 80 x 80 um                       2
-Corner box 160 x 160 um                     1
-Strip 80 x 205 um and mouth 155 x 80 um     1
-Corner 120 x 80 um and mouth 115 x 60 um    0, chosen
-==========================================  ==========================
+==========================================  ==========================  ==========================
+Placement                                   Read clock                  Edges over the adjusted
+                                                                        capacity at the end
+==========================================  ==========================  ==========================
+As in releases 1.4 to 1.6 (run 025)         two levels up, no branch    5 to 7 over the reroutes
+As in releases 1.4 to 1.6                   three levels up, branch     6
+Viterbi unit held in the east column        three levels up, branch     global route failed, 4% of
+(an inclusive region)                                                   the die over what detailed
+                                                                        routing can fill
+State registers alone held in a region      three levels up, branch     the scan stitch found no
+                                                                        end flop for chain 3
+Corner box 80 x 80 um                       three levels up, branch     2
+Corner box 160 x 160 um                     three levels up, branch     1
+Strip 80 x 205 um and mouth 155 x 80 um     three levels up, branch     1
+Corner 120 x 80 um and mouth 115 x 60 um    three levels up, branch     0
+As in releases 1.4 to 1.6                   root, branch                6, at the corner
+Corner 120 x 80 um and mouth 115 x 60 um    root, branch                0, chosen
+==========================================  ==========================  ==========================
+
+The two rows with the root branch show that the branch alone, which takes
+the old tap net's long wires away from the corner, leaves the six edges
+there, and that the boxes clear them. Each placement was built once, and
+one or two edges lie within the 5 to 7 that the reroutes of run 025 left,
+so the single-box trials decide little on their own. The chosen layout
+still had five edges over after the fifth extra iteration of its first
+global route, one at the corner, and none at the end or after any reroute
+of the repairs. Moving the multiplexers and gates costs the Viterbi unit
+little: its worst path (``add_cost`` to ``latest``) keeps +0.547 ns on the
+views of run 032, where sign-off read +0.662 ns for the unit in run 025.
 
 The boxes hold about 15,000 um2 of rows in a core of 3.7 mm2, so the
 grade's utilization does not change. The grade's floorplan, pins and
