@@ -341,3 +341,21 @@ um2. A dash means the stage did not produce the figure.
      - as runs 026 and 030
      - 0
      - as runs 026 and 030
+   * - `032 <032-grade-branch.rst>`_ A (grade)
+     - ``ce67807``
+     - Sign-off
+     - +0.073
+     - 0
+     - +0.061
+     - 0 edges over adjusted capacity
+     - 0
+     - 824,654
+   * - `032 <032-grade-branch.rst>`_ B (grade)
+     - ``913ad24``
+     - Sign-off, extra DRC
+     - +0.229
+     - 0
+     - +0.064
+     - 0 edges over adjusted capacity
+     - 0
+     - 821,484

@@ -29,20 +29,20 @@ draytonite8,timed_endpoints,28098
 draytonite8,wire_length_um,2.59828e+06
 draytonite8,word_energy_nj,4397.92
 draytonite8_fast,bench_word_cycles,8230
-draytonite8_fast,cell_area_um2,826185
+draytonite8_fast,cell_area_um2,821484
 draytonite8_fast,core_area_um2,3.72942e+06
 draytonite8_fast,die_area_um2,3.81537e+06
-draytonite8_fast,excepted_endpoints,1482
+draytonite8_fast,excepted_endpoints,1486
 draytonite8_fast,exceptions,13
-draytonite8_fast,hold_slack_ns,0.043727
+draytonite8_fast,hold_slack_ns,0.064088
 draytonite8_fast,max_delays_ns,46.781
 draytonite8_fast,period_ns,6.781
-draytonite8_fast,power_mw,79.1331
-draytonite8_fast,setup_slack_ns,0.223134
+draytonite8_fast,power_mw,79.4975
+draytonite8_fast,setup_slack_ns,0.229
 draytonite8_fast,synth_cells,39815
-draytonite8_fast,timed_endpoints,28098
-draytonite8_fast,wire_length_um,2.66716e+06
-draytonite8_fast,word_energy_nj,4416.67
+draytonite8_fast,timed_endpoints,28100
+draytonite8_fast,wire_length_um,2.70454e+06
+draytonite8_fast,word_energy_nj,4437.02
 draytonite_compact,bench_word_cycles,12328
 draytonite_compact,cell_area_um2,711925
 draytonite_compact,core_area_um2,2.39382e+06
