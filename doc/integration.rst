@@ -134,10 +134,11 @@ What keeps it free inside the block:
   ``make handoff`` checks this on every part's GDS against its abstract.
 - The block's Metal5 and TopMetal1 supply straps do cross the square, with
   the TopVia1 stacks where they meet. No signal wire of the block lies in
-  the square, except in the 147.456 MHz grade, whose router ran one net on
-  Metal5 up to 36 um along the square's south edge, within 1.2 um of it.
-  The requirements keep the square free below Metal5 only, and the grade's
-  abstract obstructs that wire.
+  the square, except in the 147.456 MHz grade, whose router runs two nets
+  on Metal5 up to 4.8 um into the square along its south edge, at x 2,010
+  to 2,020 um (release 1.7; before, one net up to 36 um along the edge,
+  within 1.2 um of it). The requirements keep the square free below Metal5
+  only, and the grade's abstract obstructs those wires.
 - At the square's west edge the row ends' NWell and pSD shapes reach up to
   0.21 um into it (0.15 um in the 8-lane parts). This is inside the kit's
   usual well and implant overhang and is not a cell.
@@ -456,34 +457,38 @@ its pins and the Metal5 obstructions (``make fast-checks`` compares them). ``mak
 views to ``build/handoff/draytonite8_fast``, with
 ``constraints/draytonite8_fast.sdc`` as its SDC. The port budgets are those
 of the derivative (3.3, 4.1, 3.7 and 18 ns), and ``ring_clk`` stays at 25
-MHz. The figures below are from those views (run 029) and from run 025.
+MHz. The figures below are from the views and sign-off of release 1.7's
+layout (run 032).
 
 ==============================  ==========================  ==========================
 Item                            8-lane derivative           147.456 MHz grade
 ==============================  ==========================  ==========================
 ``core_clk`` period             8.138 ns                    6.781 ns
-core_clk insertion, slow        1.904 ns (1.805 to 2.049)   2.074 ns (1.929 to 2.239)
-core_clk insertion, fast        0.825 ns (0.770 to 0.895)   0.901 ns (0.836 to 1.002)
-ring_clk insertion, slow        1.065 ns (0.920 to 1.109)   1.056 ns (0.893 to 1.116)
-ring_clk insertion, fast        0.447 ns (0.399 to 0.473)   0.445 ns (0.388 to 0.473)
-Feature memory read clock       0.81 to 0.89 ns             1.21 to 1.28 ns
+core_clk insertion, slow        1.904 ns (1.805 to 2.049)   2.111 ns (1.983 to 2.262)
+core_clk insertion, fast        0.825 ns (0.770 to 0.895)   0.905 ns (0.827 to 1.004)
+ring_clk insertion, slow        1.065 ns (0.920 to 1.109)   1.049 ns (0.908 to 1.107)
+ring_clk insertion, fast        0.447 ns (0.399 to 0.473)   0.453 ns (0.405 to 0.484)
+Feature memory read clock       0.81 to 0.89 ns             1.32 to 1.45 ns
 ahead of its read register,
 slow
-Workload power, typical         65.66 mW                    79.13 mW
+Workload power, typical         65.66 mW                    79.50 mW
 Cycles a word, T = 128          8,230 (bench)               8,230 (bench)
-Energy a word                   4,398 nJ                    4,417 nJ
+Energy a word                   4,398 nJ                    4,437 nJ
 1,000 words, T = 128            67.0 ms                     55.8 ms
-Setup slack, slow               +1.226 ns                   +0.223 ns
-Hold slack, fast, 60 ps         +0.061 ns                   +0.044 ns
+Setup slack, slow               +1.226 ns                   +0.229 ns
+Hold slack, fast, 60 ps         +0.061 ns                   +0.064 ns
 ==============================  ==========================  ==========================
 
-The grade's insertion delay at slow is 0.17 ns longer than the derivative's,
+The grade's insertion delay at slow is 0.21 ns longer than the derivative's,
 so a chip that balances its own registers to the block's clock pin must take
-the grade's views. Each SRAM's read clock joins the tree two buffer levels
-above its read register's leaf, so the macros are clocked ahead of the
-registers that take their data. This is inside the block and changes no
-port timing. The grade draws about 80 mW at the full word rate, 1.2 times
-the derivative, and spends the same energy on a word. The chip times it with
+the grade's views. Each model memory's read clock joins the tree two buffer
+levels above its read register's leaf, and from release 1.7 each feature
+memory's read clock is a buffered branch from the tree's root net, so the
+macros are clocked ahead of the registers that take their data. This is
+inside the block and changes no port timing. Release 1.7's layout of the
+grade is new, with the same outline, pins, macros and grid, so a chip that
+took release 1.4 to 1.6's views of the grade must take the new ones. The
+grade draws about 80 mW at the full word rate, 1.2 times the derivative, and spends the same energy on a word. The chip times it with
 its own SDC, at 60 ps of hold uncertainty, as it does the derivative.
 
 Compact outline

@@ -11,6 +11,39 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
+Release 1.7
+-----------
+
+Release 1.7 gives the 147.456 MHz grade (``draytonite8_fast``) a new
+layout. The other five parts keep every final DEF, netlist and GDS record.
+
+- Each feature memory's read clock is a branch of its own from the clock
+  tree's root net: a ``sg13g2_buf_16`` beside the root buffer, one repeater
+  and one at the macro's clock pin, with no more than 1,000 um between two
+  of them in x plus y. The A_CLK edge at slow falls from 0.449 and 0.438 ns
+  to 0.037 and 0.038 ns on the hand-off views, and the feature leads lie at
+  1.318 to 1.445 ns, inside the 1.0 to 1.8 ns of the clock schedule
+  (specification, section "Early read clock branch", run 032).
+- Two soft placement blockages at the northeast corner of lane 3's macro
+  keep the Viterbi unit's state multiplexers and gates out of the east
+  mouth of the lanes 2 and 3 channel. The grade's global route ends with
+  no edge over the adjusted capacity, where releases 1.4 to 1.6 left five
+  to seven (section "Global route of the grade").
+- The grade's constraints drop hold checks from ``test_mode`` in the
+  layout view, since both sign-off modes hold the pin by case analysis.
+  Hold repair had padded the reset tree for removal checks from the pin,
+  and the delay cells took 1.88 ns from a clock gate's enable (review row
+  G7-5).
+- The grade reads SIGNOFF PASS under its locked limits with setup +0.229 ns
+  at slow, hold +0.064 ns at fast with 60 ps, 79.50 mW and 4,437 nJ a word,
+  0.121% static drop and 1.01% hold buffers, against +0.223 ns, +0.044 ns,
+  79.13 mW, 4,417 nJ, 0.132% and 1.72% in release 1.4 (run 032). ``make
+  fast-checks`` passes 9 of 9.
+- Its outline, pins, macros and grid are the derivative's as before, and
+  its hand-off LEF still equals the derivative's but for antenna figures and
+  Metal5 obstructions. The timing views of the grade are new.
+- Review rows G7-1 to G7-8 cover the change's review.
+
 Release 1.6, commit 533f868
 ---------------------------
 
@@ -309,5 +342,7 @@ The derivative's 51 spare cell clusters (run 023).
    :width: 600
    :alt: Routed layout of the 147.456 MHz grade
 
-The 147.456 MHz grade (run 025) keeps the derivative's floorplan with a
-placement, clock tree and routing of its own.
+The 147.456 MHz grade (release 1.7's layout, run 032) keeps the
+derivative's floorplan with a placement, clock tree and routing of its own.
+Its feature read clock branches run north from the root buffer at the
+south edge by the spine.
