@@ -8,9 +8,9 @@ FAST_PERIOD := 6.781
 FAST_CLOCK_LEAD := 2
 # The feature memories' read clocks are tapped at the tree's root net and
 # reach A_CLK through a branch of their own: a sg13g2_buf_16 beside the root
-# buffer, repeaters so that no wire of the branch is longer than 1,000 um,
-# and a last one at the clock pin (specification, "Early read clock
-# branch").
+# buffer, repeaters so that no two buffers of the branch stand more than
+# 1,000 um apart in x plus y, and a last one at the clock pin
+# (specification, "Early read clock branch").
 FAST_FEATURE_LEAD := root
 FAST_CLOCK_BRANCH := sg13g2_buf_16 1000
 # Global placement keeps two boxes clear at the east mouth of the lanes 2

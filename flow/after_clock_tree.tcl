@@ -213,11 +213,11 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 
   # FEATURE READ CLOCK BRANCH
-  # With READ_CLOCK_BRANCH (a buffer cell and a longest wire in um), a
-  # feature memory's early read clock reaches A_CLK through a branch of its
-  # own: a buffer beside the tap's driver, repeaters along the way so that
-  # no wire of the branch is longer than the limit, and a last buffer at the
-  # clock pin. The tap's net then carries a stub, and the macro's pin sees
+  # With READ_CLOCK_BRANCH (a buffer cell and a distance in um), a feature
+  # memory's early read clock reaches A_CLK through a branch of its own: a
+  # buffer beside the tap's driver, repeaters along the way so that no two
+  # buffers of the branch stand farther apart than the distance in x plus
+  # y, and a last buffer at the clock pin. The tap's net then carries a stub, and the macro's pin sees
   # the edge of a buffer a few microns away.
   if {$branch_cell ne "" && $gate ne "NULL" && $pin eq "A_CLK" && ($lead eq "root" || $lead > 0)} {
     set units [$block getDbUnitsPerMicron]

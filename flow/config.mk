@@ -79,9 +79,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Buffer levels by which each SRAM's read clock leads its read register's leaf
 export SRAM_CLOCK_LEAD ?= 0
-# A feature memory's own lead in buffer levels, and the cell and longest
-# wire of its read clock's own branch; unset, the feature memories follow
-# SRAM_CLOCK_LEAD and take no branch.
+# A feature memory's own lead in buffer levels (or root), and the cell and
+# the largest distance between the buffers of its read clock's own branch;
+# unset, the feature memories follow SRAM_CLOCK_LEAD and take no branch.
 export FEATURE_CLOCK_LEAD
 export READ_CLOCK_BRANCH
 # Hold into the SRAMs needs margin at the fast corner.
