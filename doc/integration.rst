@@ -85,7 +85,9 @@ Note these limits of the views:
 - The layout tool extracts about 3% more capacitance than sign-off's
   extractor on the same rules. Setup at slow on the views is therefore 61
   to 107 ps below sign-off's in func, and hold at fast reads 1 to 6 ps
-  more than sign-off's (run 029). In shift the grade's ring outputs read
+  more than sign-off's (run 029). On release 1.7's grade the views read
+  +0.211 ns of setup against sign-off's +0.229 ns, and +0.066 ns of hold
+  against +0.064 ns (run 032). In shift the grade's ring outputs read
   39 ps less hold at fast than at sign-off, on sign-off's own SPEF too. The
   sign-off figures are the block's margins: hold at fast +0.058 ns on the
   base, +0.042 ns on the production and +0.038 ns on the metal fix revision

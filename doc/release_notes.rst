@@ -11,8 +11,8 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
-Release 1.7
------------
+Release 1.7, commit ee002a7
+---------------------------
 
 Release 1.7 gives the 147.456 MHz grade (``draytonite8_fast``) a new
 layout. The other five parts keep every final DEF, netlist and GDS record.
@@ -43,6 +43,16 @@ layout. The other five parts keep every final DEF, netlist and GDS record.
   its hand-off LEF still equals the derivative's but for antenna figures and
   Metal5 obstructions. The timing views of the grade are new.
 - Review rows G7-1 to G7-8 cover the change's review.
+
+From a fresh clone with an empty build folder, ``make signoff`` with
+``--release`` runs built all six parts in 91 minutes. Each read SIGNOFF
+PASS in a release run under its locked limits, and all 21 steps passed,
+the grade's clock schedule among them, so ``signoff/pending`` is empty and
+removed. Every final DEF, netlist and GDS of the five other parts keeps
+release 1.6's MD5 sum or GDS records, and every view of their hand-off is
+byte for byte release 1.6's, the GDS record for record
+(``runs/033-release-1-7.rst``). The kit's extra DRC rules found no
+marker on the grade's new GDS.
 
 Release 1.6, commit 533f868
 ---------------------------

@@ -185,5 +185,5 @@ Open and unchecked
   table decide the fix.
 - The build folder kept congestion reports of earlier runs where layout B
   wrote none; the figures above come from layout B's global route log.
-- The kit's extra DRC rules on layout B's GDS are in the record of this
-  release.
+- The kit's extra DRC rules ran once on layout B's GDS: 862 rules and no
+  marker in 7,161 s (``runs/033-release-1-7.rst``).

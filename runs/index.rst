@@ -359,3 +359,12 @@ um2. A dash means the stage did not produce the figure.
      - 0 edges over adjusted capacity
      - 0
      - 821,484
+   * - `033 <033-release-1-7.rst>`_ (release 1.7)
+     - ``ee002a7``
+     - Release run of all six parts
+     - +1.159, +1.226, +0.229, +1.078
+     - 0
+     - +0.042, +0.061, +0.064, +0.070
+     - as runs 026, 030 and 032
+     - 0
+     - as runs 026, 030 and 032
