@@ -52,7 +52,8 @@ removed. Every final DEF, netlist and GDS of the five other parts keeps
 release 1.6's MD5 sum or GDS records, and every view of their hand-off is
 byte for byte release 1.6's, the GDS record for record
 (``runs/033-release-1-7.rst``). The kit's extra DRC rules found no
-marker on the grade's new GDS.
+marker on the grade's new GDS. CI passed 17 of 17 steps in 638 seconds on
+``18eaf6e``, the release commit with its records and documents.
 
 Release 1.6, commit 533f868
 ---------------------------
