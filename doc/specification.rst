@@ -524,6 +524,65 @@ Two macros never abut: DRC sees the Metal2 inside the two-port macro within
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
+Rows at the keep-out
+....................
+
+No shape of the block may lie in the square below Metal5, wells and implants
+included. A standard cell's layers reach past its outline, and any cell can
+end a row, so the rows end short of the square by a clearance taken from the
+kit's cells. ``scripts/cell_reach.py`` measures every layer of the kit's 84
+standard cells against their outline boundaries. A row may hold a cell
+mirrored, and rows alternate flipped, so east and west count as one side,
+and so do north and south:
+
+========  =====================  ===========================  ====================
+Layer     Past a side (um)       Past the top or bottom (um)  Widest
+========  =====================  ===========================  ====================
+NWell     0.30                   0.39                         sg13g2_dlhq_1,
+                                                              sg13g2_a21o_1
+pSD       0.30                   0.18                         sg13g2_ebufn_2
+Activ     0                      0.15
+Metal1    0.005                  0.22 (the rails)
+========  =====================  ===========================  ====================
+
+We set the clearance to 1.0 um (``keepout_clearance`` in ``flow/plan.tcl``).
+It is the side reach plus the kit's minimum space between NWell regions of
+one net (NW.b, 0.62 um), 0.92 um, rounded up, so the block's wells stay
+out of the square and a chip well of the same supply may stand on its edge.
+``flow/rows.tcl`` cuts every row that comes within the clearance of the
+square back to the square's west edge less the clearance, on the site grid
+of 0.48 um:
+
+- West of the square the rows end 1.47 um short in the base (at x 1,822.08
+  um) and 1.05 um short in the 8-lane outline (at x 1,992.00 um), where they
+  ended 0.03 and 0.09 um short before. That takes three sites from each of
+  the base's 94 rows beside the square and two from each of the 8-lane
+  outline's 103, about 510 and 390 um2.
+- Below the square nothing changes. The rows are 3.78 um high on a grid that
+  puts the top of the last full row 1.89 um below the square in both
+  outlines, so the row that straddles the south edge was already cut at the
+  west edge, and the row below it keeps its full length. Its cells reach at
+  most 0.39 um above it (NWell, in the 8-lane outline's N row) or 0.22 um
+  (the Metal1 rail, in the base's FS row), so they end 1.50 and 1.67 um
+  below the square.
+
+Nothing else is planned to move. The kit's cells carry their own well ties,
+so there are no tap or end-cap cells at the row ends (the rows script
+stands in the flow's tap step and only cuts rows). Spare clusters, port
+buffers, fill and every other cell stand in rows, so they follow the cut:
+the strip's spare clusters stand more than 20 um (base) and 100 um
+(8-lane outline) west of the square, clear of the cut, and in the 8-lane outline the Viterbi logic
+that stood up to the square's west edge (x 1,983 to 1,993 um) moves at
+least 1 um west. The Metal1 rails follow the rows. The pins, the pin order,
+the outline, the macros and their orientation, the power grid, the clock
+tree plan and the keep-out's own blockages stay as released, and the
+compact part keeps its layout, which already has this clearance.
+
+``make keepout-gds`` checks every layer of each part's GDS in the square and
+reports the nearest shape of the block below Metal5 to its west and south
+edges. It is a step of ``make signoff`` for all six parts. The floorplan
+check holds every part's rows to the clearance.
+
 RTL freeze
 ..........
 
@@ -1511,8 +1570,21 @@ move away from it and the nets through it spread:
 - x 1,600 to 1,715 um, y 845 to 905 um: the channel's mouth above lane 3's
   halo
 
-Legalization and repair may still put cells there. Trials at global route
-(run 032), each placement built once:
+Legalization and repair may still put cells there. The boxes are found from
+the macro that they guard, so that they follow it if the floorplan moves it.
+``PLACE_MOUTH_BLOCKAGES`` in ``derivative/fast.mk`` gives the lane, the
+corner box's width and height and the mouth box's width and height
+(``3 {120 80} {115 60}``). ``flow/blockages.tcl`` takes that lane's model
+macro from the plan, puts the corner box east of the macro's halo, centred on
+the macro's top edge, and the mouth box on top of the halo, ending at the
+halo's east edge. With lane 3's macro where it stands, that gives x 1,715.47
+to 1,835.47 um, y 785.51 to 865.51 um and x 1,600.47 to 1,715.47 um, y
+845.51 to 905.51 um, within 0.51 um of the boxes of release 1.7, which were
+typed in as coordinates. The new rows are first taken to global route
+without the boxes as well, and the boxes are left out only if that route
+ends with no edge over the adjusted capacity.
+
+Trials at global route (run 032), each placement built once:
 
 ==========================================  ==========================  ==========================
 Placement                                   Read clock                  Edges over the adjusted
@@ -1776,8 +1848,8 @@ Rows and the keep-out
 No shape of the block lies in the square on any layer, wells and implants
 included, other than its Metal5, TopVia1 and TopMetal1 supply shapes. Rows
 end 1 um short of the square, on its west side and below its south edge,
-so that the row ends' NWell and pSD, which reach 0.21 um past the cells in
-the base, stay outside. A routing blockage on Metal5 joins those on Metal1
+the clearance of the base's section "Rows at the keep-out", so that the row
+ends' wells and implants stay outside. A routing blockage on Metal5 joins those on Metal1
 to Metal4, so no signal wire enters the square. The grid generator then
 leaves the Metal5 straps out of it too, and only the TopMetal1 straps cross
 it. ``make compact-checks`` checks the rows and wires on the database
