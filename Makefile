@@ -196,7 +196,7 @@ SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/d
   signoff/draytonite8.toml signoff/draytonite8_fast.toml signoff/draytonite_compact.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
 OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks \
-  fast-checks fast-faults compact-checks compact-faults handoff-check-faults abstract-faults abstract-trial
+  fast-checks fast-faults compact-checks compact-faults keepout-all handoff-check-faults abstract-faults abstract-trial
 
 signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout fast-layout compact-layout handoff
 	@passed=0; failed=0; \

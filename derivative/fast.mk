@@ -14,10 +14,14 @@ FAST_CLOCK_LEAD := 2
 FAST_FEATURE_LEAD := root
 FAST_CLOCK_BRANCH := sg13g2_buf_16 1000
 # Global placement keeps two boxes clear at the east mouth of the lanes 2
-# and 3 channel: the corner beside lane 3's macro in the east column, and
-# the channel's mouth above that macro's halo (specification, "Global route
-# of the grade").
-FAST_SOFT_BLOCKAGES := {1715 785 1835 865} {1600 845 1715 905}
+# and 3 channel: the corner beside lane 3's macro in the east column, 120 x 80
+# um, and the channel's mouth above that macro's halo, 115 x 60 um
+# (specification, "Global route of the grade").
+FAST_MOUTH_BLOCKAGES := 3 {120 80} {115 60}
+# The incremental routes after the repairs left an edge over the adjusted
+# capacity in the lanes 2 and 3 channel, so the grade's nets are routed again
+# once the repairs are done.
+FAST_GLOBAL_ROUTE_AGAIN := 1
 FAST_DIR := $(BUILD)/derivative/fast
 FAST_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/draytonite/$(FAST_VARIANT)
 # The grade's global placement leaves a few cells across the keep-out's edge,
@@ -25,7 +29,7 @@ FAST_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/draytonite/$(FAST_VARIANT)
 # placement.
 FAST_MAKE = $(MAKE) --no-print-directory LANES=8 FLOW_VARIANT=$(FAST_VARIANT) FLOW_SDC=$(FAST_SDC) \
   SRAM_CLOCK_LEAD=$(FAST_CLOCK_LEAD) FEATURE_CLOCK_LEAD=$(FAST_FEATURE_LEAD) READ_CLOCK_BRANCH="$(FAST_CLOCK_BRANCH)" \
-  PLACE_SOFT_BLOCKAGES="$(FAST_SOFT_BLOCKAGES)" CHECKS_DIR=$(BUILD)/checks/$(FAST_VARIANT) EQUIV_DIR=$(BUILD)/equiv/8_fast \
+  PLACE_MOUTH_BLOCKAGES="$(FAST_MOUTH_BLOCKAGES)" GLOBAL_ROUTE_AGAIN=$(FAST_GLOBAL_ROUTE_AGAIN) CHECKS_DIR=$(BUILD)/checks/$(FAST_VARIANT) EQUIV_DIR=$(BUILD)/equiv/8_fast \
   FLOW_CHECKED=$(FAST_RESULTS)/3_5_place_dp.def
 
 .PHONY: fast-source fast-layout fast-stage fast-vars

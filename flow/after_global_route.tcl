@@ -8,6 +8,15 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# FINAL GLOBAL ROUTE
+# The incremental routes after the repairs can leave an edge over the
+# adjusted capacity that the first route had cleared. With
+# GLOBAL_ROUTE_AGAIN = 1 every net is routed again on the repaired netlist.
+# Its overflow is the log's last congestion report.
+if {[info exists ::env(GLOBAL_ROUTE_AGAIN)] && $::env(GLOBAL_ROUTE_AGAIN) == 1} {
+  global_route -congestion_iterations 30 -verbose
+}
 write_guides [file join $::env(RESULTS_DIR) route.guide]
 
 # REPORTS

@@ -63,8 +63,8 @@ export PLACE_DENSITY = 0.65
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-# Boxes that global placement keeps clear (flow/blockages.tcl)
-export PLACE_SOFT_BLOCKAGES
+# Boxes that global placement keeps clear at a channel's mouth (flow/blockages.tcl)
+export PLACE_MOUTH_BLOCKAGES
 
 # CLOCK TREE
 # The library allows a fanout of 8, on clock nets too, so the leaves take at
@@ -90,6 +90,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
+# A second whole global route after the repairs (flow/after_global_route.tcl)
+export GLOBAL_ROUTE_AGAIN
 
 # FINISH
 # Decap cells next to some cells break Metal1 spacing, so only fill cells are used.

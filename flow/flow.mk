@@ -61,7 +61,7 @@ ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,global_route.tcl after_global_route.tcl)
 
 # Soft blockages given on the command line are kept in a file that changes
 # only with them.
-FLOORPLAN_SETTINGS = $(if $(PLACE_SOFT_BLOCKAGES),PLACE_SOFT_BLOCKAGES=$(PLACE_SOFT_BLOCKAGES))
+FLOORPLAN_SETTINGS = $(if $(PLACE_MOUTH_BLOCKAGES),PLACE_MOUTH_BLOCKAGES=$(PLACE_MOUTH_BLOCKAGES))
 FLOORPLAN_SETTINGS_FILE = $(FLOW_RESULTS)/floorplan.settings
 $(shell mkdir -p $(FLOW_RESULTS) && test -f $(FLOORPLAN_SETTINGS_FILE) \
   && test "$$(cat $(FLOORPLAN_SETTINGS_FILE))" = "$(FLOORPLAN_SETTINGS)" || echo "$(FLOORPLAN_SETTINGS)" > $(FLOORPLAN_SETTINGS_FILE))
@@ -89,7 +89,13 @@ $(FLOW_RESULTS)/cts.hooks: $(CTS_HOOKS) $(CTS_SETTINGS_FILE)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(FLOW_RESULTS)/route.hooks: $(ROUTE_HOOKS)
+# The global route's setting is kept in a file that changes only with it.
+ROUTE_SETTINGS = $(if $(GLOBAL_ROUTE_AGAIN),GLOBAL_ROUTE_AGAIN=$(GLOBAL_ROUTE_AGAIN))
+ROUTE_SETTINGS_FILE = $(FLOW_RESULTS)/route.settings
+$(shell mkdir -p $(FLOW_RESULTS) && test -f $(ROUTE_SETTINGS_FILE) \
+  && test "$$(cat $(ROUTE_SETTINGS_FILE))" = "$(ROUTE_SETTINGS)" || echo "$(ROUTE_SETTINGS)" > $(ROUTE_SETTINGS_FILE))
+
+$(FLOW_RESULTS)/route.hooks: $(ROUTE_HOOKS) $(ROUTE_SETTINGS_FILE)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
@@ -154,7 +160,8 @@ check-floorplan: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
 	CHECK_DEF=$(FLOW_CHECKED) CHECK_VARS=$(FLOW_OBJECTS)/vars.tcl CHECK_LANES=$(LANES) CHECK_STYLE=$(FLOORPLAN_STYLE) \
 	  $(PNR_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# A placed layout with a flipped macro, a pin moved along the keep-out or a broken scan chain must
+# A placed layout with a flipped macro, a pin moved along the keep-out, a broken scan chain, a
+# spare flop in a chain or a row in the keep-out's clearance must
 # fail the check.
 check-floorplan-faults: $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl | flow-tool
 	$(PROJECT_DIR)/tests/check_floorplan_faults.sh $(PNR_EXE) $(FLOW_CHECKED) $(FLOW_OBJECTS)/vars.tcl \

@@ -31,6 +31,11 @@ set height [expr {$die_y1 - $die_y0}]
 set side [expr {$height / 4.0}]
 set ::plan(keepout) [list [expr {$die_x1 - $side}] [expr {$die_y1 - $side}] $die_x1 $die_y1]
 
+# Rows end this far short of the square, so that the row ends' NWell, which
+# reaches 0.39 um past a cell, keeps the kit's 1.8 um between wells of two
+# nets from any well the chip draws in the square.
+set ::plan(keepout_clearance) 2.2
+
 # GRIDS
 set tech [ord::get_db_tech]
 set ::plan(x_pitch) [expr {[[$tech findLayer Metal2] getPitch] / double($dbu)}]

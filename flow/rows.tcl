@@ -6,15 +6,12 @@ set min_row 14.0
 cut_rows -halo_width_x $::plan(halo) -halo_width_y $::plan(halo) -row_min_width $min_row
 
 # ROWS IN THE KEEP-OUT
-# Rows that reach into the keep-out are cut back to its west edge. Where the
-# plan asks for a clearance, rows within it are cut back by it too, so that
-# the wells and implants of the row ends stay out of the square.
+# Rows that reach into the keep-out or its clearance are cut back to the
+# clearance west of it, so that the wells and implants of the row ends stay
+# out of the square.
 set block [ord::get_db_block]
 set dbu $::plan(dbu)
-set clearance 0.0
-if {[info exists ::plan(keepout_clearance)]} {
-  set clearance $::plan(keepout_clearance)
-}
+set clearance $::plan(keepout_clearance)
 set keepout_x0 [expr {round(([lindex $::plan(keepout) 0] - $clearance) * $dbu)}]
 set keepout_y0 [expr {round(([lindex $::plan(keepout) 1] - $clearance) * $dbu)}]
 set cut 0
@@ -54,6 +51,6 @@ if {[info exists ::plan(band)] && [info exists ::plan(pin_targets)]} {
 }
 
 # SOFT BLOCKAGES
-if {[info exists ::env(PLACE_SOFT_BLOCKAGES)] && $::env(PLACE_SOFT_BLOCKAGES) ne ""} {
+if {[info exists ::env(PLACE_MOUTH_BLOCKAGES)] && $::env(PLACE_MOUTH_BLOCKAGES) ne ""} {
   source [file join [file dirname [info script]] blockages.tcl]
 }

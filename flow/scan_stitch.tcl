@@ -213,12 +213,41 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
       }
     }
   }
+  if {$from >= 0} {
+    set moved [lindex $chains $from $at]
+    lset chains $from [lreplace [lindex $chains $from] $at $at]
+    lset chains $chain [concat [lindex $chains $chain] [list $moved]]
+    continue
+  }
+
+  # No flop of its own chain or of a longer one may end it. The last flop then
+  # changes places with the nearest one of any other chain that may, which
+  # keeps every length, provided that the last flop may stand inside a chain
+  # of the core tree.
+  if {[first_stage [$last getName]] || [dict get $::scan_branch [$last getName]] ne "core"} {
+    error "scan: no flop with a reset for the end of chain $chain"
+  }
+  for {set other 0} {$other < $::scan(chains)} {incr other} {
+    set others [lindex $chains $other]
+    if {$other == $chain} {
+      continue
+    }
+    for {set index 0} {$index < [llength $others] - 1} {incr index} {
+      set candidate [lindex $others $index]
+      if {[dict get $endings [$candidate getName]] && [distance $candidate $last] < $best} {
+        set best [distance $candidate $last]
+        set from $other
+        set at $index
+      }
+    }
+  }
   if {$from < 0} {
     error "scan: no flop with a reset for the end of chain $chain"
   }
   set moved [lindex $chains $from $at]
-  lset chains $from [lreplace [lindex $chains $from] $at $at]
-  lset chains $chain [concat [lindex $chains $chain] [list $moved]]
+  lset chains $from $at $last
+  lset chains $chain end $moved
+  puts "scan: chain $chain ends on [$moved getName] from chain $from, which takes [$last getName] in its place"
 }
 
 # STITCHING

@@ -8,13 +8,15 @@ import klayout.db as db
 from check_abstract import CheckError, kit_layers
 
 OUTLINE_LAYERS = ["prBoundary.boundary", "prBoundary.drawing"]
-SIDES = ["side", "top or bottom"]
 
 
 # REACH
 # How far each layer of the kit's standard cells reaches past the cell's
-# outline. East and west count as one side, because a row may hold a cell
-# mirrored, and so do north and south, because rows alternate flipped.
+# outline, in the cell's own orientation (N). Rows alternate N and FS, so a
+# row's upper edge sees the top of its cells or their bottom.
+EDGES = ["west", "east", "top", "bottom"]
+
+
 def reaches(layout, layers):
     names = {number: name for name, number in layers.items()}
     outline_indexes = [layout.find_layer(*layers[name]) for name in OUTLINE_LAYERS]
@@ -38,10 +40,10 @@ def reaches(layout, layers):
                 continue
             info = layout.get_info(index)
             name = names.get((info.layer, info.datatype), f"{info.layer}/{info.datatype}")
-            side = max(outline.left - extent.left, extent.right - outline.right)
-            vertical = max(extent.top - outline.top, outline.bottom - extent.bottom)
-            entry = table.setdefault(name, [(None, ""), (None, "")])
-            for position, value in enumerate((side, vertical)):
+            values = (outline.left - extent.left, extent.right - outline.right,
+                      extent.top - outline.top, outline.bottom - extent.bottom)
+            entry = table.setdefault(name, [(None, "")] * len(EDGES))
+            for position, value in enumerate(values):
                 if entry[position][0] is None or value > entry[position][0]:
                     entry[position] = (value, cell.name)
     return cells, table
@@ -59,12 +61,12 @@ def main():
     layout.read(arguments.gds)
     cells, table = reaches(layout, kit_layers())
     print(f"reach: {cells} cells of {arguments.gds}")
-    print(f"{'Layer':<22} {'Past a side (um)':>18}  {'Cell':<18} {'Past top or bottom (um)':>24}  Cell")
+    print(f"{'Layer':<18}" + "".join(f" {edge:>8} {'widest':<18}" for edge in EDGES))
     for name in sorted(table):
-        (side, side_cell), (vertical, vertical_cell) = table[name]
-        if side <= 0 and vertical <= 0:
+        entry = table[name]
+        if all(value <= 0 for value, cell in entry):
             continue
-        print(f"{name:<22} {side * layout.dbu:>18.3f}  {side_cell:<18} {vertical * layout.dbu:>24.3f}  {vertical_cell}")
+        print(f"{name:<18}" + "".join(f" {value * layout.dbu:>8.3f} {cell:<18}" for value, cell in entry))
     return 0
 
 

@@ -4,6 +4,7 @@ set utilization_band {-2.0 5.0}      ;# ties, port buffers and placement repair 
 set channel_range {240.0 330.0}      ;# between the facing pin edges of a model pair
 set macro_spacing 20.0               ;# halo kept between any two macros
 set aspect_range {1.498 1.502}       ;# outline width over height
+set keepout_clearance 2.2            ;# rows end this far short of the keep-out
 set lanes 6
 if {[info exists ::env(CHECK_LANES)]} {
   set lanes $::env(CHECK_LANES)
@@ -12,8 +13,7 @@ if {[info exists ::env(CHECK_LANES)]} {
 # COMPACT OUTLINE
 # The 6-lane block at 65% or more, with the feature macros along the south
 # edge and the macros of lanes 4 and 5 along the north edge. Its square holds
-# no shape of the block but supply straps on Metal5 and above, and its rows
-# end a clearance short of it.
+# no shape of the block but supply straps on Metal5 and above.
 set compact [expr {[info exists ::env(CHECK_STYLE)] && $::env(CHECK_STYLE) eq "compact"}]
 if {$compact} {
   set utilization_target 65.0
@@ -131,11 +131,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
     fault "no routing blockage on $layer covers the keep-out"
   }
 }
-set row_keepout $keepout
-if {$compact} {
-  lassign $keepout x0 y0 x1 y1
-  set row_keepout [list [expr {$x0 - $keepout_clearance + 0.001}] [expr {$y0 - $keepout_clearance + 0.001}] $x1 $y1]
-}
+lassign $keepout x0 y0 x1 y1
+set row_keepout [list [expr {$x0 - $keepout_clearance + 0.001}] [expr {$y0 - $keepout_clearance + 0.001}] $x1 $y1]
 foreach row [$block getRows] {
   if {[overlaps [box_um [$row getBBox]] $row_keepout]} {
     fault "row [$row getName] reaches into the keep-out or its clearance"

@@ -118,6 +118,36 @@ def scan(layout, cell, index, square, outline=None):
     return count, reach, inside
 
 
+# GAPS
+# How far the nearest shape of each layer off the supply layers stands from
+# the square, within a band of BAND um: west of it (level with the square),
+# south of it (below the square) or at its southwest corner. A shape counts by
+# its bounding box, which can only bring it nearer.
+BAND = 5.0
+
+
+def gaps(layout, cell, indexes, square):
+    band = int(round(BAND / layout.dbu))
+    region = square.enlarged(band, band)
+    nearest = {}
+    for index, name in indexes:
+        iterator = db.RecursiveShapeIterator(layout, cell, index, region, True)
+        while not iterator.at_end():
+            shape = iterator.shape()
+            if not shape.is_text():
+                box = shape.bbox().transformed(iterator.trans())
+                west = max(0, square.left - box.right)
+                south = max(0, square.bottom - box.top)
+                if box.overlaps(region) and (west > 0 or south > 0 or box.overlaps(square)):
+                    side = "west" if south == 0 else "south" if west == 0 else "corner"
+                    gap = (west * west + south * south) ** 0.5
+                    key = (side, name)
+                    if key not in nearest or gap < nearest[key]:
+                        nearest[key] = gap
+            iterator.next()
+    return nearest
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
@@ -125,6 +155,8 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--def", dest="def_path", metavar="DEF", help="take the die from the DIEAREA of this DEF")
     source.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die in um, lower left at the origin")
+    parser.add_argument("--well-space", type=float, metavar="UM",
+                        help="fail where the block's NWell stands nearer the square than this")
     arguments = parser.parse_args()
 
     layers = kit_layers()
@@ -188,10 +220,38 @@ def main():
         faults.append(f"{label}: {counted(count, 'shape')} in the square, reaching {um(reach, layout)} um in, "
                       f"within {where(inside.bbox(), layout)}")
 
+    # GAPS TO THE BLOCK
+    outside = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        number = (info.layer, info.datatype)
+        if number not in allowed and number not in [layers[name] for name in OUTLINE_LAYERS]:
+            outside.append((index, f"{names.get(number, 'unmapped')} ({info.layer}/{info.datatype})"))
+    nearest = gaps(layout, cell, outside, square)
+    for side in ("west", "south", "corner"):
+        found_gaps = sorted((gap, name.split(" ")[0]) for (where_from, name), gap in nearest.items() if where_from == side)
+        if found_gaps:
+            listed = ", ".join(f"{name} {um(gap, layout)}" for gap, name in found_gaps)
+            print(f"keepout: gaps {side} of the square off the supply layers (um): {listed}")
+        else:
+            print(f"keepout: no shape off the supply layers within {BAND:.1f} um {side} of the square")
+
+    # WELL SPACE
+    if arguments.well_space is not None:
+        if arguments.well_space > BAND:
+            raise CheckError(f"a well space of {arguments.well_space} um lies beyond the {BAND} um that the gaps cover")
+        well = [gap for (side, name), gap in nearest.items() if name.startswith("NWell.drawing ")]
+        if well and min(well) * layout.dbu < arguments.well_space - 1e-6:
+            faults.append(f"NWell stands {um(min(well), layout)} um from the square, nearer than {arguments.well_space:.3f} um")
+        else:
+            nearest_well = f"{um(min(well), layout)} um" if well else f"beyond {BAND:.1f} um"
+            print(f"keepout: NWell {nearest_well} from the square, at least {arguments.well_space:.3f} um")
+
     for fault in faults:
         print(f"FAIL  keepout: {fault}")
     if faults:
-        print(f"keepout: {counted(found, 'layer')} besides {', '.join(SUPPLY_LAYERS)} in the square")
+        if found:
+            print(f"keepout: {counted(found, 'layer')} besides {', '.join(SUPPLY_LAYERS)} in the square")
         return 1
     print(f"PASS  keepout: no shape in the square other than {counted(supply_shapes, 'shape')} on {', '.join(SUPPLY_LAYERS)}")
     return 0

@@ -65,6 +65,37 @@ keepout-gds:
 # The faulted copies start from a copy of the input cut back to the square's
 # edge, which must pass, so a released part that still reaches in can be used.
 keepout-gds-faults:
-	$(PYTHON_EXE) tests/keepout_gds_faults.py $(KEEPOUT_GDS) --top $(KEEPOUT_TOP) --out $(KEEPOUT_FAULTS)
+	$(PYTHON_EXE) tests/keepout_gds_faults.py $(KEEPOUT_GDS) --top $(KEEPOUT_TOP) --out $(KEEPOUT_FAULTS) \
+	  $(if $(KEEPOUT_WELL_SPACE),--well-space $(KEEPOUT_WELL_SPACE))
+
+# EVERY PART
+# Each part's GDS against its routed DEF, then the faulted copies of the
+# base's GDS. The parts whose rows end 2.2 um short of the square must also
+# keep their NWell the kit's 1.8 um between wells of two nets (NW.b1) from
+# it. The compact part's rows end 1.0 um short, so it is checked without.
+KEEPOUT_WELL_SPACE_RULE = 1.8
+KEEPOUT_PARTS = base:$(FLOW_RESULTS)/6_final:$(KEEPOUT_WELL_SPACE_RULE) \
+  production:$(ECO_RESULTS)/draytonite:$(KEEPOUT_WELL_SPACE_RULE) \
+  metal:$(METAL_RESULTS)/draytonite:$(KEEPOUT_WELL_SPACE_RULE) \
+  derivative:$(DERIVATIVE_RESULTS)/6_final:$(KEEPOUT_WELL_SPACE_RULE) \
+  grade:$(FAST_GRADE_RESULTS)/6_final:$(KEEPOUT_WELL_SPACE_RULE) \
+  compact:$(COMPACT_LAYOUT_RESULTS)/6_final:
+
+.PHONY: keepout-all
+
+keepout-all: | $(CHECKS_DIR)/keepout/
+	@failed=0; \
+	for part in $(KEEPOUT_PARTS); do \
+	  name=$${part%%:*}; rest=$${part#*:}; stem=$${rest%%:*}; space=$${rest#*:}; \
+	  echo "=== keep-out of $$name"; \
+	  $(PYTHON_EXE) scripts/check_keepout_gds.py $$stem.gds --top $(KEEPOUT_TOP) --def $$stem.def \
+	    $${space:+--well-space $$space} > $(CHECKS_DIR)/keepout/$$name.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -E "^(PASS|FAIL)|gaps|NWell " $(CHECKS_DIR)/keepout/$$name.log; \
+	done; \
+	echo "=== faulted copies of the base's GDS"; \
+	$(MAKE) --no-print-directory keepout-gds-faults KEEPOUT_GDS=$(FLOW_RESULTS)/6_final.gds \
+	  KEEPOUT_FAULTS=$(CHECKS_DIR)/keepout/faults KEEPOUT_WELL_SPACE=$(KEEPOUT_WELL_SPACE_RULE) || failed=$$((failed + 1)); \
+	echo "keep-out: $$failed of 7 steps failed"; \
+	test $$failed -eq 0
 
 include tools/checks.mk

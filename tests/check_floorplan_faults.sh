@@ -34,8 +34,16 @@ awk '$1 == "-" && $2 == "u_results.done$_DFF_PP0_" { $2 = "spare_east_1_flop9" }
   { gsub(/\( u_results\.done\$_DFF_PP0_ /, "( spare_east_1_flop9 ") } { print }' \
   "$good" > "$work/spare.def"
 
+# ROW IN THE CLEARANCE
+# The first row that ends within 3 um of the keep-out made three sites longer.
+awk '
+  /^DIEAREA/ { keepout_x0 = $7 - $8 / 4 }
+  $1 == "ROW" && !done && $4 + $8 * $12 > keepout_x0 - 3000 && $4 + $8 * $12 <= keepout_x0 { $8 = $8 + 3; done = 1 }
+  { print }
+' "$good" > "$work/row.def"
+
 status=0
-for case in flipped moved broken spare; do
+for case in flipped moved broken spare row; do
   if cmp -s "$good" "$work/$case.def"; then
     echo "faults: the $case case changed nothing in $good"
     status=1
@@ -46,6 +54,7 @@ for case in flipped moved broken spare; do
     moved) expected='pin feat_valid .* lies along the keep-out' ;;
     broken) expected='scan chain 3 breaks off after 0 flops' ;;
     spare) expected='spare flop spare_east_1_flop9 stands in scan chain' ;;
+    row) expected='row ROW_.* reaches into the keep-out or its clearance' ;;
   esac
   if CHECK_DEF="$work/$case.def" CHECK_VARS="$vars" "$tool" -exit -no_init "$check" > "$work/$case.log" 2>&1; then
     echo "faults: the check passed the $case layout"

@@ -121,6 +121,8 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", default="draytonite")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--well-space", type=float, metavar="UM",
+                        help="also check the clean copy with this NWell space, and a well that stands nearer")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     layers = kit_layers()
@@ -159,6 +161,19 @@ def main():
         ("empty_top", "empty_top.gds", top, None, "no shape read"),
         ("no_layer_map", "clean.gds", top, dict(os.environ, PDK_ROOT=os.path.join(arguments.out, "no_kit")), "layer table"),
     ]
+
+    # WELL SPACE
+    # An NWell box 10 um high, outside the square but half the space from its
+    # west edge.
+    if arguments.well_space is not None:
+        space = ["--well-space", f"{arguments.well_space:.3f}"]
+        gap = int(round(arguments.well_space * 500))
+        near = db.Box(square.left - gap - 1000, square.bottom + 10000, square.left - gap, square.bottom + 20000)
+        with_box(clean, arguments.top, os.path.join(arguments.out, "nwell_near.gds"), layers["NWell.drawing"], near)
+        cases += [
+            ("clean_space", "clean.gds", top + space, None, "PASS  keepout"),
+            ("nwell_near", "nwell_near.gds", top + space, None, f"NWell stands {gap / 1000:.3f} um from the square"),
+        ]
     print(f"cell_inside: one {cell} placed at the middle of the square")
     failures = 0
     for name, gds, options, environment, expected in cases:
