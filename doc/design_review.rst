@@ -24,7 +24,9 @@ script and its layout, after the part's second layout and before its
 release (items C-R1 to C-R6). Release 1.7's sections on the grade's early
 read clock branch and global route were reviewed against the requirements,
 the chapter and the first routed layout of the change, before its sign-off
-(items G7-1 to G7-8). Each
+(items G7-1 to G7-8). Release 1.8's section on the rows at the keep-out was
+reviewed against the requirements and the released layouts, before any
+layout of the change was signed off (items K-1 to K-7). Each
 finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
@@ -788,6 +790,75 @@ the finding.
      - ``runs/032-grade-branch.rst`` and its index row. The script's name is
        corrected, and the final layout was built from committed scripts.
      - Run 032
+   * - K-1
+     - The planned 1.0 um clearance kept the kit's space between wells of one
+       net (NW.b, 0.62 um) only. A chip well of another net at the square's
+       edge needs 1.8 um (NW.b1), and the block's NWell would have stood
+       0.75 um (8-lane, west), 1.17 um (base) and 0.975 um (compact, as
+       built) from the square.
+     - Medium
+     - The clearance is the NWell reach past a row's top plus NW.b1, 0.39 +
+       1.8 um, rounded up to 2.2 um, in the base and the 8-lane outline. The
+       compact part keeps its layout, and the integration notes say how far
+       inside its square a chip well of another net must stand.
+     - ``make keepout-all`` with a 1.8 um NWell space on the five rebuilt
+       parts (run 034)
+   * - K-2
+     - Nothing failed on a shape outside the square but within the
+       clearance. The GDS check only printed the gaps, west and south but
+       not at the corner, the floorplan check had no fault case for a row in
+       the clearance of the base, and the GDS faults had no well just
+       outside the square.
+     - Medium
+     - The GDS check fails an NWell nearer the square than a given space and
+       reports the corner too. New fault cases: an NWell box 0.9 um west of
+       the square, and a row three sites longer than the cut. The plan and
+       the floorplan check each carry the clearance, so that the check holds
+       the plan to the specification's figure.
+     - ``make keepout-all``, ``make check-floorplan-faults`` (CI)
+   * - K-3
+     - ``doc/integration.rst`` still said the rows were cut back to the
+       square's west edge and reached 0.21 um in (0.15 um in the 8-lane
+       parts), and the grade's GDS has NWell 0.180 um and one pSD shape
+       0.010 um in. The plan named no document for chip integration.
+     - Medium
+     - The integration notes give each part's row ends, its measured gaps
+       and what the chip may draw at the square's edge, and the release
+       notes the layers that changed.
+     - Release 1.8 documents (run 035)
+   * - K-4
+     - The clearance came from the side reach (0.30 + 0.62 um), while the
+       reach past a row's top gives 1.01 um. The reach table merged top
+       and bottom, so it could not support the figures for the rows below
+       the square.
+     - Low
+     - ``scripts/cell_reach.py`` gives each of the four edges, and the
+       clearance is taken from the larger reach.
+     - ``scripts/cell_reach.py``, the gaps of ``make keepout-all``
+   * - K-5
+     - The 8-lane outline's loss was given as 390 um2, where 103 rows of two
+       sites make 374 um2.
+     - Low
+     - The chapter gives the figures of the 2.2 um clearance (934 and 1,479
+       um2 in the 8-lane outline, 853 and 1,350 um2 in the base).
+     - Chapter, rows of run 034
+   * - K-6
+     - A single global route without the grade's boxes was to decide whether
+       they stay, though one build varies by one or two edges and the cause
+       lies about 360 um from the keep-out.
+     - Low
+     - The boxes stay, found from lane 3's macro. The trial without them is
+       kept as a check on the cause only.
+     - Global route trials of run 034
+   * - K-7
+     - The plan said the power grid stays as released, but the Metal1 rails
+       shorten with the rows, and it did not say which parts are rebuilt or
+       which production figures are measured again.
+     - Low
+     - The chapter says so, and lists the rebuilt parts and the production
+       ECO's counts and hold share as measured again.
+     - Run 034, ``make fast-checks`` (the grade's rows and grid against the
+       new derivative's)
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)
@@ -814,3 +885,13 @@ of the longest span, 0.155 ns in the timer, A_CLK at 0.036 and 0.039 ns),
 and the clock power (0.2 to 0.25 mW more). It did not check hold at slow,
 the model memories' reads, the port paths or the power, and it did not run
 global route.
+
+The review of release 1.8's rows worked these cases without a fault: the
+reach table, the row ends and site counts of the 1.0 um plan, the gaps
+below the square (the last full row 1.89 um under it, FS in the base and N
+in the 8-lane outline), lane 3's macro and the two boxes found from it
+(within 0.51 um of the released ones), and every other object at the
+square (pins, port buffers, spare clusters, fill, decap cells, antenna
+diodes, clock buffers, Metal1 rails, TopMetal1 vias and labels). It did not
+run a layout, DRC or the fault scripts, and it did not read the ECO and
+metal fix GDS files.

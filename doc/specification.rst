@@ -528,60 +528,81 @@ Rows at the keep-out
 ....................
 
 No shape of the block may lie in the square below Metal5, wells and implants
-included. A standard cell's layers reach past its outline, and any cell can
-end a row, so the rows end short of the square by a clearance taken from the
-kit's cells. ``scripts/cell_reach.py`` measures every layer of the kit's 84
-standard cells against their outline boundaries. A row may hold a cell
-mirrored, and rows alternate flipped, so east and west count as one side,
-and so do north and south:
+included, and the chip must be free to draw its monitor and clamp up to the
+square's edge. A standard cell's layers reach past its outline, and any cell
+can end a row, so the rows end short of the square by a clearance taken from
+the kit's cells. ``scripts/cell_reach.py`` measures every layer of the kit's
+84 standard cells against their outline boundaries, in the cells' own
+orientation (negative figures stay inside):
 
-========  =====================  ===========================  ====================
-Layer     Past a side (um)       Past the top or bottom (um)  Widest
-========  =====================  ===========================  ====================
-NWell     0.30                   0.39                         sg13g2_dlhq_1,
-                                                              sg13g2_a21o_1
-pSD       0.30                   0.18                         sg13g2_ebufn_2
-Activ     0                      0.15
-Metal1    0.005                  0.22 (the rails)
-========  =====================  ===========================  ====================
+========  ======  ======  ======  ======  ==============================
+Layer     West    East    Top     Bottom  Widest (um)
+========  ======  ======  ======  ======  ==============================
+NWell     0.30    0.30    0.39    -1.60   sg13g2_slgcp_1, sg13g2_dlhq_1,
+                                          sg13g2_a21o_1
+pSD       0.30    0.30    -0.18   0.18    sg13g2_ebufn_2, sg13g2_a21o_1
+Activ     0       0       0.15    0.15
+Metal1    0       0.005   0.22    0.22    the rails
+========  ======  ======  ======  ======  ==============================
 
-We set the clearance to 1.0 um (``keepout_clearance`` in ``flow/plan.tcl``).
-It is the side reach plus the kit's minimum space between NWell regions of
-one net (NW.b, 0.62 um), 0.92 um, rounded up, so the block's wells stay
-out of the square and a chip well of the same supply may stand on its edge.
+A row may hold a cell mirrored, so either side can face the square, and
+rows alternate N and FS, so the top of a row below the square is the top or
+the bottom of its cells. The widest reach toward the square is therefore
+0.30 um from a row's end and 0.39 um from a row's top, both NWell. The
+chip's wells in the square may be on another net than the block's, and the
+kit keeps 1.8 um between wells of two nets (NW.b1, against 0.62 um for one
+net, NW.b). The clearance is the larger reach plus that space, 0.39 + 1.8 =
+2.19 um, rounded up to 2.2 um (``keepout_clearance`` in ``flow/plan.tcl``).
 ``flow/rows.tcl`` cuts every row that comes within the clearance of the
-square back to the square's west edge less the clearance, on the site grid
-of 0.48 um:
+square back to the square's west edge less the clearance, on the 0.48 um
+site grid:
 
-- West of the square the rows end 1.47 um short in the base (at x 1,822.08
-  um) and 1.05 um short in the 8-lane outline (at x 1,992.00 um), where they
-  ended 0.03 and 0.09 um short before. That takes three sites from each of
-  the base's 94 rows beside the square and two from each of the 8-lane
-  outline's 103, about 510 and 390 um2.
-- Below the square nothing changes. The rows are 3.78 um high on a grid that
-  puts the top of the last full row 1.89 um below the square in both
-  outlines, so the row that straddles the south edge was already cut at the
-  west edge, and the row below it keeps its full length. Its cells reach at
-  most 0.39 um above it (NWell, in the 8-lane outline's N row) or 0.22 um
-  (the Metal1 rail, in the base's FS row), so they end 1.50 and 1.67 um
-  below the square.
+- West of the square the rows end 2.43 um short in the base (at x 1,821.12
+  um) and 2.49 um short in the 8-lane outline (at x 1,990.56 um), where they
+  ended 0.03 and 0.09 um short before. That takes five sites from each of
+  the base's 94 rows beside the square and each of the 8-lane outline's
+  103, 853 and 934 um2.
+- Rows are 3.78 um high, on a grid that puts the top of the last full row
+  below the square 1.89 um under it in both outlines. That row now comes
+  within the clearance, so it too ends at the cut, and the square has no row
+  under it within 5.67 um. This takes 1,350 um2 from the base (357.12 um of
+  row) and 1,479 um2 from the 8-lane outline (391.20 um).
+- The block's NWell then stands at least 2.13 um (base) and 2.19 um (8-lane)
+  from the square's west edge, and more than 5 um from its south edge.
 
-Nothing else is planned to move. The kit's cells carry their own well ties,
-so there are no tap or end-cap cells at the row ends (the rows script
-stands in the flow's tap step and only cuts rows). Spare clusters, port
-buffers, fill and every other cell stand in rows, so they follow the cut:
-the strip's spare clusters stand more than 20 um (base) and 100 um
-(8-lane outline) west of the square, clear of the cut, and in the 8-lane outline the Viterbi logic
-that stood up to the square's west edge (x 1,983 to 1,993 um) moves at
-least 1 um west. The Metal1 rails follow the rows. The pins, the pin order,
-the outline, the macros and their orientation, the power grid, the clock
-tree plan and the keep-out's own blockages stay as released, and the
-compact part keeps its layout, which already has this clearance.
+In all, the base loses about 2,200 um2 of rows and the 8-lane outline about
+2,410 um2, under 0.1% of either core. Nothing else is planned to move. The
+kit's cells carry their own well ties, so there are no tap or end-cap cells
+at the row ends (the rows script stands in the flow's tap step and only
+cuts rows). Spare clusters, port buffers, fill and every other cell stand
+in rows, so they follow the cut. The strip's spare clusters stand more than
+20 um (base) and 100 um (8-lane outline) west of the square, clear of the
+cut, and in the 8-lane outline the Viterbi logic that stood up to the
+square's west edge (x 1,983 to 1,993 um) moves about 2.5 um west. The
+Metal1 rails of the power grid follow the rows, so their ends move with
+them. The pins, the pin order, the outline, the macros and their
+orientation, the Metal5 and TopMetal1 straps, the clock tree plan and the
+keep-out's own blockages stay as released.
 
-``make keepout-gds`` checks every layer of each part's GDS in the square and
-reports the nearest shape of the block below Metal5 to its west and south
-edges. It is a step of ``make signoff`` for all six parts. The floorplan
-check holds every part's rows to the clearance.
+The base, the production ECO and the metal fix on it, the derivative and the
+grade are rebuilt. The production ECO's counts of cells added and moved and
+its hold-buffer share are measured again on the new base. The compact part
+keeps its layout. Its rows end 1.0 um short of its square, which keeps NW.b
+but not NW.b1 (its NWell stands 0.975 um from the square), and
+``doc/integration.rst`` says what that leaves the chip.
+
+The router keeps its Metal1 to Metal4 wires outside the routing blockages
+over the square, at least their minimum space (0.21 um on Metal2 to Metal4,
+Mn.b) from its edge, so chip metal drawn to the edge keeps that space.
+
+``make keepout-all`` runs ``scripts/check_keepout_gds.py`` on the GDS of all
+six parts, as a step of ``make signoff``. It fails any shape in the square
+but the supply straps, reports the nearest shape of each layer west of the
+square, south of it and at its southwest corner, and in the five rebuilt
+parts fails an NWell nearer the square than 1.8 um. The floorplan check
+holds every part's rows to its clearance. Both checks have fault cases: a
+row three sites longer than the cut, and an NWell box 0.9 um west of the
+square.
 
 RTL freeze
 ..........
@@ -1130,7 +1151,12 @@ Eight chains of 793 or 794 flops take the 6,349 flops, with a lockup latch
 where a chain passes between the ring branch and the core tree (two, both
 in chain 0). Each chain
 ends on a flop of the core tree that has a reset and is not a synchronizer's
-first stage, because ``scan_out`` is timed on ``core_clk``.
+first stage, because ``scan_out`` is timed on ``core_clk``. Where a chain's
+last flop is not such a flop, the nearest one that is moves to its end, from
+its own chain or from one a flop longer, so that the balance holds. Where
+neither has one, the last flop changes places with the nearest such flop of
+any other chain, which keeps every length (release 1.8, after one placement
+of the grade found no flop to end chain 4 with).
 
 Spare cells
 ...........
@@ -1241,7 +1267,7 @@ constraints and one setting of the clock tree differ:
 - From release 1.7, ``FEATURE_CLOCK_LEAD`` = ``root`` and
   ``READ_CLOCK_BRANCH`` = ``sg13g2_buf_16 1000`` give each feature memory's
   read clock a buffered branch of its own from the tree's root net, and
-  ``PLACE_SOFT_BLOCKAGES`` keeps two boxes at the east mouth of the lanes
+  ``PLACE_MOUTH_BLOCKAGES`` keeps two boxes at the east mouth of the lanes
   2 and 3 channel clear in global placement (sections "Early read clock
   branch" and "Global route of the grade"). Releases 1.4 to 1.6 tapped the
   feature memories two levels up, as the model memories, with no branch.
@@ -1561,7 +1587,7 @@ listed on those edges show the cause:
   tracks for their own pins.
 
 The fix keeps global placement out of two boxes at the corner, as soft
-blockages (``PLACE_SOFT_BLOCKAGES``, made in ``flow/blockages.tcl`` after
+blockages (``PLACE_MOUTH_BLOCKAGES``, made in ``flow/blockages.tcl`` after
 the rows are cut), so that the multiplexers, the gates and their buffers
 move away from it and the nets through it spread:
 
@@ -1580,9 +1606,23 @@ the macro's top edge, and the mouth box on top of the halo, ending at the
 halo's east edge. With lane 3's macro where it stands, that gives x 1,715.47
 to 1,835.47 um, y 785.51 to 865.51 um and x 1,600.47 to 1,715.47 um, y
 845.51 to 905.51 um, within 0.51 um of the boxes of release 1.7, which were
-typed in as coordinates. The new rows are first taken to global route
-without the boxes as well, and the boxes are left out only if that route
-ends with no edge over the adjusted capacity.
+typed in as coordinates. The boxes stay for release 1.8. The cause that
+run 032 found lies about 360 um south and 230 um west of the keep-out, out
+of reach of the rows' cut, and one build varies by one or two edges, so a
+single build without them decides nothing. We still take the new rows to
+global route once without the boxes, as a check on the cause.
+
+On the new rows (run 034) the route without the boxes ended with three edges
+over at lane 3's corner and one in the channel at x 1,188 um, y 922 um. With
+the boxes the corner was clear, and one edge, one track over, stayed in the
+channel at x 1,224 um, y 914 um after the slew repair and at x 1,152 um, y
+922 um after the timing repair, among lane 3's read data and the Viterbi
+unit's state inputs, where release 1.7 had none. The first global route of
+the same placement had ended with no edge over, so the incremental routes
+after the repairs left it, not the placement. The grade therefore routes
+every net once more when the repairs are done (``GLOBAL_ROUTE_AGAIN`` = 1 in
+``derivative/fast.mk``, in ``flow/after_global_route.tcl``). That route ends
+with no edge over the adjusted capacity, after seven extra iterations.
 
 Trials at global route (run 032), each placement built once:
 
@@ -1848,8 +1888,10 @@ Rows and the keep-out
 No shape of the block lies in the square on any layer, wells and implants
 included, other than its Metal5, TopVia1 and TopMetal1 supply shapes. Rows
 end 1 um short of the square, on its west side and below its south edge,
-the clearance of the base's section "Rows at the keep-out", so that the row
-ends' wells and implants stay outside. A routing blockage on Metal5 joins those on Metal1
+so that the row ends' wells and implants, which reach up to 0.39 um past the
+cells, stay outside. The base's and the 8-lane outline's rows end 2.2 um
+short from release 1.8, which also keeps the space between wells of two nets
+(section "Rows at the keep-out"). A routing blockage on Metal5 joins those on Metal1
 to Metal4, so no signal wire enters the square. The grid generator then
 leaves the Metal5 straps out of it too, and only the TopMetal1 straps cross
 it. ``make compact-checks`` checks the rows and wires on the database
