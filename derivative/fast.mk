@@ -13,11 +13,11 @@ FAST_CLOCK_LEAD := 2
 # (specification, "Early read clock branch").
 FAST_FEATURE_LEAD := root
 FAST_CLOCK_BRANCH := sg13g2_buf_16 1000
-# Global placement keeps two boxes clear at the east mouth of the lanes 2
-# and 3 channel: the corner beside lane 3's macro in the east column, 120 x 80
-# um, and the channel's mouth above that macro's halo, 115 x 60 um
-# (specification, "Global route of the grade").
-FAST_MOUTH_BLOCKAGES := 3 {120 80} {115 60}
+# Global placement keeps two boxes clear at the east mouth of each tier's
+# east channel: the corner beside the macro of lane 3 (lane 6 below) in the
+# east column, 120 x 80 um, and the channel's mouth beside that macro's halo,
+# 115 x 60 um (specification, "Global route of the grade").
+FAST_MOUTH_BLOCKAGES := {3 6} {120 80} {115 60}
 # The incremental routes after the repairs left an edge over the adjusted
 # capacity in the lanes 2 and 3 channel, so the grade's nets are routed again
 # once the repairs are done.
