@@ -1598,31 +1598,80 @@ move away from it and the nets through it spread:
 
 Legalization and repair may still put cells there. The boxes are found from
 the macro that they guard, so that they follow it if the floorplan moves it.
-``PLACE_MOUTH_BLOCKAGES`` in ``derivative/fast.mk`` gives the lane, the
+``PLACE_MOUTH_BLOCKAGES`` in ``derivative/fast.mk`` gives the lanes, the
 corner box's width and height and the mouth box's width and height
-(``3 {120 80} {115 60}``). ``flow/blockages.tcl`` takes that lane's model
-macro from the plan, puts the corner box east of the macro's halo, centred on
-the macro's top edge, and the mouth box on top of the halo, ending at the
-halo's east edge. With lane 3's macro where it stands, that gives x 1,715.47
-to 1,835.47 um, y 785.51 to 865.51 um and x 1,600.47 to 1,715.47 um, y
-845.51 to 905.51 um, within 0.51 um of the boxes of release 1.7, which were
-typed in as coordinates. The boxes stay for release 1.8. The cause that
-run 032 found lies about 360 um south and 230 um west of the keep-out, out
-of reach of the rows' cut, and one build varies by one or two edges, so a
-single build without them decides nothing. We still take the new rows to
-global route once without the boxes, as a check on the cause.
+(``{3 6} {120 80} {115 60}``). ``flow/blockages.tcl`` takes each lane's
+model macro from the plan and its pin edge, which faces the channel: the top
+edge of lane 3's macro (MX) and the bottom edge of lane 6's (R0). The corner
+box stands east of the macro's halo, centred on the pin edge, and the mouth
+box beside the halo on the channel's side, ending at the halo's east edge:
 
-On the new rows (run 034) the route without the boxes ended with three edges
-over at lane 3's corner and one in the channel at x 1,188 um, y 922 um. With
-the boxes the corner was clear, and one edge, one track over, stayed in the
-channel at x 1,224 um, y 914 um after the slew repair and at x 1,152 um, y
-922 um after the timing repair, among lane 3's read data and the Viterbi
-unit's state inputs, where release 1.7 had none. The first global route of
-the same placement had ended with no edge over, so the incremental routes
-after the repairs left it, not the placement. The grade therefore routes
-every net once more when the repairs are done (``GLOBAL_ROUTE_AGAIN`` = 1 in
-``derivative/fast.mk``, in ``flow/after_global_route.tcl``). That route ends
-with no edge over the adjusted capacity, after seven extra iterations.
+==========  =================================  =================================
+Lane        Corner box (um)                    Mouth box (um)
+==========  =================================  =================================
+3 (MX)      x 1,715.47 to 1,835.47,            x 1,600.47 to 1,715.47,
+            y 785.51 to 865.51                 y 845.51 to 905.51
+6 (R0)      x 1,715.47 to 1,835.47,            x 1,600.47 to 1,715.47,
+            y 491.57 to 571.57                 y 451.57 to 511.57
+==========  =================================  =================================
+
+Lane 3's boxes lie within 0.51 um of those of release 1.7, which were typed
+in as coordinates. Release 1.8 adds lane 6's, at the east mouth of the lower
+tier's lanes 6 and 7 channel, for the reason given below.
+
+New rows (release 1.8)
+......................
+
+The rows' cut moved every cell of the grade a little, and each build of the
+grade gave a different clock tree and a different spot over capacity. Run
+034 took each trial from the floorplan to routing and judged it at global
+route and with the grade's clock schedule on the hand-off's extraction at
+slow:
+
+=================  ===========  =============  ==============  ======  ===============
+Boxes              Tree         Second route   Edges at the    Spread  Feature leads,
+                                               end                     slow (ns)
+=================  ===========  =============  ==============  ======  ===============
+None               as built     no             4 (3 at lane    0.427   1.41, 1.38
+                                               3's corner)
+Lane 3             as built     no             1 (channel)     0.366   1.62, 1.51
+Lane 3             as built     yes            0               0.379   1.62, 1.50
+Lane 3             skew bound   yes            1 (lane 6's     0.324   1.42, 1.40
+                   0.25 ns                     corner)
+Lane 3             estimates    yes            not kept        0.345   0.93, 1.06
+                   from the
+                   extraction
+                   rules
+Lanes 3 and 6      skew bound   yes            1               0.343   1.23, 1.18
+                   0.25 ns
+Lanes 3 and 6      as built     yes            0               0.266   1.22, 1.15
+=================  ===========  =============  ==============  ======  ===============
+
+The spread is the chapter's 0.35 ns limit on the registers' arrivals. With
+lane 3's boxes alone the corner was clear, and one edge, one track over,
+stayed in the lanes 2 and 3 channel at x 1,152 to 1,231 um, y 914 to 929 um
+after the repairs, among lane 3's read data and the Viterbi unit's state
+inputs. The first global route of that placement had ended with no edge
+over, so the incremental routes after the repairs left it. The grade
+therefore routes every net once more when the repairs are done
+(``GLOBAL_ROUTE_AGAIN`` = 1 in ``derivative/fast.mk``, in
+``flow/after_global_route.tcl``), which cleared it.
+
+That layout missed the spread by 29 ps. Its tree had one level more than
+release 1.7's (11), and the feature read registers arrived last, at 2.495
+ns, behind a branch that crosses from the east column to the feature
+memories with a 1,290 um wire and then two ``sg13g2_buf_1`` in a row, 7 um
+apart, which add 0.27 ns. A bound on the tree's skew met the spread but
+moved the edge over capacity to the east mouth of the lower tier's channel
+at lane 6's macro (x 1,706 to 1,714 um, y 526 to 533 um), where the lower
+tier's accumulators leave it as those of the upper tier leave lane 3's.
+Estimates from the extraction rules met the spread and put bank 0's lead
+below the window. Boxes at both east mouths, found from lanes 3 and 6 in
+the same way, with the tree as built, meet every target: no edge over the
+adjusted capacity at the end, after 12 extra iterations of the second
+route, a spread of 0.266 ns and both feature leads in the window, with a
+tree of 10 levels as in release 1.7. The skew bound, which needs an option
+of the layout tool's own, is not used.
 
 Trials at global route (run 032), each placement built once:
 
