@@ -16,15 +16,21 @@ foreach lane $lanes {
   }
   set inst [$block findInst [lindex $::plan(model_insts) $lane]]
   set macro [$inst getBBox]
+  if {abs([$macro xMin] / double($dbu) - $::plan(east_x)) > 0.001} {
+    error "blockages: lane $lane's macro is not in the east column"
+  }
   set halo_x1 [expr {[$macro xMax] / double($dbu) + $::plan(halo)}]
   # The pin edge faces the channel: the top edge of a macro turned MX, the
   # bottom edge of one in R0.
-  if {[$inst getOrient] in {MX FS}} {
+  set orient [$inst getOrient]
+  if {$orient eq "MX"} {
     set edge [expr {[$macro yMax] / double($dbu)}]
     set mouth_y0 [expr {$edge + $::plan(halo)}]
-  } else {
+  } elseif {$orient eq "R0"} {
     set edge [expr {[$macro yMin] / double($dbu)}]
     set mouth_y0 [expr {$edge - $::plan(halo) - $mouth_height}]
+  } else {
+    error "blockages: lane $lane's macro stands $orient, where R0 or MX is planned"
   }
   set boxes [list \
     [list $halo_x1 [expr {$edge - $corner_height / 2.0}] [expr {$halo_x1 + $corner_width}] [expr {$edge + $corner_height / 2.0}]] \

@@ -225,7 +225,7 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   # keeps every length, provided that the last flop may stand inside a chain
   # of the core tree.
   if {[first_stage [$last getName]] || [dict get $::scan_branch [$last getName]] ne "core"} {
-    error "scan: no flop with a reset for the end of chain $chain"
+    error "scan: chain $chain ends on [$last getName], which may not move into another chain"
   }
   for {set other 0} {$other < $::scan(chains)} {incr other} {
     set others [lindex $chains $other]
