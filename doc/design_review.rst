@@ -26,7 +26,10 @@ read clock branch and global route were reviewed against the requirements,
 the chapter and the first routed layout of the change, before its sign-off
 (items G7-1 to G7-8). Release 1.8's section on the rows at the keep-out was
 reviewed against the requirements and the released layouts, before any
-layout of the change was signed off (items K-1 to K-7). Each
+layout of the change was signed off (items K-1 to K-7), and the grade's
+boxes at both channel mouths, its second global route and the scan
+stitch's fallback against the requirements, the chapter and the trial logs,
+before the grade's sign-off (items K-8 to K-14). Each
 finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
@@ -859,6 +862,62 @@ the finding.
        ECO's counts and hold share as measured again.
      - Run 034, ``make fast-checks`` (the grade's rows and grid against the
        new derivative's)
+   * - K-8
+     - The trial table counted edges over from the congestion report files,
+       which keep the markers of an earlier route when a later route stores
+       none. For the builds without a second route the router's last
+       messages do not state the count at the end (``GRT-1279``).
+     - High
+     - The table gives the last ``GRT-9010`` count and says which rows end
+       on a second route's own report.
+     - Chapter, trial logs of run 034
+   * - K-9
+     - No timing repair follows the second global route. The chosen
+       layout's hand-off views read -0.002 ns of setup at slow on one
+       recovery check, where release 1.7's read +0.211 ns, and the hand-off
+       step only reports the figure.
+     - High
+     - The chapter and the README state it. Sign-off's timing of the
+       routed layout decides, and the views' shortfall is listed as open.
+     - Sign-off of the grade (run 034)
+   * - K-10
+     - Overflow left by the second route fails no step, and the second
+       route writes no report file of its own.
+     - Medium
+     - Listed as open. The count at the end is read from the route's
+       console report in the run record.
+     - Run 034 record
+   * - K-11
+     - Lane 6's boxes rest on one build, and the spot that the skew-bound
+       trial left over capacity lay in lane 6's halo, outside both new
+       boxes. The caveat on single builds had been dropped.
+     - Medium
+     - The chapter restores the caveat and says where that edge lay.
+     - Chapter
+   * - K-12
+     - ``flow/blockages.tcl`` took the pin edge from a list of orientation
+       names and accepted a lane of the west column, whose boxes would fall
+       in the spine.
+     - Low
+     - The script stops on an orientation other than R0 or MX and on a
+       macro outside the east column, and a floorplan with lane 1 stopped
+       as it should.
+     - Floorplan trials of run 034
+   * - K-13
+     - The scan stitch's fallback had no fault case, its error named the
+       wrong cause, and the chapter said that the swap always happens.
+     - Low
+     - The error names the flop that may not move, and the chapter states
+       the condition and that the fallback ran in one scratch build. No
+       fault case was added.
+     - Run 034 (scratch build at a 1.0 um clearance)
+   * - K-14
+     - The chapter still listed release 1.7's two boxes as the fix, gave the
+       boxes' rows as about 15,000 um2 (32,709 um2 with lane 6's) and read
+       as if release 1.7's tree had 11 levels.
+     - Low
+     - Corrected in the chapter.
+     - Chapter
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)

@@ -1155,8 +1155,11 @@ first stage, because ``scan_out`` is timed on ``core_clk``. Where a chain's
 last flop is not such a flop, the nearest one that is moves to its end, from
 its own chain or from one a flop longer, so that the balance holds. Where
 neither has one, the last flop changes places with the nearest such flop of
-any other chain, which keeps every length (release 1.8, after one placement
-of the grade found no flop to end chain 4 with).
+any other chain, which keeps every length and the order of clock branches,
+provided that the last flop is a core flop and no first stage. Otherwise the
+stitch stops with an error. This was added in release 1.8, after one
+placement of the grade found no flop to end chain 4 with, and it has run in
+one scratch build of that placement only.
 
 Spare cells
 ...........
@@ -1586,15 +1589,12 @@ listed on those edges show the cause:
   but not wires out, and the cells placed at the corner take part of the
   tracks for their own pins.
 
-The fix keeps global placement out of two boxes at the corner, as soft
-blockages (``PLACE_MOUTH_BLOCKAGES``, made in ``flow/blockages.tcl`` after
-the rows are cut), so that the multiplexers, the gates and their buffers
-move away from it and the nets through it spread:
-
-- x 1,715 to 1,835 um, y 785 to 865 um: the east column beside lane 3's
-  halo, 40 um either side of the macro's top edge
-- x 1,600 to 1,715 um, y 845 to 905 um: the channel's mouth above lane 3's
-  halo
+Release 1.7 kept global placement out of two boxes at that corner, as soft
+blockages made in ``flow/blockages.tcl`` after the rows are cut, so that the
+multiplexers, the gates and their buffers move away from it and the nets
+through it spread: the east column beside lane 3's halo, 40 um either side
+of the macro's top edge, and the channel's mouth above that halo. Release
+1.8 keeps them and adds the same pair at the lower tier's channel.
 
 Legalization and repair may still put cells there. The boxes are found from
 the macro that they guard, so that they follow it if the floorplan moves it.
@@ -1604,7 +1604,9 @@ corner box's width and height and the mouth box's width and height
 model macro from the plan and its pin edge, which faces the channel: the top
 edge of lane 3's macro (MX) and the bottom edge of lane 6's (R0). The corner
 box stands east of the macro's halo, centred on the pin edge, and the mouth
-box beside the halo on the channel's side, ending at the halo's east edge:
+box beside the halo on the channel's side, ending at the halo's east edge.
+The script stops on a lane whose macro is not in the east column or stands
+in another orientation than R0 or MX:
 
 ==========  =================================  =================================
 Lane        Corner box (um)                    Mouth box (um)
@@ -1624,54 +1626,69 @@ New rows (release 1.8)
 
 The rows' cut moved every cell of the grade a little, and each build of the
 grade gave a different clock tree and a different spot over capacity. Run
-034 took each trial from the floorplan to routing and judged it at global
-route and with the grade's clock schedule on the hand-off's extraction at
-slow:
+034 took each trial from the floorplan to routing, read its global route
+log and ran the grade's clock schedule on the hand-off's extraction at
+slow. The router reports an edge over the adjusted capacity after a route
+with ``GRT-9010``. An incremental route after the last repairs that stores
+no new markers says only that (``GRT-1279``), so for a layout without a
+second route the table gives the last ``GRT-9010`` count, after the timing
+repair, and the end state is not stated by the router. A second whole route
+ends with its own congestion report, whose total is the count at the end:
 
-=================  ===========  =============  ==============  ======  ===============
-Boxes              Tree         Second route   Edges at the    Spread  Feature leads,
-                                               end                     slow (ns)
-=================  ===========  =============  ==============  ======  ===============
-None               as built     no             4 (3 at lane    0.427   1.41, 1.38
-                                               3's corner)
-Lane 3             as built     no             1 (channel)     0.366   1.62, 1.51
-Lane 3             as built     yes            0               0.379   1.62, 1.50
-Lane 3             skew bound   yes            1 (lane 6's     0.324   1.42, 1.40
-                   0.25 ns                     corner)
-Lane 3             estimates    yes            not kept        0.345   0.93, 1.06
+=================  ===========  ===========  ====================  ======  ===============
+Boxes              Tree         Second       Edges over, last      Spread  Feature leads,
+                                route        report                        slow (ns)
+=================  ===========  ===========  ====================  ======  ===============
+None               as built     no           3 at lane 3's corner  0.427   1.41, 1.38
+                                             after the repairs
+Lane 3             as built     no           1 in the channel      0.366   1.62, 1.51
+                                             after the repairs
+Lane 3             as built     yes          0 at the end          0.379   1.62, 1.50
+Lane 3             skew bound   yes          1 at the end          0.324   1.42, 1.40
+                   0.25 ns
+Lane 3             estimates    yes          not kept              0.345   0.93, 1.06
                    from the
                    extraction
                    rules
-Lanes 3 and 6      skew bound   yes            1               0.343   1.23, 1.18
+Lanes 3 and 6      skew bound   yes          1 at the end          0.343   1.23, 1.18
                    0.25 ns
-Lanes 3 and 6      as built     yes            0               0.266   1.22, 1.15
-=================  ===========  =============  ==============  ======  ===============
+Lanes 3 and 6      as built     yes          0 at the end          0.266   1.22, 1.15
+=================  ===========  ===========  ====================  ======  ===============
 
-The spread is the chapter's 0.35 ns limit on the registers' arrivals. With
-lane 3's boxes alone the corner was clear, and one edge, one track over,
-stayed in the lanes 2 and 3 channel at x 1,152 to 1,231 um, y 914 to 929 um
-after the repairs, among lane 3's read data and the Viterbi unit's state
-inputs. The first global route of that placement had ended with no edge
-over, so the incremental routes after the repairs left it. The grade
-therefore routes every net once more when the repairs are done
+The spread is checked against the chapter's limit of 0.35 ns. With lane
+3's boxes alone the corner was clear, and one edge, one track over, stayed
+in the lanes 2 and 3 channel at x 1,152 to 1,231 um, y 914 to 929 um after
+the repairs, among lane 3's read data and the Viterbi unit's state inputs.
+The first global route of that placement had ended with no edge over. The
+grade therefore routes every net once more when the repairs are done
 (``GLOBAL_ROUTE_AGAIN`` = 1 in ``derivative/fast.mk``, in
-``flow/after_global_route.tcl``), which cleared it.
+``flow/after_global_route.tcl``), so that the count at the end is the
+router's own. No timing repair follows that route. On the chosen layout the
+flow's estimate of setup fell from +0.10 to +0.08 ns across it, and the
+hand-off views read -0.002 ns at slow on one recovery check
+(``u_core_reset.second_stage`` to ``u_control.event_last_frame``), where
+sign-off's timing decides (run 034).
 
-That layout missed the spread by 29 ps. Its tree had one level more than
-release 1.7's (11), and the feature read registers arrived last, at 2.495
-ns, behind a branch that crosses from the east column to the feature
+That layout missed the spread by 29 ps. Its tree had 11 levels, where
+release 1.7's had 10, and the feature read registers arrived last, at
+2.495 ns, behind a branch that crosses from the east column to the feature
 memories with a 1,290 um wire and then two ``sg13g2_buf_1`` in a row, 7 um
-apart, which add 0.27 ns. A bound on the tree's skew met the spread but
-moved the edge over capacity to the east mouth of the lower tier's channel
-at lane 6's macro (x 1,706 to 1,714 um, y 526 to 533 um), where the lower
-tier's accumulators leave it as those of the upper tier leave lane 3's.
-Estimates from the extraction rules met the spread and put bank 0's lead
-below the window. Boxes at both east mouths, found from lanes 3 and 6 in
-the same way, with the tree as built, meet every target: no edge over the
-adjusted capacity at the end, after 12 extra iterations of the second
-route, a spread of 0.266 ns and both feature leads in the window, with a
-tree of 10 levels as in release 1.7. The skew bound, which needs an option
-of the layout tool's own, is not used.
+apart, which add 0.27 ns. A bound on the tree's skew met the spread, and
+its second route ended with one edge over at x 1,706 to 1,714 um, y 526 to
+533 um, in lane 6's halo at the east mouth of the lower tier's channel,
+where the lower tier's accumulators leave it as those of the upper tier
+leave lane 3's. Its first route and its reroutes had that edge near the
+spine end of lane 3's channel instead. Estimates from the extraction rules
+met the spread and put bank 0's lead below the window. Boxes at both east
+mouths, found from lanes 3 and 6 in the same way, with the tree as built,
+met every target of this table: no edge over the adjusted capacity at the
+end, after 12 extra iterations of the second route, a spread of 0.266 ns and
+both feature leads in the window, with a tree of 10 levels as in release
+1.7. The skew bound, which needs an option of the layout tool's own, is not
+used. Each setting was built once, and the counts differ by one edge or
+none, so the table shows what each build gave and not what a setting
+gives. Lane 6's boxes do not cover the spot where the skew-bound trial left
+its edge, which lay in lane 6's halo.
 
 Trials at global route (run 032), each placement built once:
 
@@ -1705,8 +1722,9 @@ of the repairs. Moving the multiplexers and gates costs the Viterbi unit
 little: its worst path (``add_cost`` to ``latest``) keeps +0.547 ns on the
 views of run 032, where sign-off read +0.662 ns for the unit in run 025.
 
-The boxes hold about 15,000 um2 of rows in a core of 3.7 mm2, so the
-grade's utilization does not change. The grade's floorplan, pins and
+Lane 3's boxes hold about 16,350 um2 of rows and lane 6's about 16,350
+um2 more (32,709 um2 in all) in a core of 3.7 mm2, and soft blockages take
+no area from legalization, so the grade's utilization does not change. The grade's floorplan, pins and
 macros stay the derivative's; a placement blockage is not among what
 ``scripts/same_floorplan.py`` compares.
 
