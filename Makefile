@@ -249,3 +249,14 @@ $(FLOW_RESULTS)/6_final_small.png: $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/v
 	$(draw_picture)
 
 .PHONY: readme-picture
+
+# KEEP-OUT CORNER
+# The southwest corner of the square in the base's GDS and the grade's, 30 um
+# on a side, with the square's edges drawn in.
+keepout-pictures: $(FLOW_RESULTS)/6_final.gds $(FAST_GRADE_RESULTS)/6_final.gds
+	cd scripts && $(PYTHON_EXE) corner_picture.py $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def \
+	  -o $(PROJECT_DIR)/runs/keepout_corner.png
+	cd scripts && $(PYTHON_EXE) corner_picture.py $(FAST_GRADE_RESULTS)/6_final.gds --def $(FAST_GRADE_RESULTS)/6_final.def \
+	  -o $(PROJECT_DIR)/runs/keepout_corner8_fast.png
+
+.PHONY: keepout-pictures
