@@ -368,3 +368,48 @@ um2. A dash means the stage did not produce the figure.
      - as runs 026, 030 and 032
      - 0
      - as runs 026, 030 and 032
+   * - `034 <034-keepout-rows.rst>`_ (base)
+     - ``dfce4a5``
+     - Sign-off, extra DRC
+     - +1.169
+     - 0
+     - +0.006
+     - no edge reported
+     - 0
+     - 695,371
+   * - `034 <034-keepout-rows.rst>`_ (production)
+     - ``dfce4a5``
+     - Sign-off, extra DRC
+     - +1.170
+     - 0
+     - +0.034
+     - as base
+     - 0
+     - 695,596
+   * - `034 <034-keepout-rows.rst>`_ (metal fix)
+     - ``dfce4a5``
+     - Sign-off
+     - +1.164
+     - 0
+     - +0.035
+     - as base
+     - 0
+     - 695,596
+   * - `034 <034-keepout-rows.rst>`_ (derivative)
+     - ``dfce4a5``
+     - Sign-off
+     - +1.116
+     - 0
+     - +0.058
+     - 1 edge after the repairs
+     - 0
+     - 819,632
+   * - `034 <034-keepout-rows.rst>`_ (grade)
+     - ``6743a6d``
+     - Sign-off
+     - +0.093
+     - 0
+     - +0.057
+     - 0 edges over adjusted capacity
+     - 0
+     - 820,056
