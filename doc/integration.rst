@@ -127,7 +127,7 @@ What keeps it free inside the block:
 
 - The layout flow puts a placement blockage and routing blockages on
   Metal1 to Metal4 over the square at the floorplan, and cuts the rows back
-  to its west edge. The routed database of every revision still carries
+  short of it (table below). The routed database of every revision still carries
   these blockages (``draytonite.odb``, checked by ``make handoff``). The
   flow's final DEF, which sign-off reads, does not: the stock final step of
   the flow removes routing obstructions before it writes the DEF. The DEF is
@@ -136,15 +136,44 @@ What keeps it free inside the block:
   ``make handoff`` checks this on every part's GDS against its abstract.
 - The block's Metal5 and TopMetal1 supply straps do cross the square, with
   the TopVia1 stacks where they meet. No signal wire of the block lies in
-  the square, except in the 147.456 MHz grade, whose router runs two nets
-  on Metal5 up to 4.8 um into the square along its south edge, at x 2,010
-  to 2,020 um (release 1.7; before, one net up to 36 um along the edge,
-  within 1.2 um of it). The requirements keep the square free below Metal5
-  only, and the grade's abstract obstructs those wires.
-- At the square's west edge the row ends' NWell and pSD shapes reach up to
-  0.21 um into it (0.15 um in the 8-lane parts). This is inside the kit's
-  usual well and implant overhang and is not a cell.
+  the square, except in the 147.456 MHz grade, whose router runs one net
+  (``_18865_``) on Metal5 across the square's southwest corner, its centre
+  line at most 0.87 um inside the west edge and 0.63 um above the south
+  edge (release 1.8; release 1.7 had two nets up to 4.8 um in along the
+  south edge). The requirements keep the square free below Metal5 only,
+  and the grade's abstract obstructs that wire.
+- No shape of the block below Metal5 lies in the square, wells and
+  implants included, in any part. ``make keepout-all`` checks every layer of
+  the six GDS files (``scripts/check_keepout_gds.py``).
 - No pin lies on the north or east edge along the keep-out.
+
+The rows end short of the square so that the block's wells keep the kit's
+space from any well that the chip draws in it. The kit's cells reach up to
+0.30 um past their sides and 0.39 um past their tops with NWell. From
+release 1.8 the rows of the base's and the 8-lane outline end 2.2 um or
+more short, which keeps the 1.8 um between wells of two nets (NW.b1). The
+compact part keeps its release 1.6 layout, whose rows end 1.0 um short. The
+gaps below were measured on each part's GDS by ``make keepout-all`` (run
+034), from the square's west edge, its south edge and its southwest corner,
+for shapes within 5 um of it:
+
+=========================  ===================  =====================  ==================  ===================
+Part                       Rows end (west)      NWell                  Metal1              Metal2 to Metal4
+=========================  ===================  =====================  ==================  ===================
+Base, production, metal    x 1,821.12 um, 2.43  2.19 west, 4.25        2.43 west (rails),  none within 5 um
+fix                        um short             corner, none south     2.95 corner
+Derivative                 x 1,990.56 um, 2.49  2.25 west, 2.70        2.49 west, 3.00     2.81 west, 3.33
+                           um short             corner, none south     corner              corner
+Grade                      x 1,990.56 um, 2.49  2.20 west, 2.70        2.49 west, 3.00     0.425 west, 0.53
+                           um short             corner, none south     corner              south, 1.63 corner
+Compact                    x 1,600.32 um, 1.25  0.975 west, 1.15       1.25 west, 4.51     0.62 west, 0.38
+                           um short             corner, none south     south, 1.44 corner  south, 0.46 corner
+=========================  ===================  =====================  ==================  ===================
+
+Every figure is in um. pSD and Activ stand farther off than NWell in every
+part. Metal2 to Metal4 are signal wires beside the routing blockages, which
+the router keeps at least their minimum space (0.21 um, Mn.b) from the
+square.
 
 What the abstract gives the chip. Each part's LEF describes the block as the
 chip may use it:
@@ -176,9 +205,16 @@ What the chip may and may not do in the square:
 - Its cells and routes must stay off Metal5 and TopMetal1 where the block's
   straps and vias are. The LEF obstructions give those shapes, and the
   spacing to them is the router's.
-- Its cells along the square's west and south edges must keep the kit's
-  well and implant spacing to the block's row ends. The chip's DRC of the
-  merged GDS covers this.
+- In the base, the production ECO, the metal fix, the derivative and the
+  grade, its cells and wells may stand on the square's edge, wells of any
+  net included, because the block's NWell keeps at least 2.19 um from it.
+  Its metal on Metal1 to Metal4 may reach the edge, because the block's
+  wires keep their minimum space from it.
+- In the compact part a chip well on the block's VDD may stand on the edge
+  (NW.b, 0.62 um), but a well of another net must stand at least 0.83 um
+  inside the west edge and 0.65 um from the southwest corner, because the
+  block's NWell stands 0.975 and 1.15 um off (NW.b1, 1.8 um).
+- The chip's DRC of the merged GDS checks all of this.
 - It must place the monitor and the clamp as fixed cells. The placement
   check and the router of the layout tool honour the footprint, but its
   detailed placer takes the block as its bounding box and moves a cell that

@@ -11,6 +11,47 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
+Release 1.8
+-----------
+
+Release 1.8 clears the keep-out square of every part below Metal5, wells
+and implants included. The base, the production ECO, the metal fix, the
+derivative and the grade have new layouts, and the compact part keeps
+every final DEF, netlist and GDS record.
+
+- The rows of the base's and the 8-lane outline end 2.2 um short of the
+  square, at x 1,821.12 um in the base and 1,990.56 um in the 8-lane
+  outline, and the row under the square's south edge ends there too. The
+  clearance is the kit's NWell reach past a row's top (0.39 um) plus its
+  space between wells of two nets (NW.b1, 1.8 um), so the block's NWell
+  stands 2.19 um or more from the square (specification, section "Rows at
+  the keep-out", run 034). The pins, their order, the outline, the macros,
+  the Metal5 and TopMetal1 straps and the clock tree plan are unchanged.
+- The GDS of the five rebuilt parts changed on the layers of the cells and
+  of the routing (Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5 and
+  Via1 to Via4). In the base's GDS, compared layer by layer with release
+  1.7's (``scripts/gds_layers.py``), TopMetal1 and the outline boundary are
+  unchanged. The other four were not compared layer by layer. The metal fix
+  still differs from its production GDS on Metal2 to Metal5 and Via1 to
+  Via4 only.
+- The production ECO and the metal fix ran unchanged on the new base. The
+  ECO added or moved 27 cells (0.06%).
+- The grade's soft blockages are found from the macros of lanes 3 and 6,
+  at the east mouths of both tiers' channels, and its nets are routed once
+  more after the repairs. Its global route ends with no edge over the
+  adjusted capacity, and its clock schedule's spread is 0.266 ns (section
+  "Global route of the grade").
+- ``make keepout-all`` checks every layer of the six GDS files against the
+  square, with the NWell space in the five rebuilt parts, and is a step of
+  ``make signoff``.
+- Figures (run 034), against release 1.7: base setup +1.169 ns (+1.159),
+  hold +0.006 ns (+0.058), 45.72 mW (45.79); production +1.170 ns and
+  +0.034 ns (+0.042); metal fix +1.164 ns and +0.035 ns (+0.038);
+  derivative +1.116 ns (+1.226) and +0.058 ns (+0.061), 65.83 mW; grade
+  +0.093 ns (+0.229) and +0.057 ns (+0.064), 79.35 mW and 4,429 nJ a word.
+- What the chip may draw at the square's edge in each part is in
+  ``doc/integration.rst``.
+
 Release 1.7, commit ee002a7
 ---------------------------
 
