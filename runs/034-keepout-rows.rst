@@ -190,7 +190,7 @@ The kit's extra rules ran once on each new GDS, each with ``--only drc -j
 
 The derivative's (GDS ``788e3976``), the metal fix's (``8e6fcbeb``) and the
 grade's (``3ba203dd``) runs, started again after the disk filled (below),
-had not ended when this record was written. Run 035 gives their results.
+had not ended when this record was written.
 
 Disk
 ----
