@@ -72,9 +72,9 @@
          .words(sorted_words),
 --- a/rtl/handshake_crossing.v
 +++ b/rtl/handshake_crossing.v
-@@ -2,7 +2,8 @@
- module handshake_crossing #(
-     parameter WIDTH = 16
+@@ -3,7 +3,8 @@
+     parameter WIDTH = 16,
+     parameter SETTLE_CYCLES = 2         // source cycles from a source reset to the first load
  ) (
 -    input  wire             test_enable,
 +    input  wire             source_test_enable,
@@ -82,7 +82,7 @@
      input  wire             source_clock,
      input  wire             source_reset_n,
      input  wire [WIDTH-1:0] source_data,
-@@ -59,7 +60,7 @@
+@@ -67,7 +68,7 @@
      clock_gate u_hold_gate (
          .clock       (source_clock),
          .enable      (source_load),
@@ -91,7 +91,7 @@
          .gated_clock (hold_clock)
      );
  
-@@ -92,7 +93,7 @@
+@@ -100,7 +101,7 @@
      clock_gate u_capture_gate (
          .clock       (destination_clock),
          .enable      (capture | ~destination_reset_n),
@@ -143,9 +143,9 @@
          .source_clock        (ring_clk),
          .source_reset_n      (ring_rst_n),
          .source_data         ({clear_pending, ~control[0], ~threshold_register}),
-@@ -163,7 +175,8 @@
-     handshake_crossing #(
-         .WIDTH (STATUS_WIDTH)
+@@ -166,7 +178,8 @@
+         .WIDTH         (STATUS_WIDTH),
+         .SETTLE_CYCLES (32)
      ) u_status_crossing (
 -        .test_enable         (test_enable),
 +        .source_test_enable      (bank_test_enable),

@@ -202,7 +202,10 @@ module engine_control #(
         end
     end
 
-    assign engine_state = (phase == IDLE) ? {1'b0, capturing} : (phase == RESULTS) ? 2'd3 : 2'd2;
+    // The completed last beat waits a cycle in the feature port's input
+    // register after the framing counters have cleared, so it still counts
+    // as capturing until phase leaves IDLE.
+    assign engine_state = (phase == IDLE) ? {1'b0, capturing | utterance_done} : (phase == RESULTS) ? 2'd3 : 2'd2;
 
     // ENGINE CLOCK GATE
     // Open for the sorter clear at the start of an utterance, and from the first

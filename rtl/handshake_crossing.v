@@ -1,6 +1,7 @@
 // Four-phase request and acknowledge crossing for a word of held data.
 module handshake_crossing #(
-    parameter WIDTH = 16
+    parameter WIDTH = 16,
+    parameter SETTLE_CYCLES = 2         // source cycles from a source reset to the first load
 ) (
     input  wire             test_enable,
     input  wire             source_clock,
@@ -13,7 +14,10 @@ module handshake_crossing #(
     output reg              destination_update  // destination_data renewed this cycle
 );
 
-    reg  [1:0]      settle;
+    localparam SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
+    localparam [SETTLE_BITS-1:0] SETTLE_LAST = SETTLE_CYCLES;
+
+    reg  [SETTLE_BITS-1:0] settle;
     reg             request;
     reg [WIDTH-1:0] held_data;
     wire            acknowledge_synced;
@@ -31,18 +35,22 @@ module handshake_crossing #(
         .data_out (acknowledge_synced)
     );
 
-    // After a source reset the acknowledge may still be high from the last
-    // transfer. The first load waits two cycles, until the synchronizer shows
-    // the real level, so that it never changes data under a capture.
+    // A source reset drops the request at once, but the destination may have
+    // sampled it just before and capture the held data up to three of its
+    // cycles later, and the acknowledge of that capture is still on its way
+    // back. The first load after a source reset therefore waits
+    // SETTLE_CYCLES source cycles, which must span four destination cycles.
+    wire settled = (settle == SETTLE_LAST);
+
     always @(posedge source_clock or negedge source_reset_n) begin
         if (!source_reset_n) begin
-            settle <= 2'b00;
-        end else begin
-            settle <= {settle[0], 1'b1};
+            settle <= {SETTLE_BITS{1'b0}};
+        end else if (!settled) begin
+            settle <= settle + 1'b1;
         end
     end
 
-    assign source_load = settle[1] && !request && !acknowledge_synced;
+    assign source_load = settled && !request && !acknowledge_synced;
 
     always @(posedge source_clock or negedge source_reset_n) begin
         if (!source_reset_n) begin

@@ -159,9 +159,12 @@ module register_ring #(
     assign threshold = ~settings_core[15:0];
 
     // STATUS TO THE RING
-    // BEST crosses inverted for the same reason.
+    // BEST crosses inverted for the same reason. After a core reset the core
+    // waits 32 of its cycles before it loads, more than four ring cycles at
+    // either core period.
     handshake_crossing #(
-        .WIDTH (STATUS_WIDTH)
+        .WIDTH         (STATUS_WIDTH),
+        .SETTLE_CYCLES (32)
     ) u_status_crossing (
         .test_enable         (test_enable),
         .source_clock        (core_clk),
