@@ -99,7 +99,7 @@ reason = "request and acknowledge of the four-phase handshakes between ring_clk 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_settings_crossing.held_data", "u_ring.u_status_crossing.held_data"]
-reason = "held stable while the request is high and captured on the synchronized request"
+reason = "held stable from its load until the acknowledge returns and captured on the synchronized request, and after a reset of the sending side not reloaded until a request sampled before the reset has been captured"
 
 # SCAN
 [[inserted]]
