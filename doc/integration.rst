@@ -332,7 +332,10 @@ wire; the arrivals differ by a few picoseconds through the coupling of
 rerouted nets.
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both resets are asserted
-asynchronously and released inside the block.
+asynchronously and released inside the block. The engine and lane gates are
+closed in reset, so a two-state simulation of the chip must give each reset
+net of the block a falling edge, for example by holding each reset pin high
+for three clock edges before its first assertion.
 
 Port budgets
 ------------

@@ -116,8 +116,9 @@ Normal operation
 ----------------
 
 1. After reset, ``feat_ready`` stays low until the core holds a copy of the
-   ring settings (``STATUS.SETTINGS``). Both inputs then discard beats until
-   their start marker (``feat_first``, ``model_tuser``).
+   ring settings (``STATUS.SETTINGS``). ``model_tready`` does not wait for
+   the settings. Both inputs then discard beats until their start marker
+   (``feat_first``, ``model_tuser``).
 2. The feature port accepts one utterance. Once ``feat_last`` is taken,
    ``feat_ready`` stays low until the last result beat has been taken. The
    engine latches ``CTRL`` and ``THRESHOLD`` in the cycle after that
@@ -133,14 +134,15 @@ Normal operation
    A rank with no such word carries word 14'h3FFF and score 32'hFFFFFFFF,
    which no scored word can reach (the largest score of 128 frames is below
    2.2e9).
-6. ``BEST`` takes the word of rank 0 when the first beat is sent. After the
+6. ``BEST`` takes the word of rank 0 when the first result beat is offered. After the
    fourth beat is taken, the engine is idle and ``feat_ready`` rises again two
    cycles later.
 
 A 16-state word over T frames takes at most 96T + 80 core cycles in the
 6-lane block and 64T + 80 in the 8-lane derivative, counted while its model
-is staged. Below T = 6 the model stream, at one beat a cycle and 545 beats
-for 16 states, sets the word rate instead.
+is staged. Below T = 6 in the 6-lane block and T = 8 in the 8-lane parts,
+the model stream sets the word rate instead, 545 cycles a 16-state word at
+one beat a cycle.
 
 =====================  =====  ==========  ==========  ==================  ===============  ==================
 Part                   Lanes  ``ID``      core_clk    Cycles, 16 states   At T = 128       1,000 words at
@@ -165,7 +167,7 @@ Case                                          Outcome
 ``feat_last`` on a beat other than beat 7     Utterance dropped, ``ERRORS.FEAT`` counts one
 A beat of a 129th frame                       Utterance dropped up to its ``feat_last``, one count
 Header with N = 0 or N > 16                   Word dropped up to its ``model_tlast``, ``ERRORS.MODEL`` counts one
-``model_tlast`` not on beat 1 + 34N           Word dropped at that ``model_tlast``, or at the next
+``model_tlast`` not on beat 34N               Word dropped at that ``model_tlast``, or at the next
                                               ``model_tlast`` if it is late, one count
 Dropped word whose header has the last flag   The vocabulary still ends there: the staged words are scored
                                               and the results are sent
@@ -189,7 +191,8 @@ Event                     Outcome
                           ``model_tready`` and ``result_valid`` are low from the assertion
                           until after the release. Both inputs then discard beats up to
                           their next start marker, so an utterance or vocabulary that was
-                          in flight is lost whole. The ring registers keep their values.
+                          in flight is lost whole. ``CTRL`` and ``THRESHOLD`` keep their
+                          values, and ``BEST`` returns to 16'h3FFF.
 ``ring_rst_n`` alone      Ring registers return to their defaults and ``ring_out_valid``
                           is low until after the release. A ring packet in flight is lost.
                           The engine finishes its current utterance with the settings it
@@ -244,8 +247,10 @@ Addr     Name            Access  Default    Content
 8'h03    ``STATUS``      RO      16'h0000   [0] SETTINGS: the core holds the settings.
                                             [1] FEAT_SEEK, [2] MODEL_SEEK: that input
                                             is discarding beats up to its start marker.
-                                            [4:3] ENGINE: 0 idle, 1 capturing, 2 scoring,
-                                            3 sending results. [15:5] zero
+                                            [4:3] ENGINE: 0 idle, 1 capturing (from the
+                                            first beat of an utterance), 2 scoring (after
+                                            its ``feat_last``, also while it waits for
+                                            words), 3 sending results. [15:5] zero
 8'h04    ``ERRORS``      RO/W    16'h0000   [7:0] FEAT, [15:8] MODEL: dropped utterances
                                             and words. A write of any value clears both
 8'h05    ``BEST``        RO      16'h3FFF   [13:0] word of rank 0 of the last utterance
@@ -282,8 +287,12 @@ reset, and the core's from the arrival of the default.
 A read of any other address returns 0, and a write to it, or to a read-only
 register, changes nothing but is acknowledged. ``STATUS``, ``ERRORS`` and
 ``BEST`` are copies of core state that the core sends continuously. They show
-a core change within 16 ``ring_clk`` cycles. After a ring reset they read
-their defaults until the first copy arrives.
+a core change within 16 ``ring_clk`` cycles. While the core is in reset they
+keep its state from before the reset, and they show its state again within
+16 ``ring_clk`` cycles of the release. After a ring reset they read their
+defaults until the first copy arrives. That first copy may hold the core's
+state from before the ring reset, and the current state shows within 16
+``ring_clk`` cycles of the release.
 
 Ordering where requests meet
 ----------------------------

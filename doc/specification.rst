@@ -244,8 +244,8 @@ without the last flag ends, or when the engine releases the slot, so
 ``model_tready`` is low on a header exactly while two words hold or wait for
 slots. The word's entries are written to the free slot as
 they arrive, through a pipeline register at the mouth of each lane pair's
-channel. At a ``model_tlast`` on beat 1 + 34N the slot becomes full, with its
-descriptor (word index, N, last flag). A word that breaks the rules in
+channel. At a ``model_tlast`` on beat 34N (the word's last entry) the slot
+becomes full, with its descriptor (word index, N, last flag). A word that breaks the rules in
 ``doc/interface.rst`` leaves the slot free and counts an error. If its header
 had the last flag, the slot is marked full as an end marker with no word, so
 the vocabulary still ends in stream order. A staged word is ready in the
@@ -264,9 +264,9 @@ Errors
 
 An utterance whose ``feat_last`` is not on beat 7, or which reaches a 129th
 frame, is dropped up to its ``feat_last``. A word whose N is 0 or above 16, or
-whose ``model_tlast`` is not on beat 1 + 34N, is dropped up to its
+whose ``model_tlast`` is not on beat 34N, is dropped up to its
 ``model_tlast``. A header that carries ``model_tlast`` is always dropped,
-and beats after beat 1 + 34N are not written. A model error counts at the
+and beats after beat 34N are not written. A model error counts at the
 word's ``model_tlast``, whatever the fault, and a feature error at the
 offending beat. Each drop adds one to an 8-bit saturating count
 (``ERRORS.FEAT``, ``ERRORS.MODEL``). ``feat_first`` and ``model_tuser`` are
@@ -349,8 +349,10 @@ RTL, so a bank gate only removes edges in which nothing loads. Its test
 input is ``scan_en``, so that shift clocks every flop. A register with a
 reset keeps it, so a core reset acts with the bank's clock stopped. The gate
 of a bank with a reset is also open while the reset is asserted, so that its
-registers still see clock edges in reset, and a simulation that starts with
-the reset already low applies it as before. In the base and production
+registers still see clock edges in reset. The engine and lane gates are
+closed in reset, so a two-state simulation must give each reset net a falling
+edge, for example by holding each reset pin high for three clock edges before
+its first assertion. In the base and production
 revisions ``CTRL.GATE`` does not act on bank gates. The metal fix revision
 holds them open too (see below). No bank gate stands inside a lane, whose clock is already gated
 by pass.
