@@ -72,9 +72,9 @@
          .words(sorted_words),
 --- a/rtl/handshake_crossing.v
 +++ b/rtl/handshake_crossing.v
-@@ -3,7 +3,8 @@
-     parameter WIDTH = 16,
-     parameter SETTLE_CYCLES = 2         // source cycles from a source reset to the first load
+@@ -4,7 +4,8 @@
+     parameter SOURCE_SETTLE_CYCLES = 2,        // source cycles from a source reset to the first load
+     parameter DESTINATION_SETTLE_CYCLES = 2    // destination cycles from a destination reset to the first capture
  ) (
 -    input  wire             test_enable,
 +    input  wire             source_test_enable,
@@ -82,7 +82,7 @@
      input  wire             source_clock,
      input  wire             source_reset_n,
      input  wire [WIDTH-1:0] source_data,
-@@ -67,7 +68,7 @@
+@@ -71,7 +72,7 @@
      clock_gate u_hold_gate (
          .clock       (source_clock),
          .enable      (source_load),
@@ -91,7 +91,7 @@
          .gated_clock (hold_clock)
      );
  
-@@ -100,7 +101,7 @@
+@@ -121,7 +122,7 @@
      clock_gate u_capture_gate (
          .clock       (destination_clock),
          .enable      (capture | ~destination_reset_n),
@@ -118,7 +118,7 @@
      wire        write_enable;
      wire [7:0]  address;
      wire [15:0] write_data;
-@@ -128,13 +130,23 @@
+@@ -128,6 +130,15 @@
          endcase
      end
  
@@ -133,9 +133,10 @@
 +
      // SETTINGS TO THE CORE
      // GATE and THRESHOLD cross inverted, so that every flop of both crossings
-     // resets to 0 and the copies still come out of a core reset as 1.
-     handshake_crossing #(
-         .WIDTH (SETTINGS_WIDTH)
+     // resets to 0 and the copies still come out of a core reset as 1. After
+@@ -138,7 +149,8 @@
+         .SOURCE_SETTLE_CYCLES      (2),
+         .DESTINATION_SETTLE_CYCLES (32)
      ) u_settings_crossing (
 -        .test_enable         (test_enable),
 +        .source_test_enable      (ring_bank_test_enable),
@@ -143,9 +144,9 @@
          .source_clock        (ring_clk),
          .source_reset_n      (ring_rst_n),
          .source_data         ({clear_pending, ~control[0], ~threshold_register}),
-@@ -166,7 +178,8 @@
-         .WIDTH         (STATUS_WIDTH),
-         .SETTLE_CYCLES (32)
+@@ -172,7 +184,8 @@
+         .SOURCE_SETTLE_CYCLES      (32),
+         .DESTINATION_SETTLE_CYCLES (4)
      ) u_status_crossing (
 -        .test_enable         (test_enable),
 +        .source_test_enable      (bank_test_enable),

@@ -1,7 +1,8 @@
 // Four-phase request and acknowledge crossing for a word of held data.
 module handshake_crossing #(
     parameter WIDTH = 16,
-    parameter SETTLE_CYCLES = 2         // source cycles from a source reset to the first load
+    parameter SOURCE_SETTLE_CYCLES = 2,        // source cycles from a source reset to the first load
+    parameter DESTINATION_SETTLE_CYCLES = 2    // destination cycles from a destination reset to the first capture
 ) (
     input  wire             test_enable,
     input  wire             source_clock,
@@ -14,10 +15,13 @@ module handshake_crossing #(
     output reg              destination_update  // destination_data renewed this cycle
 );
 
-    localparam SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
-    localparam [SETTLE_BITS-1:0] SETTLE_LAST = SETTLE_CYCLES;
+    localparam SOURCE_BITS = $clog2(SOURCE_SETTLE_CYCLES + 1);
+    localparam DESTINATION_BITS = $clog2(DESTINATION_SETTLE_CYCLES + 1);
+    localparam [SOURCE_BITS-1:0] SOURCE_LAST = SOURCE_SETTLE_CYCLES;
+    localparam [DESTINATION_BITS-1:0] DESTINATION_LAST = DESTINATION_SETTLE_CYCLES;
 
-    reg  [SETTLE_BITS-1:0] settle;
+    reg  [SOURCE_BITS-1:0] settle;
+    reg  [DESTINATION_BITS-1:0] destination_settle;
     reg             request;
     reg [WIDTH-1:0] held_data;
     wire            acknowledge_synced;
@@ -39,12 +43,12 @@ module handshake_crossing #(
     // sampled it just before and capture the held data up to three of its
     // cycles later, and the acknowledge of that capture is still on its way
     // back. The first load after a source reset therefore waits
-    // SETTLE_CYCLES source cycles, which must span four destination cycles.
-    wire settled = (settle == SETTLE_LAST);
+    // SOURCE_SETTLE_CYCLES, which must span four destination cycles.
+    wire settled = (settle == SOURCE_LAST);
 
     always @(posedge source_clock or negedge source_reset_n) begin
         if (!source_reset_n) begin
-            settle <= {SETTLE_BITS{1'b0}};
+            settle <= {SOURCE_BITS{1'b0}};
         end else if (!settled) begin
             settle <= settle + 1'b1;
         end
@@ -85,14 +89,31 @@ module handshake_crossing #(
         .data_out (request_synced)
     );
 
-    assign capture = request_synced && !acknowledge;
+    // A destination reset clears the acknowledge, while the source may
+    // already have seen it and still drop its request. Were the request
+    // taken again at once, the source would see a second acknowledge for its
+    // next word. No capture or acknowledge follows a destination reset for
+    // DESTINATION_SETTLE_CYCLES, which must span three cycles of each side,
+    // so that such a drop is seen first.
+    wire destination_settled = (destination_settle == DESTINATION_LAST);
+    wire request_seen = request_synced && destination_settled;
+
+    always @(posedge destination_clock or negedge destination_reset_n) begin
+        if (!destination_reset_n) begin
+            destination_settle <= {DESTINATION_BITS{1'b0}};
+        end else if (!destination_settled) begin
+            destination_settle <= destination_settle + 1'b1;
+        end
+    end
+
+    assign capture = request_seen && !acknowledge;
 
     always @(posedge destination_clock or negedge destination_reset_n) begin
         if (!destination_reset_n) begin
             acknowledge <= 1'b0;
             destination_update <= 1'b0;
         end else begin
-            acknowledge <= request_synced;
+            acknowledge <= request_seen;
             destination_update <= capture;
         end
     end

@@ -130,9 +130,13 @@ module register_ring #(
 
     // SETTINGS TO THE CORE
     // GATE and THRESHOLD cross inverted, so that every flop of both crossings
-    // resets to 0 and the copies still come out of a core reset as 1.
+    // resets to 0 and the copies still come out of a core reset as 1. After
+    // a core reset the core captures nothing for 32 of its cycles, more than
+    // three ring cycles and three of its own at either core period.
     handshake_crossing #(
-        .WIDTH (SETTINGS_WIDTH)
+        .WIDTH                     (SETTINGS_WIDTH),
+        .SOURCE_SETTLE_CYCLES      (2),
+        .DESTINATION_SETTLE_CYCLES (32)
     ) u_settings_crossing (
         .test_enable         (test_enable),
         .source_clock        (ring_clk),
@@ -161,10 +165,12 @@ module register_ring #(
     // STATUS TO THE RING
     // BEST crosses inverted for the same reason. After a core reset the core
     // waits 32 of its cycles before it loads, more than four ring cycles at
-    // either core period.
+    // either core period, and after a ring reset the ring captures nothing
+    // for four of its cycles.
     handshake_crossing #(
-        .WIDTH         (STATUS_WIDTH),
-        .SETTLE_CYCLES (32)
+        .WIDTH                     (STATUS_WIDTH),
+        .SOURCE_SETTLE_CYCLES      (32),
+        .DESTINATION_SETTLE_CYCLES (4)
     ) u_status_crossing (
         .test_enable         (test_enable),
         .source_clock        (core_clk),
