@@ -296,10 +296,9 @@ ring, through a four-phase request and acknowledge handshake with the data
 held stable from its load until the acknowledge has fallen again (a qualified
 crossing). Request and acknowledge each pass a ``bit_synchronizer``. Both
 directions run continuously: as soon as one transfer ends the next one starts
-with fresh data, so each copy converges within two transfers (under 16 ``ring_clk``
-cycles), whatever either reset did. A core reset cuts no transfer short:
-after it the core sees the request still high and takes the data. The core
-sets ``STATUS.SETTINGS`` at its first settings transfer after its reset, and
+with fresh data, so each copy converges within two transfers (under 16
+``ring_clk`` cycles), whatever either reset did. The core sets
+``STATUS.SETTINGS`` at its first settings transfer after its reset, and
 ``feat_ready`` stays low until then. A write of ``ERRORS`` sets a clear flag
 on the ring side that travels with the settings and is removed when that
 transfer is acknowledged. A ring reset drops a clear that has not been loaded
@@ -308,13 +307,22 @@ into a transfer yet.
 A reset of the sending side drops its request at once, while the receiving
 side may have sampled it just before and capture the held data up to three of
 its own cycles later. The held data has no reset, and after its reset the
-sending side waits before its first load (``SETTLE_CYCLES`` of
+sending side waits before its first load (``SOURCE_SETTLE_CYCLES`` of
 ``handshake_crossing``) for at least four cycles of the receiving side: two
 ring cycles for the settings, whose receiver is the faster clock in ``func``,
-and 32 core cycles for the status (217 ns at 6.781 ns against 160 ns). A reset of the
-sending side therefore never changes data that the other side may be
-capturing. A reset of the receiving side clears its request synchronizer, so
-it can only capture a request raised after the data was loaded.
+and 32 core cycles for the status (217 ns at 6.781 ns against 160 ns). A reset
+of the sending side therefore never changes data that the other side may be
+capturing.
+
+A reset of the receiving side clears its acknowledge, which the sending side
+may already have seen, so that it drops its request and loads the next word
+once the acknowledge reads low. Were the old request taken again at once, the
+sending side would take that second acknowledge for its next word, which was
+never captured. After its reset the receiving side therefore neither captures
+nor acknowledges for ``DESTINATION_SETTLE_CYCLES``, which span three cycles of
+each side (144 ns): 32 core cycles for the settings (217 ns at 6.781 ns) and
+four ring cycles for the status (160 ns). A request that is still high after that wait is captured, so a core
+reset cuts no settings transfer short.
 
 The modes are ``func`` (the main mode) and ``shift`` (scan shift at 25 MHz on
 the ``core_clk`` pin, with ``test_mode`` = 1 and ``scan_en`` = 1). When

@@ -102,7 +102,7 @@ reason = "request and acknowledge of the four-phase handshakes between ring_clk 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_settings_crossing.held_data", "u_ring.u_status_crossing.held_data"]
-reason = "held stable from its load until the acknowledge returns and captured on the synchronized request, and after a reset of the sending side not reloaded until a request sampled before the reset has been captured"
+reason = "held stable from its load until the acknowledge has fallen again and captured on the synchronized request; after a reset the sending side waits before it loads and the receiving side before it captures, so that a request from before the reset ends first"
 
 # SCAN
 [[inserted]]
