@@ -35,15 +35,16 @@ METAL_RESULTS := $(METAL_DIR)/layout
 METAL_NETLIST := $(METAL_RESULTS)/draytonite.v
 OUTLINE_MARGIN ?= 10
 # The 6-lane die stays that of the RTL freeze of release 1.0, so that the
-# chip's floorplan takes later releases unchanged. The 8-lane derivative takes
-# the outline that its own synthesis gives (specification, chapter "8-lane
-# derivative").
+# chip's floorplan takes later releases unchanged. The 8-lane die stays the
+# one that the derivative's own synthesis gave at its first layout
+# (specification, chapter "8-lane derivative"), for the same reason.
 ifeq ($(LANES),6)
 OUTLINE_DIE ?= 2188.32 1459.08
 endif
 # The 8-lane derivative is built to the production figures from its first
 # layout, so its flow reads the production constraints.
 ifeq ($(LANES),8)
+OUTLINE_DIE ?= 2391.84 1595.16
 FLOW_SDC ?= $(CURDIR)/eco/production.sdc
 endif
 
@@ -62,6 +63,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tb/metal.mk
 -include tools/bench_sim.mk
+-include tools/status_sim.mk
 -include scripts/power.mk
 
 # TARGETS
@@ -101,7 +103,7 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.def scripts/power_sources.py
 CI_DIR := $(BUILD)/ci
 PLACED_STAGE := 3_3_place_gp
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/$(PLACED_STAGE).v
-CI_STEPS := ci-function ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
+CI_STEPS := ci-function ci-status ci-model ci-docs ci-synth ci-place ci-equiv ci-scan ci-early ci-xcheck ci-faults \
   ci-metal ci-derivative-bench ci-derivative-synth ci-derivative-early ci-fast-bench ci-fast-early ci-compact-early
 
 ci:
@@ -116,6 +118,9 @@ ci:
 
 ci-function:
 	signoff run signoff/draytonite.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# The status path benches on the RTL, and each on the faults that it must catch
+ci-status: status-checks status-checks-faults
 
 ci-model: model-check
 
@@ -195,7 +200,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIGS := signoff/draytonite.toml signoff/draytonite_eco.toml signoff/draytonite_metal.toml \
   signoff/draytonite8.toml signoff/draytonite8_fast.toml signoff/draytonite_compact.toml
 PRODUCTION_NETLIST = $(ECO_RESULTS)/draytonite.v
-OWN_CHECKS := checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks \
+OWN_CHECKS := status-checks status-checks-faults checks check-floorplan eco-counts equiv-final production-checks spares metal-checks derivative-checks \
   fast-checks fast-faults compact-checks compact-faults keepout-all handoff-check-faults abstract-faults abstract-trial
 
 signoff: synth equiv gds eco eco-gds metal-synth metal metal-gds derivative-layout fast-layout compact-layout handoff

@@ -29,7 +29,10 @@ reviewed against the requirements and the released layouts, before any
 layout of the change was signed off (items K-1 to K-7), and the grade's
 boxes at both channel mouths, its second global route and the scan
 stitch's fallback against the requirements, the chapter and the trial logs,
-before the grade's sign-off (items K-8 to K-14). Each
+before the grade's sign-off (items K-8 to K-14). Release 1.8's status path
+was simulated after its release at the top and at the crossing alone, which
+showed two faults (items S-1 and S-2), and the crossing bench written for
+them showed a third (item S-3). Each
 finding below was shown with a failing case. The plan was fixed as stated, and
 no requirement was eased. The last column names the test or run that covers
 the finding.
@@ -918,6 +921,42 @@ the finding.
      - Low
      - Corrected in the chapter.
      - Chapter
+   * - S-1
+     - One staged word of 1 to 3 states and an utterance of 2 to 8 frames
+       whose last beat comes 0 to 40 cycles after the one before. In the
+       cycle after ``feat_last`` is taken the engine state offered to the
+       status crossing is 0, and ``STATUS`` read back to back goes 1, 0, 2
+       in 2 to 6% of utterances.
+     - Medium
+     - The completed last beat in the feature port's input register counts
+       as capturing until the engine leaves idle.
+     - ``tb/engine_state_tb.sv`` (``make status-checks``), fault case
+       ``engine_state_gap``
+   * - S-2
+     - A core reset of 1 to 38 ns just after the ring sampled the status
+       request. The core reloads the held data two cycles after its release,
+       while the ring still captures the old request, 1.76 ns after the data
+       changed, and the ring then captures every two ring cycles (250 in
+       20 us instead of 84).
+     - High
+     - After a reset of its sending side the crossing waits
+       ``SOURCE_SETTLE_CYCLES`` before its first load, 32 core cycles for the
+       status.
+     - ``tb/crossing_order_tb.sv`` (``make status-checks``), fault case
+       ``crossing_reload``
+   * - S-3
+     - A core reset of 1 to 38 ns just after the ring's acknowledge
+       synchronizer caught the settings acknowledge. The core takes the
+       still-raised request again at once and acknowledges it, and the
+       ring takes that acknowledge for its next word, so it then loads
+       every two ring cycles. Each word is still held 16.3 ns before its
+       capture.
+     - Medium
+     - After a reset of its receiving side the crossing neither captures
+       nor acknowledges for ``DESTINATION_SETTLE_CYCLES``, 32 core cycles for
+       the settings and four ring cycles for the status.
+     - ``tb/crossing_order_tb.sv`` (``make status-checks``), fault case
+       ``crossing_recapture``
 
 The review also worked cases that hold. The broadcast from the band to the
 farthest lane input register (about 1,800 um, five sg13g2_buf_8 stages)

@@ -1024,9 +1024,11 @@ metal-only method as in the 6-lane block, with 38 bank gates instead of 37
 Outline
 .......
 
-``scripts/outline.py`` sizes the derivative from its own synthesis at 50%
+``scripts/outline.py`` sized the derivative from its own synthesis at 50%
 starting utilization, so the die is not that of the 6-lane block. The die
-area goal of the derivative is this outline.
+area goal of the derivative is this outline, and later releases keep it
+(``OUTLINE_DIE`` in the Makefile), so that the chip's floorplan takes them
+unchanged. The figures below are those of the first layout.
 
 =======================================  ==========================
 Figure                                   Value
