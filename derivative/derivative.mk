@@ -167,7 +167,11 @@ derivative-checks:
 	echo "derivative: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-derivative-floorplan: check-floorplan
+# Since release 1.9 the derivative's global placement, like the grade's,
+# leaves a few cells across the keep-out's edge, which legalization moves
+# out, so its floorplan check reads the legalized placement.
+derivative-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOW_CHECKED=$(FLOW_RESULTS)/3_5_place_dp.def
 
 # Synthesized, placed and routed netlists against the RTL
 derivative-equiv: equiv $(PLACED_NETLIST) $(ROUTED_NETLIST)
