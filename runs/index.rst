@@ -413,3 +413,57 @@ um2. A dash means the stage did not produce the figure.
      - 0 edges over adjusted capacity
      - 0
      - 820,056
+   * - `035 <035-status-path.rst>`_ (base)
+     - ``504f0e9``
+     - Sign-off
+     - +0.908
+     - 0
+     - +0.045
+     - 1 edge, free tracks
+     - 0
+     - 696,664
+   * - `035 <035-status-path.rst>`_ (production)
+     - ``504f0e9``
+     - Sign-off
+     - +0.908
+     - 0
+     - +0.040
+     - as base
+     - 0
+     - 697,016
+   * - `035 <035-status-path.rst>`_ (metal fix)
+     - ``504f0e9``
+     - Sign-off
+     - +0.908
+     - 0
+     - +0.040
+     - as base
+     - 0
+     - 697,016
+   * - `035 <035-status-path.rst>`_ (derivative)
+     - ``504f0e9``
+     - Sign-off
+     - +1.100
+     - 0
+     - +0.054
+     - 5 edges, free tracks
+     - 0
+     - 814,771
+   * - `035 <035-status-path.rst>`_ (grade)
+     - ``504f0e9``
+     - Sign-off
+     - +0.275
+     - 0
+     - +0.063
+     - 0 edges over adjusted capacity
+     - 0
+     - 821,618
+   * - `035 <035-status-path.rst>`_ (compact)
+     - ``504f0e9``
+     - Sign-off
+     - +1.188
+     - 0
+     - +0.077
+     - 197 edges, free tracks
+     - 0
+     - 708,685
