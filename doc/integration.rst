@@ -309,24 +309,17 @@ SRAM clock pins are left out, and the ring registers, which also see
 =========  ==========  =========  ===============================  ===============================
 Clock      Revision    Registers  Slow (mean, range)               Fast (mean, range)
 =========  ==========  =========  ===============================  ===============================
-core_clk   base        5,505      2.076 ns, 1.865 to 2.223 ns      0.865 ns, 0.770 to 0.931 ns
-core_clk   production  5,505      2.077 ns, 1.866 to 2.224 ns      0.865 ns, 0.770 to 0.931 ns
-core_clk   metal fix   5,505      2.075 ns, 1.866 to 2.226 ns      0.865 ns, 0.770 to 0.938 ns
-ring_clk   base        124        1.043 ns, 0.884 to 1.093 ns      0.431 ns, 0.371 to 0.460 ns
-ring_clk   production  124        1.045 ns, 0.887 to 1.096 ns      0.433 ns, 0.372 to 0.461 ns
-ring_clk   metal fix   124        1.046 ns, 0.887 to 1.096 ns      0.433 ns, 0.372 to 0.461 ns
+core_clk   base        5,515      1.973 ns, 1.840 to 2.063 ns      0.806 ns, 0.725 to 0.871 ns
+core_clk   production  5,515      1.974 ns, 1.840 to 2.067 ns      0.806 ns, 0.725 to 0.871 ns
+core_clk   metal fix   5,515      1.975 ns, 1.843 to 2.068 ns      0.806 ns, 0.726 to 0.872 ns
+ring_clk   base        127        1.054 ns, 0.989 to 1.106 ns      0.435 ns, 0.401 to 0.461 ns
+ring_clk   production  127        1.054 ns, 0.989 to 1.106 ns      0.435 ns, 0.401 to 0.461 ns
+ring_clk   metal fix   127        1.055 ns, 0.990 to 1.106 ns      0.435 ns, 0.401 to 0.461 ns
 =========  ==========  =========  ===============================  ===============================
 
-Release 1.0's table gave 5,519 ``core_clk`` registers, because its filter
-counted the 14 SRAM clock pins among them. Release 1.1 had 5,505, with
-``core_clk`` at 2.125 ns on average at slow (1.871 to 2.365 ns) and 0.906 ns
-at fast. In release 1.2 ``core_clk`` arrives 0.17 ns earlier on average at
-slow, over a narrower range (0.31 ns against 0.49 ns), so a chip balanced to
-release 1.1's views must take the new ones. These comparisons are on the
-nominal extraction of the earlier views. With each corner's own extraction
-(run 029) ``core_clk`` arrives 0.12 ns later on average at slow and 0.03 ns
-later at fast than the nominal views gave, and a chip balanced to those
-must take the new ones as well. The 42 spare flops have their
+The figures are those of release 1.9's views (run 035). Every cell of that
+release was placed anew, so a chip balanced to the views of an earlier
+release must take the new ones. The 42 spare flops have their
 clock tied off and count nowhere. Neither ECO changed a clock cell or clock
 wire; the arrivals differ by a few picoseconds through the coupling of
 rerouted nets.
@@ -426,7 +419,7 @@ Scan shift
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the ring domain runs on
 ``core_clk`` at 25 MHz, ``ring_clk`` must be held low, and the resets go
 straight to the registers. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, 703 or 704 flops each, and two lockup latches join the ring
+``scan_out[i]``, 705 or 706 flops each, and two lockup latches join the ring
 branch to the core tree. The chains are the same in all three revisions.
 In capture the metal fix's bank gates also follow the hold-open term, which
 comes from scan-loaded registers, so its capture patterns must be generated
@@ -442,7 +435,7 @@ data nets) from its first layout. It has one revision, revision 1 (``ID`` =
 block. The metal fix's change is not in it. ``make handoff`` writes its
 views to ``build/handoff/draytonite8`` with the same files as the other
 revisions, and ``doc/pins8.rst`` lists its pins. The figures below are from
-those views (run 029) and from run 023.
+those views and from sign-off (run 035).
 
 ==============================  ==========================  ==========================
 Item                            6-lane block                8-lane derivative
@@ -457,15 +450,15 @@ Pins                            210, same groups and edges  210, same groups, ed
                                                             and order
 Feed points (TopMetal2          408 VDD, 392 VSS            514 VDD, 465 VSS
 crossings, 100 um apart)
-core_clk insertion, slow        2.076 ns (1.865 to 2.223)   1.904 ns (1.805 to 2.049)
-core_clk insertion, fast        0.865 ns (0.770 to 0.931)   0.825 ns (0.770 to 0.895)
-ring_clk insertion, slow        1.043 ns (0.884 to 1.093)   1.065 ns (0.920 to 1.109)
-ring_clk insertion, fast        0.431 ns (0.371 to 0.460)   0.447 ns (0.399 to 0.473)
-core_clk registers (func)       5,505                       6,225
-Scan chains                     8, 703 or 704 flops         8, 793 or 794 flops
-Workload power, typical         45.79 mW                    65.66 mW
+core_clk insertion, slow        1.973 ns (1.840 to 2.063)   2.019 ns (1.770 to 2.274)
+core_clk insertion, fast        0.806 ns (0.725 to 0.871)   0.848 ns (0.776 to 0.939)
+ring_clk insertion, slow        1.054 ns (0.989 to 1.106)   1.155 ns (0.925 to 1.196)
+ring_clk insertion, fast        0.435 ns (0.401 to 0.461)   0.463 ns (0.383 to 0.490)
+core_clk registers (func)       5,515                       6,235
+Scan chains                     8, 705 or 706 flops         8, 795 or 796 flops
+Workload power, typical         45.56 mW                    65.78 mW
 Cycles a word, T = 128          12,328 (bench)              8,230 (bench)
-Energy a word                   4,594 nJ                    4,398 nJ
+Energy a word                   4,571 nJ                    4,406 nJ
 ==============================  ==========================  ==========================
 
 The insertion delays of the 6-lane block are those of its base revision.
@@ -498,29 +491,29 @@ its pins and the Metal5 obstructions (``make fast-checks`` compares them). ``mak
 views to ``build/handoff/draytonite8_fast``, with
 ``constraints/draytonite8_fast.sdc`` as its SDC. The port budgets are those
 of the derivative (3.3, 4.1, 3.7 and 18 ns), and ``ring_clk`` stays at 25
-MHz. The figures below are from the views and sign-off of release 1.7's
-layout (run 032).
+MHz. The figures below are from the views and sign-off of release 1.9's
+layouts (run 035).
 
 ==============================  ==========================  ==========================
 Item                            8-lane derivative           147.456 MHz grade
 ==============================  ==========================  ==========================
 ``core_clk`` period             8.138 ns                    6.781 ns
-core_clk insertion, slow        1.904 ns (1.805 to 2.049)   2.111 ns (1.983 to 2.262)
-core_clk insertion, fast        0.825 ns (0.770 to 0.895)   0.905 ns (0.827 to 1.004)
-ring_clk insertion, slow        1.065 ns (0.920 to 1.109)   1.049 ns (0.908 to 1.107)
-ring_clk insertion, fast        0.447 ns (0.399 to 0.473)   0.453 ns (0.405 to 0.484)
-Feature memory read clock       0.81 to 0.89 ns             1.32 to 1.45 ns
+core_clk insertion, slow        2.019 ns (1.770 to 2.274)   2.074 ns (1.974 to 2.189)
+core_clk insertion, fast        0.848 ns (0.776 to 0.939)   0.867 ns (0.818 to 0.916)
+ring_clk insertion, slow        1.155 ns (0.925 to 1.196)   1.193 ns (1.115 to 1.232)
+ring_clk insertion, fast        0.463 ns (0.383 to 0.490)   0.493 ns (0.457 to 0.518)
+Feature memory read clock       0.76 to 0.83 ns             1.37 to 1.43 ns
 ahead of its read register,
 slow
-Workload power, typical         65.66 mW                    79.50 mW
+Workload power, typical         65.78 mW                    79.01 mW
 Cycles a word, T = 128          8,230 (bench)               8,230 (bench)
-Energy a word                   4,398 nJ                    4,437 nJ
+Energy a word                   4,406 nJ                    4,410 nJ
 1,000 words, T = 128            67.0 ms                     55.8 ms
-Setup slack, slow               +1.226 ns                   +0.229 ns
-Hold slack, fast, 60 ps         +0.061 ns                   +0.064 ns
+Setup slack, slow               +1.100 ns                   +0.275 ns
+Hold slack, fast, 60 ps         +0.054 ns                   +0.063 ns
 ==============================  ==========================  ==========================
 
-The grade's insertion delay at slow is 0.21 ns longer than the derivative's,
+The grade's insertion delay at slow is 0.06 ns longer than the derivative's,
 so a chip that balances its own registers to the block's clock pin must take
 the grade's views. Each model memory's read clock joins the tree two buffer
 levels above its read register's leaf, and from release 1.7 each feature
@@ -546,7 +539,7 @@ outline"). It is built to the production figures (60 ps hold uncertainty,
 6-lane production revision is. ``make handoff`` writes its views to
 ``build/handoff/compact`` with the same files as the other parts, and
 ``doc/pins_compact.rst`` lists its pins. The figures below are from those
-views and from run 030.
+views and from sign-off (run 035).
 
 ==============================  ==========================  ==========================
 Item                            6-lane block                Compact outline
@@ -557,16 +550,16 @@ Core                            (10.08, 11.34) to           (10.08, 11.34) to
                                 (2,178.24, 1,447.74) um     (1,911.84, 1,270.08) um
 Keep-out, at the northeast      square of 364.77 um from    square of 320.355 um from
 corner                          (1,823.55, 1,094.31)        (1,601.565, 961.065)
-Starting utilization            50.17%                      65.27%
+Starting utilization            50.21%                      65.32%
 Feed points (TopMetal2          408 VDD, 392 VSS            325 VDD, 300 VSS
 crossings, 100 um apart)
-core_clk insertion, slow        2.076 ns (1.865 to 2.223)   1.985 ns (1.842 to 2.099)
-core_clk insertion, fast        0.865 ns (0.770 to 0.931)   0.828 ns (0.761 to 0.896)
-ring_clk insertion, slow        1.043 ns (0.884 to 1.093)   1.147 ns (1.077 to 1.177)
-ring_clk insertion, fast        0.431 ns (0.371 to 0.460)   0.488 ns (0.470 to 0.508)
-Workload power, typical         45.79 mW (base)             46.77 mW
-Setup slack, slow (sign-off)    +1.159 ns (base)            +1.078 ns
-Hold slack, fast, 60 ps         +0.042 ns (production)      +0.070 ns
+core_clk insertion, slow        1.973 ns (1.840 to 2.063)   1.949 ns (1.853 to 2.065)
+core_clk insertion, fast        0.806 ns (0.725 to 0.871)   0.798 ns (0.745 to 0.852)
+ring_clk insertion, slow        1.054 ns (0.989 to 1.106)   1.109 ns (1.070 to 1.151)
+ring_clk insertion, fast        0.435 ns (0.401 to 0.461)   0.453 ns (0.430 to 0.480)
+Workload power, typical         45.56 mW (base)             46.30 mW
+Setup slack, slow (sign-off)    +0.908 ns (base)            +1.188 ns
+Hold slack, fast, 60 ps         +0.040 ns (production)      +0.077 ns
 (sign-off)
 ==============================  ==========================  ==========================
 
@@ -583,7 +576,7 @@ Each pin group keeps its edge and order but is centred on its own target:
 No pin lies along the square. The TopMetal1 straps have the width, pitch
 and first positions of the 6-lane block, and the feed points assume the
 same TopMetal2 straps (``signoff/draytonite_compact.power.toml``). The
-static drop reads 0.089% on the worst rail in run 030, against 0.069% in
+static drop reads 0.110% on the worst rail in run 035, against 0.096% in
 the base, because the same current comes in at fewer points.
 
 The compact part keeps its square freer than the other parts. Its rows end
