@@ -84,14 +84,12 @@ Note these limits of the views:
   slack at slow (``runs/029-handoff-corners.rst``).
 - The layout tool extracts about 3% more capacitance than sign-off's
   extractor on the same rules. Setup at slow on the views is therefore 61
-  to 107 ps below sign-off's in func, and hold at fast reads 1 to 6 ps
-  more than sign-off's (run 029). On release 1.7's grade the views read
-  +0.211 ns of setup against sign-off's +0.229 ns, and +0.066 ns of hold
-  against +0.064 ns (run 032). In shift the grade's ring outputs read
-  39 ps less hold at fast than at sign-off, on sign-off's own SPEF too. The
-  sign-off figures are the block's margins: hold at fast +0.058 ns on the
-  base, +0.042 ns on the production and +0.038 ns on the metal fix revision
-  (run 028).
+  to 103 ps below sign-off's in func (run 035), where the grade's views
+  read +0.196 ns against sign-off's +0.275 ns. In shift the grade's ring
+  outputs read 39 ps less hold at fast than at sign-off, on sign-off's own
+  SPEF too (run 032). The sign-off figures are the block's margins: hold
+  at fast +0.045 ns on the base and +0.040 ns on the production and metal
+  fix revisions (run 035).
 - The timing models cover the functional mode only. The chip times scan
   shift flat, from the netlist, the SPEF and ``draytonite_shift.sdc``.
 - The timing models leave out the path exceptions that have ``-through`` or
@@ -152,22 +150,22 @@ space from any well that the chip draws in it. The kit's cells reach up to
 0.30 um past their sides and 0.39 um past their tops with NWell. From
 release 1.8 the rows of the base's and the 8-lane outline end 2.2 um or
 more short, which keeps the 1.8 um between wells of two nets (NW.b1). The
-compact part keeps its release 1.6 layout, whose rows end 1.0 um short. The
+compact part keeps the rows of its first layout, which end 1.0 um short. The
 gaps below were measured on each part's GDS by ``make keepout-all`` (run
-034), from the square's west edge, its south edge and its southwest corner,
+035), from the square's west edge, its south edge and its southwest corner,
 for shapes within 5 um of it:
 
 =========================  ===================  =====================  ==================  ===================
 Part                       Rows end (west)      NWell                  Metal1              Metal2 to Metal4
 =========================  ===================  =====================  ==================  ===================
-Base, production, metal    x 1,821.12 um, 2.43  2.19 west, 4.25        2.43 west (rails),  none within 5 um
-fix                        um short             corner, none south     2.95 corner
-Derivative                 x 1,990.56 um, 2.49  2.25 west, 2.70        2.49 west, 3.00     2.81 west, 3.33
+Base, production, metal    x 1,821.12 um, 2.43  2.19 west, 4.25        2.43 west (rails),  0.365 west, 0.485
+fix                        um short             corner, none south     2.52 corner         south, 1.88 corner
+Derivative                 x 1,990.56 um, 2.49  2.22 west, 2.70        2.49 west, 3.00     0.425 west, 3.33
                            um short             corner, none south     corner              corner
-Grade                      x 1,990.56 um, 2.49  2.20 west, 2.70        2.49 west, 3.00     0.425 west, 0.53
-                           um short             corner, none south     corner              south, 1.63 corner
-Compact                    x 1,600.32 um, 1.25  0.975 west, 1.15       1.25 west, 4.51     0.62 west, 0.38
-                           um short             corner, none south     south, 1.44 corner  south, 0.46 corner
+Grade                      x 1,990.56 um, 2.49  2.22 west, 2.70        2.49 west, 3.00     0.425 west, 0.905
+                           um short             corner, none south     corner              south, 3.33 corner
+Compact                    x 1,600.32 um, 1.25  0.955 west, 1.15       1.25 west, 4.51     0.285 west, 0.38
+                           um short             corner, none south     south, 1.44 corner  south, 0.335 corner
 =========================  ===================  =====================  ==================  ===================
 
 Every figure is in um. pSD and Activ stand farther off than NWell in every
@@ -211,9 +209,9 @@ What the chip may and may not do in the square:
   Its metal on Metal1 to Metal4 may reach the edge, because the block's
   wires keep their minimum space from it.
 - In the compact part a chip well on the block's VDD may stand on the edge
-  (NW.b, 0.62 um), but a well of another net must stand at least 0.83 um
+  (NW.b, 0.62 um), but a well of another net must stand at least 0.85 um
   inside the west edge and 0.65 um from the southwest corner, because the
-  block's NWell stands 0.975 and 1.15 um off (NW.b1, 1.8 um).
+  block's NWell stands 0.955 and 1.15 um off (NW.b1, 1.8 um).
 - The chip's DRC of the merged GDS checks all of this.
 - It must place the monitor and the clamp as fixed cells. The placement
   check and the router of the layout tool honour the footprint, but its
@@ -428,7 +426,7 @@ for it and not taken over from the production revision.
 8-lane derivative
 -----------------
 
-The derivative is release 1.2's base RTL with eight lanes and ten SRAM
+The derivative is the base RTL with eight lanes and ten SRAM
 macros, built to the production figures (60 ps hold uncertainty, 0.7 ns on
 data nets) from its first layout. It has one revision, revision 1 (``ID`` =
 16'hD718), and is a separate tape-out: no mask is shared with the 6-lane
@@ -519,10 +517,9 @@ the grade's views. Each model memory's read clock joins the tree two buffer
 levels above its read register's leaf, and from release 1.7 each feature
 memory's read clock is a buffered branch from the tree's root net, so the
 macros are clocked ahead of the registers that take their data. This is
-inside the block and changes no port timing. Release 1.7's layout of the
-grade is new, with the same outline, pins, macros and grid, so a chip that
-took release 1.4 to 1.6's views of the grade must take the new ones. The
-grade draws about 80 mW at the full word rate, 1.2 times the derivative, and spends the same energy on a word. The chip times it with
+inside the block and changes no port timing. Each release that lays the
+grade out again keeps its outline, pins, macros and grid, but a chip must
+take that release's views of it. The grade draws about 80 mW at the full word rate, 1.2 times the derivative, and spends the same energy on a word. The chip times it with
 its own SDC, at 60 ps of hold uncertainty, as it does the derivative.
 
 Compact outline

@@ -11,8 +11,49 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
+Release 1.9
+-----------
+
+Release 1.9 mends the status path in every part and lays all six parts out
+again from the new RTL.
+
+- ``STATUS.ENGINE`` no longer reads 0 for the core cycle after
+  ``feat_last``: the completed beat waiting in the feature port's input
+  register counts as capturing (review row S-1).
+- Both handshake crossings keep the four-phase order across a reset of
+  either side. After its reset the sending side waits
+  ``SOURCE_SETTLE_CYCLES`` before it loads (32 core cycles for the status),
+  so a short core reset no longer changes the held status under the ring's
+  capture (S-2). After its reset the receiving side waits
+  ``DESTINATION_SETTLE_CYCLES`` before it captures or acknowledges (32 core
+  cycles for the settings, 4 ring cycles for the status), so a short core
+  reset no longer puts the settings crossing out of step (S-3). A copy
+  still shows the core's state within 16 ``ring_clk`` cycles of a release.
+- ``make status-checks`` runs the engine state and crossing order benches,
+  and ``make status-checks-faults`` shows each failing on the fault it
+  covers. Both run in CI and in ``make signoff``.
+- The production ECO and the metal fix ran unchanged on the new base (48
+  cells added or moved, 0.11%), and the metal fix's RTL patch was
+  regenerated on the new context. The 8-lane die is held at that of the
+  derivative's first layout. The derivative's floorplan check reads the
+  legalized placement.
+- Nine sentences of the interface, specification and integration notes
+  were made exact (copies over resets, ``BEST`` over a core reset, the
+  states of ``ENGINE``, the beat of the last ``model_tlast``, the word rate
+  at small T, ``model_tready`` after a reset, when ``BEST`` changes and
+  two-state simulation from reset).
+- Figures (run 035), against release 1.8: base setup +0.908 ns (+1.169),
+  hold +0.045 ns (+0.006), 45.56 mW (45.72); production +0.908 ns and
+  +0.040 ns (+0.034); metal fix +0.908 ns and +0.040 ns; derivative
+  +1.100 ns (+1.116) and +0.054 ns (+0.058), 65.78 mW; grade +0.275 ns
+  (+0.093) and +0.063 ns (+0.057), 79.01 mW and 4,410 nJ a word; compact
+  +1.188 ns (+1.078) and +0.077 ns (+0.070), 46.30 mW.
+
 Release 1.8
 -----------
+
+Release 1.8 was not shown by a clean release run. Release 1.9 rebuilds
+every part from later RTL.
 
 Release 1.8 clears the keep-out square of every part below Metal5, wells
 and implants included. The base, the production ECO, the metal fix, the

@@ -607,8 +607,8 @@ keep-out's own blockages stay as released.
 The base, the production ECO and the metal fix on it, the derivative and the
 grade are rebuilt. The production ECO's counts of cells added and moved and
 its hold-buffer share are measured again on the new base. The compact part
-keeps its layout. Its rows end 1.0 um short of its square, which keeps NW.b
-but not NW.b1 (its NWell stands 0.975 um from the square), and
+keeps its rows, which end 1.0 um short of its square. That keeps NW.b but
+not NW.b1 (its NWell stands 0.955 um from the square in release 1.9), and
 ``doc/integration.rst`` says what that leaves the chip.
 
 The router keeps its Metal1 to Metal4 wires outside the routing blockages
@@ -993,7 +993,7 @@ changed, and the GDS layers that differ from the production GDS.
 
 The released block has six lanes and takes 96T + 80 cycles a word, 100.7 ms
 for a thousand words at T = 128. A chip that needs the full rate takes the
-8-lane derivative (``draytonite8``): release 1.2's base RTL with ``LANES`` =
+8-lane derivative (``draytonite8``): the base RTL with ``LANES`` =
 8, ten SRAM macros, its own outline and floorplan. A 16-state word then takes
 at most 64T + 80 cycles, 8,272 at T = 128, and a thousand words take 67.3 ms.
 The derivative is a new tape-out after the foundry's revised hold and slew
@@ -1010,11 +1010,11 @@ A 16-state word takes 64T + 36 cycles by the formula of the per-word preload
 when the next word is staged (8,228 at T = 128, 100 at T = 1). Below T = 8
 the model stream (545 beats for 16 states at a beat a cycle) sets the word
 rate instead, as below T = 6 in the 6-lane block.
-Its RTL is the base RTL of release 1.2. Synthesis passes ``LANES`` = 8, and
-``derivative/rtl.patch`` sets the same default in a copy of the RTL, which
-sign-off and the bench read. No other RTL change is made, and the 6-lane
-netlists stay as they are. A later change needs a reason from a report and
-must leave the 6-lane netlists unchanged.
+Its RTL is the base RTL, with the status path mend of release 1.9 as in the
+6-lane block. Synthesis passes ``LANES`` = 8, and ``derivative/rtl.patch``
+sets the same default in a copy of the RTL, which sign-off and the bench
+read. No other RTL change is made. A change for the derivative alone needs
+a reason from a report and must leave the 6-lane netlists unchanged.
 
 The metal fix's change (``CTRL.GATE`` = 0 also holds the bank gates open) is
 not in the derivative. Its spare cells leave room to add it later by the same
