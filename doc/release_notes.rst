@@ -11,11 +11,11 @@ Some commit messages of earlier releases name tags. Those tags were set in
 working checkouts only and are not part of the repository's history, and
 each release is the commit that its heading gives.
 
-Release 1.9
------------
+Release 1.9, commit 38d77ed
+---------------------------
 
 Release 1.9 mends the status path in every part and lays all six parts out
-again from the new RTL.
+again from the new RTL. Its release run passed every step (run 036).
 
 - ``STATUS.ENGINE`` no longer reads 0 for the core cycle after
   ``feat_last``: the completed beat waiting in the feature port's input

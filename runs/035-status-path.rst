@@ -103,8 +103,9 @@ worst hold end is lane 5's model memory B_DIN[30] from the loader's mouth
 data register (+0.045 ns), where release 1.8 had B_ADDR[6] of the same
 macro at +0.006 ns. The derivative's clock
 skew figure rose from 0.353 to 0.633 ns, inside sign-off's limits. Its
-cause was not looked into. Mutants reach 100.0% (all) and 95.0% (control)
-in every part, where only ``u_viterbi.add_valid`` survives.
+cause was not looked into. By the main bench alone mutants reach 100.0%
+(all) and 95.0% (control) in the 6-lane parts and 96.7% and 90.0% in the
+8-lane parts, as at release 1.8.
 
 The production ECO ran unchanged on the new base in three rounds (64 cells
 changed in the first, 1 in the second, none in the third). ``make

@@ -467,3 +467,12 @@ um2. A dash means the stage did not produce the figure.
      - 197 edges, free tracks
      - 0
      - 708,685
+   * - `036 <036-release-1-9.rst>`_ (all six)
+     - ``38d77ed``
+     - Release run
+     - as 035
+     - 0
+     - as 035
+     - as 035
+     - 0
+     - as 035
