@@ -149,6 +149,6 @@ began, so they ran beside it (above).
 Not run here
 ------------
 
-The kit's extra DRC rules on the new base, derivative and grade GDS were
-started on 2 threads each and are recorded with the release run. The
+The kit's extra DRC rules on the new base, derivative and grade GDS ran on
+2 threads each and passed (recorded with run 036). The
 compact part's, production's and metal fix's were not run.

@@ -32,6 +32,7 @@ and 95.0% (control) in the 6-lane parts and 96.7% and 90.0% in both
 
 The kit's extra DRC rules ran on run 035's base GDS, the same layout, with
 ``signoff run signoff/draytonite_extra.toml --only drc -j 2``: PASS, 3 of
-3 items, in 8,432 s. The derivative's and the grade's runs had not ended
-when this record was written, and the production's, metal fix's and
-compact part's were not run.
+3 items, in 8,432 s. The derivative's (``draytonite8_extra.toml``) and
+the grade's (``draytonite8_fast_extra.toml``) passed as well, in 10,164 s
+and 10,290 s. The production's, metal fix's and compact part's were not
+run.
